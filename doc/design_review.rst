@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in passes that
+each looked for one kind of failure: ordinary operation, limits, errors and mode
+changes, and the budgets. A second review of the plan added cases S1 to S6. Each
+row gives the failing case, its severity, the fix, and the bench run or layout run
+that covers it. The bench runs are those of the top-level testbench (``+test=``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The mixer summed raw feedbacks. With path 1's feedback 3 samples later
+       than the others, the estimate mixes x[n-40] and x[n-43], and the error
+       stays near -9 dB with perfect correction.
+     - blocker
+     - Each path delays its feedback by FD and interpolates with MU before the
+       mixer, and the drive history supplies the delay D.
+     - ``align``: FD and MU different in every path, taps after each commit
+       checked bit-exactly
+   * - R2
+     - The reset tree was built of scan flops ahead of the test_mode bypass, so
+       a shift pattern of 0011 reset all four partitions in mid-shift.
+     - blocker
+     - The bypass sits after the last tree stage, at each partition's reset pin.
+     - scan shift simulation with a 0011 flush (not yet run)
+   * - R3
+     - Word 0 of a slot is read in the previous slot. A commit at the slot
+       boundary gave one sample taps from both sets.
+     - major
+     - The set is latched when a slot's first read is issued.
+     - ``commit``: every output equals the old-set or the new-set result, and
+       switches once
+   * - R4
+     - Nothing swapped the update set, so the second block wrote into the live
+       set.
+     - major
+     - The commit swaps the set numbers, and ring writes to them are refused
+       during an update.
+     - ``commit``: two consecutive blocks, and a refused write to ``SETS``
+   * - R5
+     - A two-tap interpolator on the history needs 257 samples at D = 255.
+     - major
+     - One history read a slot, after the write. The interpolator works on the
+       feedback, with its second tap in a register.
+     - ``align``: D = 0 and D = 255
+   * - R6
+     - The error reached its capture one or two samples after the aligned drive
+       reached its own, so g[k] was the gradient of tap k-L.
+     - major
+     - A capture-start mark travels with the feedback through the mixer.
+     - ``workload``: known loop delays, taps after each commit checked
+   * - R7
+     - Holding all 64 gradients for the cross-path update took 3,072 scan flops.
+     - major
+     - The update consumes one tap index's gradients as they arrive.
+     - top cell area at synthesis (runs/)
+   * - R8
+     - The top macros sat over partition 1's and 2's north pins.
+     - major
+     - Partition north pins are confined to the western 320 um, and the top
+       macros sit over the eastern stretch.
+     - floorplan check in CI
+   * - R9
+     - ``A_BIST_EN`` changed while the memories were in use, and adaptation ran on
+       March data.
+     - major
+     - The collar registers ``A_BIST_EN`` with both enables low around it, and the
+       functional logic is idle in mbist and until ``rst_n`` after it.
+     - ``bist`` and ``mbist_traffic``, with an assertion in the collar
+   * - R10
+     - A ring reset during a write made the clk side write reset data, and a clk
+       reset during a read returned stale data with OK status.
+     - major
+     - Held address, data and read data are never reset, and an access in
+       flight ends with an error.
+     - ``reset_clk`` and ``reset_ring`` at several offsets across the handshake
+   * - R11
+     - The correlator ran only in sample slots, so a paused drive held back the
+       update past 8,192 cycles.
+     - major
+     - Correlation runs on even cycles of a free-running parity.
+     - ``pause``: drive stopped after a block, and drive every 18 cycles
+   * - R12
+     - SRAM inputs need up to 1.06 ns of hold at the slow corner.
+     - major
+     - Hold repair puts delay cells on SRAM inputs, and bit masks are tied off.
+     - timing at slow and fast corners after routing (not yet run)
+   * - S1
+     - The correlator used the FIR output as regressor, so from a centre-tap start
+       it adapted tap 0, and from an all-zero set nothing.
+     - blocker
+     - The drive history stores the FIR input, and the gradient is
+       e[n] conj(x[n-D-k]).
+     - reference model convergence study, and every tap check in the bench
+   * - S2
+     - An asynchronously asserted ``rst_n`` changed SRAM pins inside their hold
+       window, which could damage coefficients that must survive the reset.
+     - major
+     - Reset assertion is synchronized too. SRAM pin registers have no reset, and
+       their enables fall at the first edge of the reset.
+     - ``reset_clk``: coefficients read back unchanged after a reset in
+       mid-traffic
+   * - S3
+     - After a gap in the drive the histories returned samples from before the
+       gap, and the resulting block was still committed.
+     - major
+     - Blocks within 272 samples of a gap, drop, reset or BIST, or holding a gap,
+       are correlated but not committed.
+     - ``pause``: a gap in mid-block, ``DISCARDS`` counts it and no tap changes
+   * - S4
+     - With a steady drive an update was almost always in progress, so writes to
+       the set numbers were nearly always refused.
+     - major
+     - ``CTRL.ADAPT`` stops new captures, and ``STATUS.IDLE`` shows when the
+       pending blocks are done.
+     - ``commit``: ADAPT cleared, IDLE, then a ``SETS`` write accepted with drive
+       running
+   * - S5
+     - The other domain's reset reached the ring node's running flops
+       asynchronously and could leave it in an illegal state.
+     - major
+     - A catch flop and two ordinary synchronizer flops, reset only by the
+       receiving domain, bring the foreign reset in.
+     - ``reset_clk`` and ``reset_ring``; crossings check at sign-off
+   * - S6
+     - With the drive stopped, a waiting commit let the next block's updates
+       overwrite the previous block's.
+     - major
+     - With no slot in progress the commit swaps the sets at once.
+     - ``pause``: two blocks with the drive stopped, both updates accumulate
+
+Points left open by the first review and settled here: the regressor is the FIR
+input (S1); DREF is a free setting from 0 to 255, which software sets to D plus
+the FIR and loop latency in samples; software calibrates D, FD, MU and DREF from
+the committed taps, whose peak position shows the residual delay.
