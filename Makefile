@@ -1,0 +1,195 @@
+include tools/tools.mk
+
+# PLATFORM
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PLATFORM     := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Standard cells first, macros last
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF  := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+SIGNOFF      ?= signoff
+LEVELS       := lpc_path lpc_top
+NETLISTS     := $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
+THREADS      ?= 4
+FLOW_VARIANT ?= base
+
+# SOURCES
+RTL_ALL := $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
+RTL     := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+
+# The top is built around the hardened partition.
+lpc_path_BLACKBOX :=
+lpc_top_BLACKBOX  := lpc_path
+lpc_path_CLOCKS   := clk ring_clk
+lpc_top_CLOCKS    := clk ring_clk
+
+# The partition's results, with the views that the top's flow reads
+PARTITION_RESULTS := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
+VIEW_SOURCE       ?= 6_final
+
+.PHONY: all synth eqcheck place route final signoff clean FORCE
+all: synth
+
+synth: $(LEVELS:%=synth-%)
+eqcheck: $(LEVELS:%=eqcheck-%)
+place: $(LEVELS:%=place-%)
+route: $(LEVELS:%=route-%)
+final: $(LEVELS:%=final-%)
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and settings, and is
+# rewritten only when they change. A stage that depends on it is redone when
+# the content of its inputs changes, not when their dates do.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(strip $(2))"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# ORFS
+# The flow starts from the synthesized netlist, copied to the place of the
+# flow's own synthesis result. The -o options keep the flow from running
+# its synthesis again, and the stamp above clears its results when the
+# netlist, the constraints or the flow's settings change.
+define orfs
+$(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=build/$(1)/flow \
+    FLOW_VARIANT=$(FLOW_VARIANT) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v \
+    PARTITION_RESULTS=$(PARTITION_RESULTS) \
+    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)/1_2_yosys.v \
+    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)/1_2_yosys.sdc
+endef
+
+FLOW_FILES := $(shell find flow -type f ! -path 'flow/checks/*' ! -path '*/__pycache__/*' 2>/dev/null | sort)
+
+define level_rules
+# SYNTHESIS OF $(1)
+build/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$(RTL) constraints/$(1).sdc $$(SYNTH_SCRIPT) tools/tools.mk $$(SLOW_LIBS),\
+	    $$(RTL) $$($(1)_BLACKBOX) $$(SYNTH_EFFORT) $$(SYNTH_CLOCK_GATING))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+	$$(if $$(RTL),,$$(error no RTL in rtl/))
+	rm -rf build/$(1)/synth/stages $$@
+	SYNTH_TOP=$(1) \
+	SYNTH_DIR=build/$(1)/synth \
+	SYNTH_RTL="$$(RTL)" \
+	SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
+	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_LIBS="$$(SLOW_LIBS)" \
+	SYNTH_TECH_LEF=$$(TECH_LEF) \
+	SYNTH_CELL_LEF=$$(CELL_LEF) \
+	SYNTH_THREADS=$$(THREADS) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATING=$$(SYNTH_CLOCK_GATING) \
+	$$(SYNTH) > build/$(1)/synth/synth.log 2>&1 || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
+	@cat build/$(1)/synth/reports/summary.txt
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+
+# EQUIVALENCE OF $(1)
+$(1)_NETLIST ?= build/$(1)/synth/$(1).v
+
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): build/$(1)/synth/$(1).v
+	EQUIV_TOP=$(1) \
+	EQUIV_NETLIST=$$($(1)_NETLIST) \
+	EQUIV_STAGES=build/$(1)/synth/stages \
+	EQUIV_RTL="$$(RTL)" \
+	EQUIV_BLACKBOX="$$($(1)_BLACKBOX)" \
+	EQUIV_LIBS="$$(SLOW_LIBS)" \
+	EQUIV_DIR=build/$(1)/eqcheck \
+	EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
+	EQUIV_CONSTANTS="scan_en=0" \
+	EQUIV_THREADS=$$(THREADS) \
+	EQUIV_WALL=$$(EQUIV_WALL) \
+	$$(EQUIV)
+
+# LAYOUT OF $(1)
+# The partition's floorplan follows from both netlists.
+build/$(1)/flow/$$(FLOW_VARIANT).sha: $$(NETLISTS) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
+	$$(call stamp,$$(NETLISTS) constraints/$(1).sdc tools/tools.mk \
+	    $$(filter-out $$(foreach other,$$(filter-out $(1),$$(LEVELS)),flow/$$(other)/%),$$(FLOW_FILES)) \
+	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
+	    $$(FLOW_VARIANT))
+
+build/$(1)/flow/$$(FLOW_VARIANT).started: build/$(1)/flow/$$(FLOW_VARIANT).sha
+	rm -rf $$(foreach folder,results logs reports objects,build/$(1)/flow/$$(folder)/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT))
+	mkdir -p build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)
+	cp build/$(1)/synth/$(1).v build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/1_2_yosys.v
+	cp constraints/$(1).sdc build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/1_2_yosys.sdc
+	touch $$@
+
+orfs-$(1)-%: build/$(1)/flow/$$(FLOW_VARIANT).started
+	$$(call orfs,$(1)) $$*
+
+.PHONY: floorplan-$(1) place-gp-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+floorplan-$(1): orfs-$(1)-floorplan
+place-gp-$(1): build/$(1)/flow/$$(FLOW_VARIANT).started
+	$$(call orfs,$(1)) build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/3_3_place_gp.odb
+place-$(1): orfs-$(1)-place
+cts-$(1): orfs-$(1)-cts
+route-$(1): orfs-$(1)-route
+final-$(1): orfs-$(1)-finish
+
+# CONSTRAINT CHECK OF $(1) AFTER GLOBAL PLACEMENT
+.PHONY: check-constraints-$(1)
+check-constraints-$(1): place-gp-$(1)
+	for mode in flow func shift mbist; do \
+	    CHECK_MODE=$$$$mode \
+	    CHECK_DB=build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/3_3_place_gp.odb \
+	    CHECK_SDC=constraints/$(1).sdc \
+	    CHECK_LIBS="$$(SLOW_LIBS) $(if $(filter lpc_top,$(1)),$$(PARTITION_RESULTS)/lpc_path_slow.lib)" \
+	    PLATFORM_DIR=$$(PLATFORM_DIR) \
+	    $$(PNR) flow/checks/constraints.tcl || exit 1; \
+	done
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf build/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# The views are written from the partition's own constraints without port
+# drivers, which the flow's saved constraints carry, under a stage name of
+# their own. One session for each corner, since with several corners loaded
+# the fast view takes the slow corner's clock-to-output.
+.PHONY: views-lpc_path
+views-lpc_path: build/lpc_path/flow/$(FLOW_VARIANT).started
+	$(call orfs,lpc_path) $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb
+	$(MAKE) $(PARTITION_RESULTS)/lpc_path_slow.lib
+
+$(PARTITION_RESULTS)/lpc_path_slow.lib: $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb constraints/lpc_path.sdc
+	cp $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb $(PARTITION_RESULTS)/7_views.odb
+	cp constraints/lpc_path.sdc $(PARTITION_RESULTS)/7_views.sdc
+	rm -f $(PARTITION_RESULTS)/7_views.spef
+	if [ -f $(PARTITION_RESULTS)/$(VIEW_SOURCE).spef ]; then \
+	    cp $(PARTITION_RESULTS)/$(VIEW_SOURCE).spef $(PARTITION_RESULTS)/7_views.spef; \
+	fi
+	for corner in fast typ slow; do \
+	    SDC_VIEWS=1 $(call orfs,lpc_path) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$corner || exit 1; \
+	done
+
+# SIGN-OFF
+signoff: final-lpc_path views-lpc_path final-lpc_top
+	$(SIGNOFF) run signoff/lpc_path.toml
+	$(SIGNOFF) run signoff/lpc_top.toml
+
+clean: $(LEVELS:%=clean-%)
+
+FORCE:

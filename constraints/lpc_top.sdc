@@ -1,0 +1,134 @@
+# MODE
+# Sign-off names the mode. Synthesis and the layout flow read this file
+# without one and get the flow mode: functional clocks with the test
+# controls left free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift mbist}} {
+    error "lpc_top.sdc: unknown mode '$mode'"
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+    set clk_period 40.0
+    set ring_period 40.0
+} else {
+    set clk_period 7.2338
+    set ring_period 20.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# TEST CONTROLS
+set test_controls [get_ports {test_mode scan_en mbist_mode}]
+switch $mode {
+    func {
+        # Functional operation holds all three test controls low.
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+    shift {
+        # Scan shift: test mode and scan enable high, BIST off.
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+    mbist {
+        # Memory BIST runs at the functional clock with scan off.
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports mbist_mode]
+    }
+    flow {
+        # The test controls are static pins. They stay free in the flow, so
+        # that both of their values are timed and hold is repaired on the
+        # shift paths, and are bounded as asynchronous inputs to half the
+        # shift period.
+        set_max_delay -ignore_clock_latency 20.0 -from $test_controls
+        set_false_path -hold -from $test_controls
+    }
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# MEAN CLOCK ARRIVAL
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_ring [at_mean_arrival ring_clk]
+
+# CLK: DRIVE AND FEEDBACK
+set_input_delay {*}$on_clk -max 2.6 [get_ports drv_*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports drv_*]
+set_input_delay {*}$on_clk -max 3.6 [get_ports fb*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports fb*]
+
+# CLK: CORRECTED OUTPUTS
+set_output_delay {*}$on_clk -max 3.3 [get_ports cor*]
+set_output_delay {*}$on_clk -min 0.0 [get_ports cor*]
+
+# RING_CLK: REGISTER RING
+set_input_delay {*}$on_ring -max 9.0 [get_ports ring_in_*]
+set_input_delay {*}$on_ring -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$on_ring -max 9.0 [get_ports ring_out_*]
+set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
+
+# SCAN CHAINS
+# Chain 8p+7 is partition p's ring_clk chain and chain 37 the top's own.
+# The others run on clk. Scan ports get a quarter of their clock's period.
+set ring_chains {7 15 23 31 37}
+set clk_in {}
+set clk_out {}
+set ring_in {}
+set ring_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+    if {$chain in $ring_chains} {
+        lappend ring_in "scan_in\[$chain\]"
+        lappend ring_out "scan_out\[$chain\]"
+    } else {
+        lappend clk_in "scan_in\[$chain\]"
+        lappend clk_out "scan_out\[$chain\]"
+    }
+}
+set scan_budget [expr {0.25 * $clk_period}]
+set_input_delay {*}$on_clk -max $scan_budget [get_ports $clk_in]
+set_input_delay {*}$on_clk -min 0.0 [get_ports $clk_in]
+set_output_delay {*}$on_clk -max $scan_budget [get_ports $clk_out]
+set_output_delay {*}$on_clk -min 0.0 [get_ports $clk_out]
+
+set scan_budget [expr {0.25 * $ring_period}]
+set_input_delay {*}$on_ring -max $scan_budget [get_ports $ring_in]
+set_input_delay {*}$on_ring -min 0.0 [get_ports $ring_in]
+set_output_delay {*}$on_ring -max $scan_budget [get_ports $ring_out]
+set_output_delay {*}$on_ring -min 0.0 [get_ports $ring_out]
+
+# RESETS
+# Both resets are asynchronous pins. Assertion reaches the synchronizers'
+# clears, and in test mode the bypass carries them to the partitions, so
+# each is bounded to its own clock's period and has no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# CROSSINGS
+# clk and ring_clk are asynchronous. Every crossing is a held word under a
+# synchronized request, so its data path is bounded to the shorter period
+# and its hold check is dropped.
+set crossing_bound [expr {min($clk_period, $ring_period)}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
