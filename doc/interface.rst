@@ -161,7 +161,13 @@ whether drive is present or not, and a block's commit follows within 8,192 cycle
 of its last slot.
 
 Clearing ``CTRL.ADAPT`` starts no further capture. Blocks already captured are
-correlated and committed, and ``STATUS.IDLE`` then reads 1.
+correlated and committed, and ``STATUS.IDLE`` then reads 1. A capture that has
+started waits for its 128 samples, so with the drive stopped ``IDLE`` stays 0
+until the drive resumes or ``rst_n`` is pulsed. A gap or drop after a block's last
+slot does not fall inside it.
+
+``UPDATE_CYCLES`` counts from the error-capture write of a committed block's last
+slot to its commit at the partitions' pins.
 
 Commit
 ------
@@ -213,7 +219,9 @@ Resets
 Each must be held low for at least 8 cycles of its own clock, with that clock
 running. Assertion and release are both synchronized in the top, so every
 register of a domain enters and leaves reset on a clock edge, the same edge in all
-four paths.
+four paths. If the port is high at edge *k*, the domain is out of reset from
+cycle *k* + 5; the reset ends there, and a ring packet whose first byte is at
+``ring_in`` in that cycle is served.
 
 ``rst_n`` alone:
 
