@@ -186,7 +186,7 @@ module lpc_mem #(
   assign macro_access = port_men | collar_men;
 
   bist_enable_quiet : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     bist_enable == $past(bist_enable) || !(macro_access || $past(macro_access))
   ) else $error("macro accessed beside an A_BIST_EN change");
 
