@@ -86,14 +86,14 @@ set_output_delay {*}$on_ring -max 9.0 [get_ports ring_out_*]
 set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
 
 # SCAN CHAINS
-# Chain 8p+7 is partition p's ring_clk chain and chain 37 the top's own.
+# Chain 8p+7 is partition p's ring_clk chain and chain 39 the top's own.
 # The others run on clk. Scan ports get a quarter of their clock's period.
-set ring_chains {7 15 23 31 37}
+set ring_chains {7 15 23 31 39}
 set clk_in {}
 set clk_out {}
 set ring_in {}
 set ring_out {}
-for {set chain 0} {$chain < 38} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     if {$chain in $ring_chains} {
         lappend ring_in "scan_in\[$chain\]"
         lappend ring_out "scan_out\[$chain\]"

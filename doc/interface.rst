@@ -54,7 +54,7 @@ converter-interface block:
 
 North edge: ``ring_in_frame``, ``ring_in_data[7:0]`` at the west end;
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_en``,
-``mbist_mode``, ``scan_in[37:0]``, ``scan_out[37:0]`` between;
+``mbist_mode``, ``scan_in[39:0]``, ``scan_out[39:0]`` between;
 ``ring_out_frame``, ``ring_out_data[7:0]`` at the east end. The ring ports are
 timed on ``ring_clk``. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static
 during functional operation.

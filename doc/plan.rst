@@ -187,9 +187,11 @@ Test
 Every flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
 with the test enable on ``scan_en``. Chains are kept by clock domain, start and end
 at partition pins, and hold at most 600 flops. A partition has 7 chains on ``clk``
-and 1 on ``ring_clk``, the top 5 and 1 of its own, and the top brings all 38
+and 1 on ``ring_clk``, the top 7 and 1 of its own, and the top brings all 40
 chains to its ``scan_in`` and ``scan_out`` ports. No chain ends on a synchronizer's
-first stage.
+first stage. The top was planned with 5 chains on ``clk``, but its synthesized
+netlist has 3,671 ``clk`` flops, which 5 chains could hold only at 734 each, so it
+has 7 (chains 32 to 38; chain 39 is its ``ring_clk`` chain).
 
 Floorplan
 ---------

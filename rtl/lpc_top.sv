@@ -25,8 +25,8 @@ module lpc_top (
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        mbist_mode,
-  input  logic [37:0] scan_in,
-  output logic [37:0] scan_out,
+  input  logic [39:0] scan_in,
+  output logic [39:0] scan_out,
   input  logic        ring_in_frame,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_frame,
@@ -447,7 +447,7 @@ module lpc_top (
   assign cor3_data = path_cor_data[3];
 
   // The top's own chains, 32 to 37, are stitched after synthesis.
-  assign scan_out[37:32] = '0;
+  assign scan_out[39:32] = '0;
 
   // PATH PARTITIONS
   lpc_path u_path0 (

@@ -1,0 +1,67 @@
+export DESIGN_NAME = lpc_path
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# DESIGN
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/lpc_path/synth/lpc_path.v
+TOP_NETLIST ?= $(PROJECT_DIR)/build/lpc_top/synth/lpc_top.v
+export VERILOG_FILES ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/lpc_path.sdc
+
+# LIBRARIES
+# Both corners carry the SRAM views, so repair sees the macros at each.
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lib/$(ram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lib/$(ram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lib/$(ram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/gds/$(ram).gds)
+export LOAD_ADDITIONAL_FILES = 0
+export NUM_CORES ?= 8
+
+# FLOORPLAN
+# The outline, macro places and pins come from the measured cell area.
+export MACRO_PLACE_HALO = 10 10
+export FLOORPLAN_DIR = $(PROJECT_DIR)/build/lpc_path/floorplan
+CELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+FLOORPLAN_LEFS = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+FLOORPLAN_RESULT := $(shell python3 $(FLOW_DIR)/floorplan.py lpc_path \
+    --netlist $(abspath $(SYNTH_NETLIST_FILES)) \
+    --top-netlist $(abspath $(TOP_NETLIST)) \
+    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+    --halo $(word 1,$(MACRO_PLACE_HALO)) --out $(FLOORPLAN_DIR) >&2 || echo failed)
+ifneq ($(FLOORPLAN_RESULT),)
+  $(error floorplan generation failed)
+endif
+include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn_path.tcl
+
+# PLACEMENT
+# Scan chains by clock port, with the scan port index of each chain
+export SCAN_CHAINS = clk {0 1 2 3 4 5 6} ring_clk 7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
+export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# The fanout limit of the cells' Liberty binds the tree as well. SRAM inputs
+# need up to 1.06 ns of hold at the slow corner, so hold repair keeps a margin.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FILL
+# Decap cells break the Metal1 spacing rule beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

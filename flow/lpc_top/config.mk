@@ -1,0 +1,70 @@
+export DESIGN_NAME = lpc_top
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# DESIGN
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/lpc_top/synth/lpc_top.v
+export VERILOG_FILES ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/lpc_top.sdc
+
+# LIBRARIES
+# The partition is placed from its abstract and the timing views written
+# after its placement, one corner in each.
+PARTITION_RESULTS ?= build/lpc_path/flow/results/ihp-sg13g2/lpc_path/base
+PARTITION_VIEWS = $(if $(filter /%,$(PARTITION_RESULTS)),$(PARTITION_RESULTS),$(PROJECT_DIR)/$(PARTITION_RESULTS))
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/lpc_path.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lpc_path_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/lpc_path_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lpc_path_typ.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds
+export LOAD_ADDITIONAL_FILES = 0
+export NUM_CORES ?= 8
+
+# FLOORPLAN
+# The partitions sit in one row with their own outline, and the 2:1 top
+# outline follows from it.
+export MACRO_PLACE_HALO = 10 10
+export FLOORPLAN_DIR = $(PROJECT_DIR)/build/lpc_top/floorplan
+PARTITION_FLOORPLAN ?= $(PROJECT_DIR)/build/lpc_path/floorplan/floorplan.json
+CELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+FLOORPLAN_LEFS = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+FLOORPLAN_RESULT := $(shell python3 $(FLOW_DIR)/floorplan.py lpc_top \
+    --netlist $(abspath $(SYNTH_NETLIST_FILES)) --partition-plan $(PARTITION_FLOORPLAN) \
+    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+    --halo $(word 1,$(MACRO_PLACE_HALO)) --out $(FLOORPLAN_DIR) >&2 || echo failed)
+ifneq ($(FLOORPLAN_RESULT),)
+  $(error floorplan generation failed)
+endif
+include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute_top.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+
+# PLACEMENT
+# The top's own chains, by clock port, with the scan port index of each
+export SCAN_CHAINS = clk {32 33 34 35 36 37 38} ring_clk 39
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
+# The top's logic belongs in the north band. A dense target keeps it there,
+# since logic that spills into the south strip sends its wires up the
+# channels, which then overflow.
+export PLACE_DENSITY = 0.80
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
