@@ -88,11 +88,14 @@ set_input_delay {*}$on_clk -max 4.3 [get_ports fb_*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports fb_*]
 
 # CLK: SCAN CHAINS 0 TO 6
-set scan_budget [expr {0.25 * $clk_period + 1.7}]
-set_input_delay {*}$on_clk -max $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$on_clk -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$on_clk -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$on_clk -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# A scan port gets half of its clock's period in every mode: the top joins
+# it to its own scan port through buffers alone.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$on_clk -max [expr {0.5 * $clk_period}] $clk_scan_in
+set_input_delay {*}$on_clk -min 0.0 $clk_scan_in
+set_output_delay {*}$on_clk -max [expr {0.5 * $clk_period}] $clk_scan_out
+set_output_delay {*}$on_clk -min 0.0 $clk_scan_out
 
 # RING_CLK: RING NEIGHBOURS
 set_input_delay {*}$on_ring -max 11.5 [get_ports ring_in_*]
@@ -101,10 +104,9 @@ set_output_delay {*}$on_ring -max 10.0 [get_ports ring_out_*]
 set_output_delay {*}$on_ring -min 0.0 [get_ports ring_out_*]
 
 # RING_CLK: SCAN CHAIN 7
-set scan_budget [expr {0.25 * $ring_period + 1.7}]
-set_input_delay {*}$on_ring -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$on_ring -max [expr {0.5 * $ring_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$on_ring -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$on_ring -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$on_ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$on_ring -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
