@@ -71,7 +71,10 @@ $(MAKE) -f $(FLOW_HOME)/Makefile \
     -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)/1_2_yosys.sdc
 endef
 
-FLOW_FILES := $(shell find flow -type f ! -path 'flow/checks/*' ! -path '*/__pycache__/*' 2>/dev/null | sort)
+# A level's layout depends on its settings and on the scripts that they
+# name, so a script that only the other level reads leaves it alone.
+level_flow_files = flow/$(1)/config.mk \
+    $(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' flow/$(1)/config.mk))
 
 define level_rules
 # SYNTHESIS OF $(1)
@@ -122,7 +125,7 @@ eqcheck-$(1): build/$(1)/synth/$(1).v
 # The partition's floorplan follows from both netlists.
 build/$(1)/flow/$$(FLOW_VARIANT).sha: $$(NETLISTS) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
 	$$(call stamp,$$(NETLISTS) constraints/$(1).sdc tools/tools.mk \
-	    $$(filter-out $$(foreach other,$$(filter-out $(1),$$(LEVELS)),flow/$$(other)/%),$$(FLOW_FILES)) \
+	    $$(call level_flow_files,$(1)) \
 	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
 	    $$(FLOW_VARIANT))
 
@@ -157,10 +160,34 @@ check-constraints-$(1): place-gp-$(1)
 	    $$(PNR) flow/checks/constraints.tcl || exit 1; \
 	done
 
+# HAND-OFF OF $(1)
+# The final DEF and GDS at fixed paths, for sign-off and the next level
+.PHONY: handoff-$(1)
+handoff-$(1): final-$(1)
+	mkdir -p build/$(1)/final
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.def build/$(1)/final/$(1).def
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.gds build/$(1)/final/$(1).gds
+
+# PICTURE OF $(1)
+.PHONY: picture-$(1)
+picture-$(1): handoff-$(1)
+	PICTURE_LEFS="$$(TECH_LEF) $$(CELL_LEF) $$(foreach sram,$$(SRAMS),$$(SRAM_DIR)/lef/$$(sram).lef) \
+	    $(if $(filter lpc_top,$(1)),build/lpc_path/final/lpc_path.lef)" \
+	PICTURE_DEF=build/$(1)/final/$(1).def \
+	PICTURE_PNG=runs/$(1).png \
+	PICTURE_RESOLUTION=$$($(1)_PICTURE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen \
+	$$(PICTURE_EXE) -exit flow/picture.tcl
+
 .PHONY: clean-$(1)
 clean-$(1):
 	rm -rf build/$(1)
 endef
+
+# Microns a pixel, for pictures of some hundred kilobytes
+lpc_path_PICTURE_RESOLUTION := 1.5
+lpc_top_PICTURE_RESOLUTION  := 3.0
+PICTURE_EXE ?= openroad
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -185,8 +212,18 @@ $(PARTITION_RESULTS)/lpc_path_slow.lib: $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb 
 	    SDC_VIEWS=1 $(call orfs,lpc_path) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$corner || exit 1; \
 	done
 
+# The partition's views go beside its layout.
+.PHONY: handoff handoff-views
+handoff: handoff-lpc_path handoff-lpc_top
+handoff-lpc_path: handoff-views
+handoff-views: views-lpc_path
+	mkdir -p build/lpc_path/final
+	cp $(foreach view,lpc_path.lef lpc_path_slow.lib lpc_path_fast.lib lpc_path_typ.lib,$(PARTITION_RESULTS)/$(view)) \
+	    build/lpc_path/final/
+picture-lpc_top: handoff-views
+
 # SIGN-OFF
-signoff: final-lpc_path views-lpc_path final-lpc_top
+signoff: handoff
 	$(SIGNOFF) run signoff/lpc_path.toml
 	$(SIGNOFF) run signoff/lpc_top.toml
 

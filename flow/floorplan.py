@@ -431,7 +431,10 @@ def size_top(partition_die, cells, masters, halo, roles):
     south = orientation_for(ram, "S")
     ram_width, ram_height = oriented_size(ram, south)
     ram_y = snap_down(core[3] - ram_height, ROW_HEIGHT)
-    for role, index in (("reference", 1), ("error", 2)):
+    # The reference history sits over partition 0's eastern stretch. Over
+    # partition 1, next to the error capture, global routing of the placed
+    # top overflowed on 7,330 tracks, against 813 over partition 0.
+    for role, index in (("reference", 0), ("error", 2)):
         east_edge = blocks[index]["box"][2]
         pattern, instance = (roles[role] if roles else (None, None))
         blocks.append(block(role, SRAM_256X32, south, snap_down(east_edge - ram_width, SITE_WIDTH),
@@ -495,7 +498,7 @@ def top_pins(top, partition):
     pins += spread(["clk", "rst_n"], "N", center - PIN_PITCH, center + PIN_PITCH, height,
                    pitch=PIN_PITCH)
     controls = ["ring_clk", "ring_rst_n", "test_mode", "scan_en", "mbist_mode"]
-    for bit in range(32, 38):
+    for bit in range(32, 40):
         controls += [f"scan_in[{bit}]", f"scan_out[{bit}]"]
     start = center + 2 * PIN_PITCH
     pins += spread(controls, "N", start, start + len(controls) * PIN_PITCH, height,

@@ -25,7 +25,11 @@ define_pdn_grid -name paths -macro -cells lpc_path -grid_over_boundary
 add_pdn_connect -grid paths -layers {TopMetal1 TopMetal2}
 
 # REFERENCE HISTORY AND ERROR CAPTURE
+# Two pairs of Metal5 straps cross each macro's supply pins. Signals that
+# pass the reference history between partition 0's pins and the centre
+# route over it on Metal5, and the partition's pitch of 10.08 took a
+# quarter of those tracks.
 define_pdn_grid -name rams -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid rams -layer Metal5 -width 2.0 -pitch 10.08 -offset 2.52
+add_pdn_stripe -grid rams -layer Metal5 -width 2.0 -pitch 60.48 -offset 15.12
 add_pdn_connect -grid rams -layers {Metal4 Metal5}
 add_pdn_connect -grid rams -layers {Metal5 TopMetal1}

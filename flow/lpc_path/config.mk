@@ -57,9 +57,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# The fanout limit of the cells' Liberty binds the tree as well. SRAM inputs
-# need up to 1.06 ns of hold at the slow corner, so hold repair keeps a margin.
+# The fanout limit of the cells' Liberty binds the tree as well.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing repair waits for the port budgets, which count from the built tree.
+# SRAM inputs need up to 1.06 ns of hold at the slow corner, so hold repair
+# keeps a margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_path.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL

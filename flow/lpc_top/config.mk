@@ -63,8 +63,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 export PLACE_DENSITY = 0.80
 
 # CLOCK TREE
+# The tree balances the top's registers against each partition's clock pin
+# and the insertion delay that its views give.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing repair waits for the port budgets, which count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,102 @@
+Layout runs
+===========
+
+Each row is one run of the flow, with figures from its last stage. Setup is
+at the slow corner and hold at the fast corner, from the flow's own timing
+(placement estimates, or extraction after routing). Hold before the clock
+tree is not shown, since the clocks are still ideal. Overflow is that of
+global routing against the adjusted capacity, in tracks. Cell area counts
+standard cells without fill, and utilization is that area over the core less
+macros and partitions. Top figures rest on the partition's timing views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Utilization
+   * - 001
+     - ``lpc_path``
+     - placement
+     - +0.78
+     - 0
+     - n/a
+     - 1
+     - n/a
+     - 380,674
+     - 52.6%
+   * - 001
+     - ``lpc_top``
+     - placement
+     - +0.35
+     - 0
+     - n/a
+     - 813
+     - n/a
+     - 368,037
+     - 37.9%
+   * - 002
+     - ``lpc_path``
+     - GDS, views
+     - +0.634
+     - 0
+     - +0.069
+     - 2
+     - 0
+     - 397,303
+     - 54.9%
+   * - 003 (t21)
+     - ``lpc_top``
+     - detailed route
+     - +0.54
+     - 0
+     - +0.10
+     - 48
+     - 0
+     - 403,778
+     - 41.6%
+   * - 004a
+     - ``lpc_top``
+     - GDS
+     - +0.127
+     - 0
+     - +0.065
+     - 48
+     - 0
+     - 403,800
+     - 41.6%
+   * - 004b
+     - ``lpc_top``
+     - GDS
+     - +0.337
+     - 0
+     - +0.090
+     - 48
+     - 0
+     - 405,235
+     - 41.7%
+
+Run 003 also holds the other congestion trials of the top, judged at
+placement or global route. The WNS of run 003 is that of global route.
+
+Records
+-------
+
+- 001: synthesis and placement of both levels
+- 002: the path partition to GDS
+- 003: congestion of the top under the reference history
+- 004: the top to GDS on the routed partition's views
+
+.. image:: lpc_path.png
+   :alt: The routed path partition
+
+.. image:: lpc_top.png
+   :alt: The routed top
