@@ -294,7 +294,7 @@ Addr     Name          Access  Fields
                                while UPDATING ends with error and changes nothing
 0x03     STATUS        RO      [0] UPDATING (a tap of the update set has been written and
                                the commit has not swapped); [1] BIST_DONE;
-                               [7:4] BIST_FAIL (bank A, bank B, history, capture)
+                               [7] bank A, [6] bank B, [5] history, [4] capture failed
 0x04     COEF_ADDR     RW      [2:0] PAIR j (taps 2j and 2j+1); [11:8] SET
 0x05     COEF_EVEN     RW      tap 2j, I [31:16], Q [15:0]
 0x06     COEF_ODD      RW      tap 2j+1; a write stores COEF_EVEN and this value as one
@@ -303,7 +303,8 @@ Addr     Name          Access  Fields
 
 COEF_ADDR and the COEF_EVEN staging value are not reset. A read of COEF_EVEN or
 COEF_ODD returns the tap from memory. A write of COEF_EVEN only loads the staging
-value. Coefficient memories keep their contents through ``rst_n``.
+value. Coefficient memories keep their contents through ``rst_n``. While
+``mbist_mode`` is 1, every access to 0x04 to 0x06 ends with error.
 
 Where requests meet
 -------------------
@@ -394,16 +395,27 @@ Port                        Dir   Description
 ``scan_out[7:0]``           out
 ==========================  ====  ================================================
 
-Capture. After ``blk_start`` the path captures a[n] for the next 128 drive samples
-that enter its input register from 2 cycles after ``blk_start`` was at its pin,
-and sets ``afb_mark`` on the first. A ``blk_apply`` (or ``blk_start``) takes effect
-before that first sample. When the block is complete the writer advances its
+Capture. With ``blk_start`` at its pin in cycle *b*, the path captures a[n] for the
+128 drive samples that are at its ``drv`` pins from cycle *b* + 2 on, and sets
+``afb_mark`` on the first. A ``blk_apply`` or ``blk_start`` at the pin in cycle *b*
+applies D, FD and MU to every sample at the ``drv`` pins from cycle *b* on; the
+top's own working settings load at edge *b* + 1 too. When the block is complete the writer advances its
 counter. The top starts a capture only when the captures have a free block.
 
 Correlation. For each tap k from 0 to 15 the top sends i = 15 to 127 in order, with
-e[n0+i]. The path reads a[n0+i-k] from its capture, accumulates, and on ``err_last``
+e[n0+i], one word every second cycle, in even cycles at the partition's pins.
+``grad_valid`` follows the ``err_last`` word by 11 cycles. The path reads a[n0+i-k] from its capture, accumulates, and on ``err_last``
 presents g[k] on ``grad_*``. After the ``err_last`` of tap 15 the correlator
 advances its counter and the block is free.
+
+Commit at the partition. With ``blk_commit`` at the pin in cycle *k*, a drive
+sample at the ``drv`` pins in cycle *s* uses the new set if *s* >= *k* + 3 and the
+old set if *s* <= *k* + 1; at *s* = *k* + 2 it depends on the parity. The first word
+of the active set is read again in every free even cycle, so a slot always starts
+from a word read at most two cycles earlier. No drive sample may reach the
+partition in the first cycle after its ``rst_n`` is released; the control tree
+releases the top and the partitions on one edge, so the first one comes four
+cycles later at the earliest.
 
 Update. The top sends d[k] for k = 0 to 15 in order, at least 4 cycles apart.
 The path reads the active set's word for taps 2j and 2j+1, adds both deltas and

@@ -213,10 +213,19 @@ stretch free for the top's macros.
 Top. A south strip of about 40 um holds the port buffers, the drive-input
 register and the drive tree. The four partitions sit above it in one row, all R0,
 with 40 um plain channels. A 40 um west margin carries the drive up to the
-reference history. A north band of about 180 um holds the two top macros against
-the north edge with pins facing south, over the pin-free eastern stretch of
-partitions 1 and 2, and the mixer, error, sequencer and cross-path update
-between and around them. One set of interface registers sits above each
+reference history. A north band holds the two top macros against the north edge
+with pins facing south, the reference history over the pin-free eastern stretch
+of partition 0 and the error capture over that of partition 2, and the mixer,
+error, sequencer and cross-path update between and around them. The plan put the
+reference history over partition 1, but there it blocked every signal between
+the western partitions and the centre logic, and global routing overflowed on
+7,330 tracks; over partition 0 the overflow fell to 48 (runs 003 and 004).
+
+The partition's outline comes out at 741.6 x 1,277.6 um at 52.0%. Its width is
+set by the capture, which must lie east of the 320 um pin stretch, so the row of
+four partitions with its channels and margins fixes the top's width at 3,137.8 um,
+and the 2:1 shape its height at 1,568.7 um. The north band is then 234 um tall
+rather than about 180, and the top starts at 43.3% rather than 52% (run 001). One set of interface registers sits above each
 partition's pins, and the ring node, BIST controller and test pins run along the
 north edge.
 
@@ -228,3 +237,39 @@ TopMetal1. The banks' Metal4 supply pins are crossed by Metal5 straps. The top a
 TopMetal2 and joins the partitions by a macro grid. The static IR-drop limit of 3%
 is shared out as 1.5% inside a partition and 1.5% at the top, because the two
 drops add.
+
+Port budgets
+------------
+
+Every partition data port is registered inside the partition. The top launches
+and captures them from registers beside the partition's pins (the drive tree's
+last stage in the south strip, the interface registers above the north pins),
+except ``cor_*`` and ``fb_*``, which run straight to the top's south pins. The
+budgets follow from slow-corner figures with the 5% late derate: a flop's clock
+to output of 0.38 ns, a scan flop's setup of 0.35 ns, 0.41 ns for 300 um of
+buffered wire, 0.45 ns for the top's port buffer and wire to a partition pin, and
+0.2 ns of clock skew between the top's registers and the partition's.
+
+==================================  =======  ===========  =========================
+Partition ports                     Delay    Budget (ns)  Derivation
+==================================  =======  ===========  =========================
+``drv_*``, ``err_*``, ``upd_*``,    input    1.0          0.38 + 0.41 + 0.2
+``blk_*``, ``bist_*``
+``afb_*``, ``grad_*``               output   1.0          0.41 + 0.35 + 0.2
+``cor_*``                           output   4.0          3.3 (top) + 0.45 + 0.2
+``fb_*``                            input    4.3          3.6 (top) + 0.45 + 0.2
+``rst_n``, ``ring_rst_n``           input    1.3          as above, with the bypass
+``ring_out_*``                      output   10.0         9.0 (top) + 0.8 + 0.2
+``ring_in_*``                       input    11.5         see below
+``scan_in``, ``scan_out``           both     50% of the   buffers only
+                                             period
+==================================  =======  ===========  =========================
+
+Between two partitions the ring's budgets must add up within the 20 ns period
+less 0.22 ns of uncertainty: the sender keeps 9.78 ns to its pin, the wire of up to
+1,100 um between north pins takes 1.2 ns, and 0.2 ns of skew leaves 11.18 ns, which
+the 11.5 ns input budget covers. The partition keeps 6.01 ns for a path from an
+interface pin to its first register, and 3.01 ns from its output register to a
+``cor_*`` pin, so those registers stand beside the south pins. Every minimum
+delay is 0. The budgets stand in the partition's sign-off configuration and in
+its constraints.
