@@ -15,6 +15,12 @@ SIM_EXE ?= poppy
 SIM     = $(SIM_EXE) sim
 VERILATE = $(SIM_EXE) verilate
 
+# One run of a file list and its top module, for the project's own checks.
+# A netlist runs with the cells' timing paths off.
+SIM_THREADS ?= 3
+sim_run      = $(SIM) --threads $(SIM_THREADS) -f $(1) --top $(2) --seed 1
+sim_gate_run = $(SIM) -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) --seed 1
+
 # EQUIVALENCE
 EQUIV_EXE    ?= eqcheck
 EQUIV_SCRIPT := tools/eqcheck/run.sh
