@@ -230,3 +230,6 @@ signoff: handoff
 clean: $(LEVELS:%=clean-%)
 
 FORCE:
+
+include checks/checks.mk
+include ci.mk
