@@ -34,11 +34,11 @@ lpc_top_CLOCKS    := clk ring_clk
 PARTITION_RESULTS := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
 VIEW_SOURCE       ?= 6_final
 
-.PHONY: all synth eqcheck place route final signoff clean FORCE
+.PHONY: all synth equiv place route final signoff clean FORCE
 all: synth
 
 synth: $(LEVELS:%=synth-%)
-eqcheck: $(LEVELS:%=eqcheck-%)
+equiv: $(LEVELS:%=equiv-%)
 place: $(LEVELS:%=place-%)
 route: $(LEVELS:%=route-%)
 final: $(LEVELS:%=final-%)
@@ -105,15 +105,15 @@ synth-$(1): build/$(1)/synth/$(1).v
 # EQUIVALENCE OF $(1)
 $(1)_NETLIST ?= build/$(1)/synth/$(1).v
 
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): build/$(1)/synth/$(1).v
+.PHONY: equiv-$(1)
+equiv-$(1): build/$(1)/synth/$(1).v
 	EQUIV_TOP=$(1) \
 	EQUIV_NETLIST=$$($(1)_NETLIST) \
 	EQUIV_STAGES=build/$(1)/synth/stages \
 	EQUIV_RTL="$$(RTL)" \
 	EQUIV_BLACKBOX="$$($(1)_BLACKBOX)" \
 	EQUIV_LIBS="$$(SLOW_LIBS)" \
-	EQUIV_DIR=build/$(1)/eqcheck \
+	EQUIV_DIR=build/$(1)/equiv \
 	EQUIV_REMOVE_PORTS=scan_out \
 	EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
 	EQUIV_CONSTANTS="scan_en=0" \

@@ -1,0 +1,31 @@
+# CONTINUOUS INTEGRATION
+# The function checks of both levels, the partition's flow through placement
+# with its checks, an equivalence proof of that placement's netlist, early
+# sign-off runs of both levels and the floorplan check.
+CI_DIR        := build/ci
+PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
+CI_FUNCTION   ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
+ci: ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
+	@echo "CI: all checks passed"
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-$* -j $(THREADS)
+
+# Through detailed placement: the supply check needs cells on rows.
+ci-flow: synth
+	$(MAKE) place-lpc_path
+	$(MAKE) check-constraints-lpc_path
+	CHECK_DB=$(PATH_RESULTS)/3_place.odb $(PNR) flow/checks/placed.tcl
+	mkdir -p $(CI_DIR)
+	CHECK_DB=$(PATH_RESULTS)/3_place.odb CHECK_NETLIST=$(CI_DIR)/lpc_path_placed.v $(PNR) flow/checks/write_netlist.tcl
+	$(MAKE) equiv-lpc_path lpc_path_NETLIST=$(CI_DIR)/lpc_path_placed.v
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/lpc_path.toml --early $(PATH_RESULTS)/3_place.def --out $(CI_DIR)/early-lpc_path -j $(THREADS)
+	$(SIGNOFF) run signoff/lpc_top.toml --early build/lpc_top/synth/lpc_top.v --out $(CI_DIR)/early-lpc_top -j $(THREADS)
+
+ci-floorplan: ci-flow
+	python3 flow/checks/floorplan_check.py lpc_path --def $(PATH_RESULTS)/3_place.def \
+	    --netlist build/lpc_path/synth/lpc_path.v --config flow/lpc_path/config.mk
