@@ -6,6 +6,14 @@ synth = "build/lpc_path/synth/lpc_path.v"
 def = "build/lpc_path/final/lpc_path.def"
 gds = "build/lpc_path/final/lpc_path.gds"
 
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low, and the clock gates that synthesis adds take scan_en at their test pins"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpc_path.sdc"]
@@ -132,3 +140,42 @@ load_ff = 30
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 30
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's test interface carries test_mode, but the reset bypass that it selects sits at the top, after the control tree, so nothing inside the partition reads it"
+
+# CROSSINGS
+# The ring node's request and acknowledge cross through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "request and acknowledge levels of the ring node's handshake"
+
+# Each domain learns of the other's reset through a catch flop and two stages.
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.caught"]
+reason = "the ring domain's reset, seen by the clk side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring_node.u_clk_reset_sync.caught"]
+reason = "the clk domain's reset, seen by the ring side"
+
+# Held words, loaded only by the handshake and stable while the other side samples them
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet"]
+to = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+reason = "address, data and write flag held in the ring-side packet register, sampled under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.error_held", "u_ring_node.rdata_held"]
+to = ["u_ring_node.packet"]
+reason = "read data and error held on the clk side, sampled under the synchronized acknowledge"

@@ -6,6 +6,14 @@ synth = "build/lpc_top/synth/lpc_top.v"
 def = "build/lpc_top/final/lpc_top.def"
 gds = "build/lpc_top/final/lpc_top.gds"
 
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low, and the clock gates that synthesis adds take scan_en at their test pins"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpc_top.sdc"]
