@@ -89,3 +89,58 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# CROSSINGS
+# Node 0's request and acknowledge cross through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node0.acknowledge", "u_node0.request"]
+reason = "request and acknowledge levels of node 0's handshake"
+
+# Both reset ports are asynchronous and enter through the control tree's synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl_tree.u_rst_sync.caught"]
+reason = "the clk domain's reset port, synchronized at both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ctrl_tree.u_ring_rst_sync.caught"]
+reason = "the ring domain's reset port, synchronized at both edges"
+
+# Each released reset also reaches the other domain's catch flop in node 0.
+[[crossing]]
+scheme = "reset"
+from = ["u_ctrl_tree.ring_stage2", "u_ctrl_tree.rst_stage2"]
+to = ["u_node0.u_clk_reset_sync.caught", "u_node0.u_ring_reset_sync.caught"]
+reason = "a domain's released reset, seen by node 0's other side through a catch flop and two stages"
+
+# Inside each partition the released resets reach the ring node's catch flops
+# of the other domain. The partition's own crossings check proves that chain,
+# which this level sees only as a pin of a hardened block.
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl_tree.rst_stage2"]
+to = ["u_path*.rst_n"]
+reason = "released clk reset into the partition, whose ring node catches it in two stages; proved at the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl_tree.ring_stage2"]
+to = ["u_path*.ring_rst_n"]
+reason = "released ring reset into the partition, whose ring node catches it in two stages; proved at the partition"
+
+# Held words, loaded only by the handshake and stable while the other side samples them
+[[crossing]]
+scheme = "qualified"
+from = ["u_node0.packet"]
+to = ["u_node0.req_addr", "u_node0.req_wdata", "u_node0.req_write"]
+reason = "address, data and write flag held in the ring-side packet register, sampled under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node0.error_held", "u_node0.rdata_held"]
+to = ["u_node0.packet"]
+reason = "read data and error held on the clk side, sampled under the synchronized acknowledge"
