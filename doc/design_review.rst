@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, in passes tha
 each looked for one kind of failure: ordinary operation, limits, errors and mode
 changes, and the budgets. A second review of the plan added cases S1 to S6. Each
 row gives the failing case, its severity, the fix, and the bench run or layout run
-that covers it. The bench runs are those of the top-level testbench (``+test=``).
+that covers it. The bench runs are those of the top-level testbench (``+test=``),
+all ten of which pass on the RTL; the layout checks are named by their make
+targets and runs.
 
 .. list-table::
    :header-rows: 1
@@ -24,57 +26,63 @@ that covers it. The bench runs are those of the top-level testbench (``+test=``)
      - Each path delays its feedback by FD and interpolates with MU before the
        mixer, and the drive history supplies the delay D.
      - ``align``: FD and MU different in every path, taps after each commit
-       checked bit-exactly
+       checked bit-exactly (passes)
    * - R2
      - The reset tree was built of scan flops ahead of the test_mode bypass, so
        a shift pattern of 0011 reset all four partitions in mid-shift.
      - blocker
      - The bypass sits after the last tree stage, at each partition's reset pin.
-     - scan shift simulation with a 0011 flush (not yet run)
+     - ``check-scan-lpc_top``: a 0011 flush through all 40 chains of the
+       routed top emerges after each chain's length (passes); the same check
+       fails when a partition's reset is taken from a tree flop
    * - R3
      - Word 0 of a slot is read in the previous slot. A commit at the slot
        boundary gave one sample taps from both sets.
      - major
      - The set is latched when a slot's first read is issued.
-     - ``commit``: every output equals the old-set or the new-set result, and
-       switches once
+     - ``sets``: every output equals the old-set or the new-set result, and
+       switches once (passes)
    * - R4
      - Nothing swapped the update set, so the second block wrote into the live
        set.
      - major
      - The commit swaps the set numbers, and ring writes to them are refused
        during an update.
-     - ``commit``: two consecutive blocks, and a refused write to ``SETS``
+     - ``sets``: consecutive blocks and commits, and a refused write to
+       ``SETS`` (passes)
    * - R5
      - A two-tap interpolator on the history needs 257 samples at D = 255.
      - major
      - One history read a slot, after the write. The interpolator works on the
        feedback, with its second tap in a register.
-     - ``align``: D = 0 and D = 255
+     - ``align``: D = 0, 17, 130 and 255 (passes)
    * - R6
      - The error reached its capture one or two samples after the aligned drive
        reached its own, so g[k] was the gradient of tap k-L.
      - major
      - A capture-start mark travels with the feedback through the mixer.
-     - ``workload``: known loop delays, taps after each commit checked
+     - ``align``: D set to the known loop delay, and ``workload``: taps after
+       each of 7 commits checked bit-exactly (passes)
    * - R7
      - Holding all 64 gradients for the cross-path update took 3,072 scan flops.
      - major
      - The update consumes one tap index's gradients as they arrive.
-     - top cell area at synthesis (runs/)
+     - the top synthesizes to 15,389 cells, of which the update holds one tap
+       index (run 001)
    * - R8
      - The top macros sat over partition 1's and 2's north pins.
      - major
      - Partition north pins are confined to the western 320 um, and the top
        macros sit over the eastern stretch.
-     - floorplan check in CI
+     - floorplan check on the placed top (passes, run 001)
    * - R9
      - ``A_BIST_EN`` changed while the memories were in use, and adaptation ran on
        March data.
      - major
      - The collar registers ``A_BIST_EN`` with both enables low around it, and the
        functional logic is idle in mbist and until ``rst_n`` after it.
-     - ``bist`` and ``mbist_traffic``, with an assertion in the collar
+     - ``bist``: BIST entered and left in mid-traffic, idle until ``rst_n``,
+       all 18 macros pass; the collar's assertion is live in every run (passes)
    * - R10
      - A ring reset during a write made the clk side write reset data, and a clk
        reset during a read returned stale data with OK status.
@@ -82,60 +90,68 @@ that covers it. The bench runs are those of the top-level testbench (``+test=``)
      - Held address, data and read data are never reset, and an access in
        flight ends with an error.
      - ``reset_clk`` and ``reset_ring`` at several offsets across the handshake
+       (pass)
    * - R11
      - The correlator ran only in sample slots, so a paused drive held back the
        update past 8,192 cycles.
      - major
      - Correlation runs on even cycles of a free-running parity.
-     - ``pause``: drive stopped after a block, and drive every 18 cycles
+     - ``pause``: drive stopped after a block, and ``slow``: drive every 18
+       cycles (pass)
    * - R12
      - SRAM inputs need up to 1.06 ns of hold at the slow corner.
      - major
      - Hold repair puts delay cells on SRAM inputs, and bit masks are tied off.
-     - timing at slow and fast corners after routing (not yet run)
+     - ``check-sram-lpc_path`` and ``check-sram-lpc_top``: hold on SRAM inputs
+       0.075 ns or more at the fast corner after routing, setup 0.86 ns or more
+       (pass)
    * - S1
      - The correlator used the FIR output as regressor, so from a centre-tap start
        it adapted tap 0, and from an all-zero set nothing.
      - blocker
      - The drive history stores the FIR input, and the gradient is
        e[n] conj(x[n-D-k]).
-     - reference model convergence study, and every tap check in the bench
+     - the reference model's convergence study (x: -78.7 dBFS, y: no
+       convergence), and every tap check in the bench
    * - S2
      - An asynchronously asserted ``rst_n`` changed SRAM pins inside their hold
        window, which could damage coefficients that must survive the reset.
      - major
      - Reset assertion is synchronized too. SRAM pin registers have no reset, and
        their enables fall at the first edge of the reset.
-     - ``reset_clk``: coefficients read back unchanged after a reset in
-       mid-traffic
+     - ``reset_clk``: outputs after a reset in mid-traffic still match the
+       loaded coefficients (passes)
    * - S3
      - After a gap in the drive the histories returned samples from before the
        gap, and the resulting block was still committed.
      - major
      - Blocks within 272 samples of a gap, drop, reset or BIST, or holding a gap,
        are correlated but not committed.
-     - ``pause``: a gap in mid-block, ``DISCARDS`` counts it and no tap changes
+     - ``discard``: a gap and a drop each discard their block, ``DISCARDS``
+       counts it and no commit follows (passes)
    * - S4
      - With a steady drive an update was almost always in progress, so writes to
        the set numbers were nearly always refused.
      - major
      - ``CTRL.ADAPT`` stops new captures, and ``STATUS.IDLE`` shows when the
        pending blocks are done.
-     - ``commit``: ADAPT cleared, IDLE, then a ``SETS`` write accepted with drive
-       running
+     - ``sets``: ADAPT cleared, IDLE, then a ``SETS`` write accepted with drive
+       running (passes)
    * - S5
      - The other domain's reset reached the ring node's running flops
        asynchronously and could leave it in an illegal state.
      - major
      - A catch flop and two ordinary synchronizer flops, reset only by the
        receiving domain, bring the foreign reset in.
-     - ``reset_clk`` and ``reset_ring``; crossings check at sign-off
+     - ``reset_clk`` and ``reset_ring`` (pass); the crossings check at both
+       levels (passes)
    * - S6
      - With the drive stopped, a waiting commit let the next block's updates
        overwrite the previous block's.
      - major
      - With no slot in progress the commit swaps the sets at once.
      - ``pause``: two blocks with the drive stopped, both updates accumulate
+       (passes)
 
 Points left open by the first review and settled here: the regressor is the FIR
 input (S1); DREF is a free setting from 0 to 255, which software sets to D plus
