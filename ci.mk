@@ -4,7 +4,7 @@
 # sign-off runs of both levels and the floorplan check.
 CI_DIR        := build/ci
 PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
-CI_FUNCTION   ?= lock,design,bench,mutants
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
 ci: ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan

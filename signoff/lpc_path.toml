@@ -1,10 +1,13 @@
 include = "signoff/lpc_path.limits.toml"
 design = "designs/lpc_path.json"
 
+[vars]
+final = "build/lpc_path/final"
+
 [files]
 synth = "build/lpc_path/synth/lpc_path.v"
-def = "build/lpc_path/final/lpc_path.def"
-gds = "build/lpc_path/final/lpc_path.gds"
+def = "$final/lpc_path.def"
+gds = "$final/lpc_path.gds"
 
 
 # SCAN
@@ -179,3 +182,8 @@ scheme = "qualified"
 from = ["u_ring_node.error_held", "u_ring_node.rdata_held"]
 to = ["u_ring_node.packet"]
 reason = "read data and error held on the clk side, sampled under the synchronized acknowledge"
+
+# DECKS
+# The extra rules run at a release only for blocks of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -1,10 +1,14 @@
 include = "signoff/lpc_top.limits.toml"
 design = "design.json"
 
+[vars]
+final = "build/lpc_top/final"
+partition = "build/lpc_path/final"
+
 [files]
 synth = "build/lpc_top/synth/lpc_top.v"
-def = "build/lpc_top/final/lpc_top.def"
-gds = "build/lpc_top/final/lpc_top.gds"
+def = "$final/lpc_top.def"
+gds = "$final/lpc_top.gds"
 
 
 # SCAN
@@ -35,9 +39,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # HARDENED PARTITION
 [[macro]]
 name = "lpc_path"
-lef = "build/lpc_path/final/lpc_path.lef"
-gds = "build/lpc_path/final/lpc_path.gds"
-lib = { slow = "build/lpc_path/final/lpc_path_slow.lib", typical = "build/lpc_path/final/lpc_path_typ.lib", fast = "build/lpc_path/final/lpc_path_fast.lib" }
+lef = "$partition/lpc_path.lef"
+gds = "$partition/lpc_path.gds"
+lib = { slow = "$partition/lpc_path_slow.lib", typical = "$partition/lpc_path_typ.lib", fast = "$partition/lpc_path_fast.lib" }
 
 # Scan shift keeps the functional port budgets at the shift period
 [[timing.port]]
@@ -144,3 +148,8 @@ scheme = "qualified"
 from = ["u_node0.error_held", "u_node0.rdata_held"]
 to = ["u_node0.packet"]
 reason = "read data and error held on the clk side, sampled under the synchronized acknowledge"
+
+# DECKS
+# The extra rules run at a release only for blocks of over 10,000 cells.
+[decks]
+extra_rules = false
