@@ -10,8 +10,11 @@ CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 ci: ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
-ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-$* -j $(THREADS)
+ci-function-lpc_path:
+	$(SIGNOFF) run signoff/lpc_path.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_path -j $(THREADS)
+
+ci-function-lpc_top:
+	$(SIGNOFF) run signoff/lpc_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_top -j $(THREADS)
 
 # Through detailed placement: the supply check needs cells on rows.
 ci-flow: synth
