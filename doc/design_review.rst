@@ -117,7 +117,7 @@ targets and runs.
      - An asynchronously asserted ``rst_n`` changed SRAM pins inside their hold
        window, which could damage coefficients that must survive the reset.
      - major
-     - Reset assertion is synchronized too. SRAM pin registers have no reset, and
+     - SRAM pin registers have no reset, so they change only on clock edges, and
        their enables fall at the first edge of the reset.
      - ``reset_clk``: outputs after a reset in mid-traffic still match the
        loaded coefficients (passes)

@@ -217,19 +217,21 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
 Each must be held low for at least 8 cycles of its own clock, with that clock
-running. Assertion and release are both synchronized in the top, so every
-register of a domain enters and leaves reset on a clock edge, the same edge in all
-four paths. If the port is high at edge *k*, the domain is out of reset from
-cycle *k* + 5; the reset ends there, and a ring packet whose first byte is at
-``ring_in`` in that cycle is served.
+running. Assertion reaches every register of the domain at once; release is
+synchronized in the top and reaches all four paths on the same edge. If the port
+is high at edge *k*, the domain is out of reset from cycle *k* + 5; the reset ends
+there, and a ring packet whose first byte is at ``ring_in`` in that cycle is
+served.
 
 ``rst_n`` alone:
 
 - corrected outputs stop, ``corP_valid`` is low, and drive samples are ignored;
 - captures, correlation and pending commits are abandoned, and the set numbers,
   shadow and working settings and the FIR's sample line return to their reset values;
-- coefficient, history and capture memories keep their contents, and the memory
-  enables fall at the first edge of the reset, so no memory is written by it;
+- coefficient, history and capture memories keep their contents: the registers
+  at the memory pins have no reset, so they change only on clock edges, and the
+  memory enables fall at the first edge of the reset, so no memory is written by
+  it;
 - BIST results are kept;
 - the ring keeps forwarding, and accesses to every node end with error until the
   ring side has seen the release, at most 6 ``ring_clk`` cycles after it.

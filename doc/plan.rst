@@ -157,12 +157,14 @@ The two clocks are asynchronous. Every crossing is a request and acknowledge
 handshake through synchronizer wrappers, with address, data and read data held in
 registers that only the handshake loads and that are never reset.
 
-``rst_n`` and ``ring_rst_n`` are synchronized at both edges in the top and then pass
-the control tree, so every register of a domain enters and leaves reset on one
-clock edge, the same in all four partitions. Synchronized assertion keeps the
-memories safe: the registers at the SRAM pins have no reset, their enables fall at
-the first edge of the reset, and no pin changes inside the macro's hold window. A
-foreign reset reaches a running domain through a catch flop and two ordinary
+``rst_n`` and ``ring_rst_n`` clear the top's synchronizer and the control tree at
+once, and their release passes the synchronizer and the tree on clock edges, so
+every register of a domain leaves reset on one edge, the same in all four
+partitions. The memories stay safe because the registers at the SRAM pins have no
+reset: they change only on clock edges, their enables fall at the first edge of
+the reset, and no pin changes inside the macro's hold window. Assertion at once
+also puts every register in reset from power-up, before the first clock edge. A
+foreign reset reaches a running domain only through a catch flop and two ordinary
 synchronizer flops. The test_mode bypass sits after the last tree stage, at each
 partition's reset pin, so in scan shift no tree flop can reset a partition.
 

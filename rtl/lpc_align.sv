@@ -67,9 +67,11 @@ module lpc_align (
     fb_sample <= fb_data;
   end
 
+  // The gate also opens in reset, so the line is cleared on clock edges even
+  // when the reset was already low at power-up.
   lpc_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (fb_shift),
+    .enable      (fb_shift | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );

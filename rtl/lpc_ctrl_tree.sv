@@ -61,18 +61,25 @@ module lpc_ctrl_tree #(
   logic             rst_stage1;
   logic [COPIES-1:0] rst_stage2;
 
-  lpc_reset_sync u_rst_sync (
+  lpc_reset_sync #(
+    .ASSERT_AT_ONCE (1'b1)
+  ) u_rst_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_released)
   );
 
-  // Plain flops, so that assertion also moves on clock edges.
-  always_ff @(posedge clk) begin
-    rst_stage1 <= rst_released;
-    for (int copy = 0; copy < COPIES; copy++) begin
-      rst_stage2[copy] <= rst_stage1;
+  // The port clears every stage at once, and release moves on clock edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_stage1 <= 1'b0;
+      rst_stage2 <= '0;
+    end else begin
+      rst_stage1 <= rst_released;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        rst_stage2[copy] <= rst_stage1;
+      end
     end
   end
 
@@ -90,17 +97,24 @@ module lpc_ctrl_tree #(
   logic             ring_stage1;
   logic [COPIES-1:0] ring_stage2;
 
-  lpc_reset_sync u_ring_rst_sync (
+  lpc_reset_sync #(
+    .ASSERT_AT_ONCE (1'b1)
+  ) u_ring_rst_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_released)
   );
 
-  always_ff @(posedge ring_clk) begin
-    ring_stage1 <= ring_released;
-    for (int copy = 0; copy < COPIES; copy++) begin
-      ring_stage2[copy] <= ring_stage1;
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_stage1 <= 1'b0;
+      ring_stage2 <= '0;
+    end else begin
+      ring_stage1 <= ring_released;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        ring_stage2[copy] <= ring_stage1;
+      end
     end
   end
 

@@ -122,9 +122,11 @@ module lpc_fir #(
     line_shift <= slot_start;
   end
 
+  // The gate also opens in reset, so the line is cleared on clock edges even
+  // when the reset was already low at power-up.
   lpc_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_shift),
+    .enable      (line_shift | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );

@@ -82,9 +82,11 @@ module lpc_top_regs #(
   end
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
+    // Open in reset too, so the word clears on clock edges even when the
+    // reset was already low at power-up.
     lpc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_write[word]),
+      .enable      (word_write[word] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[word])
     );
@@ -138,7 +140,7 @@ module lpc_top_regs #(
 
   lpc_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
