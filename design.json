@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=bist",
       "+test=reset_clk",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=ring_slow +clk_ns=110"
     ],
     "timescale": "1ns/1ps"
   },
@@ -79,7 +80,8 @@
   "model": "model/lpc_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "lpc_path"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
