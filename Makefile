@@ -197,8 +197,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # their own. One session for each corner, since with several corners loaded
 # the fast view takes the slow corner's clock-to-output.
 .PHONY: views-lpc_path
+# The flow has no rule of its own for 6_final.odb, which its finish step writes.
 views-lpc_path: build/lpc_path/flow/$(FLOW_VARIANT).started
-	$(call orfs,lpc_path) $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb
+	$(call orfs,lpc_path) $(if $(filter 6_final,$(VIEW_SOURCE)),finish,$(PARTITION_RESULTS)/$(VIEW_SOURCE).odb)
 	$(MAKE) $(PARTITION_RESULTS)/lpc_path_slow.lib
 
 $(PARTITION_RESULTS)/lpc_path_slow.lib: $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb constraints/lpc_path.sdc

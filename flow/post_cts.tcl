@@ -1,3 +1,8 @@
+# CLOCK BALANCE
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+    source $::env(CLOCK_BALANCE_TCL)
+}
+
 # PORT BUDGETS
 # The port delays count from the mean clock arrival at the registers, which
 # the constraints can take only once the tree is built, so they are read

@@ -208,3 +208,42 @@ foreach index [lsort -integer [array names chains]] {
     sweep $old
     puts "scan: chain $index of [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# PORT BUFFERS
+# Stitching joins the scan ports straight to the end flops, past the buffers
+# that port buffering put in before placement, so each chain gets a buffer
+# of its own at both ports. They are kept from removal by timing repair.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc buffer_at_port {block master port name} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+foreach index [lsort -integer [array names chains]] {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set first [[lindex $chains($index) 0] findITerm SCD]
+    set inst [buffer_at_port $block $port_buffer $scan_in "scan_in_buffer_$index"]
+    [$inst findITerm A] connect [$scan_in getNet]
+    $first disconnect
+    set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$inst findITerm X] connect $net
+    $first connect $net
+    $inst setDoNotTouch 1
+
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set inst [buffer_at_port $block $port_buffer $scan_out "scan_out_buffer_$index"]
+    [$inst findITerm A] connect [$scan_out getNet]
+    $scan_out disconnect
+    set net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$inst findITerm X] connect $net
+    $scan_out connect $net
+    $inst setDoNotTouch 1
+}
+puts "scan: [expr {2 * [array size chains]}] port buffers"

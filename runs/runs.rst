@@ -83,9 +83,53 @@ are estimates.
      - 0
      - 405,235
      - 41.7%
+   * - 005a
+     - ``lpc_path``
+     - GDS, views
+     - +0.687
+     - 0
+     - +0.069
+     - 2
+     - 0
+     - 395,955
+     - 54.7%
+   * - 005a
+     - ``lpc_top``
+     - GDS
+     - -0.025
+     - -0.025
+     - +0.100
+     - not kept
+     - 0
+     - 419,320
+     - 43.1%
+   * - 005b
+     - ``lpc_path``
+     - GDS, views
+     - +0.687
+     - 0
+     - +0.069
+     - 2
+     - 0
+     - 395,955
+     - 54.7%
+   * - 005b
+     - ``lpc_top``
+     - GDS
+     - +0.111
+     - 0
+     - +0.090
+     - 45
+     - 0
+     - 410,098
+     - 42.2%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
+
+From run 005 on, WNS, TNS and hold are sign-off's, over every mode, and the DRC
+count is that of sign-off's routing check. The partition of 005b is the layout
+of 005a with views written from an extraction with the LEF's via resistance.
 
 Records
 -------
@@ -94,6 +138,7 @@ Records
 - 002: the path partition to GDS
 - 003: congestion of the top under the reference history
 - 004: the top to GDS on the routed partition's views
+- 005: sign-off on both levels and its findings
 
 .. image:: lpc_path.png
    :alt: The routed path partition

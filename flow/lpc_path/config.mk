@@ -72,3 +72,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING AND FILL
 # Decap cells break the Metal1 spacing rule beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL REPORT
+# The final extraction, which the views and the flat timing read, takes
+# the technology LEF's via resistance.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/via_resistance.tcl

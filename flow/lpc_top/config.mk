@@ -62,11 +62,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 # channels, which then overflow.
 export PLACE_DENSITY = 0.80
 
+# Repair keeps a fifth of each slew and capacitance limit in hand, at
+# placement and again after routing. Sign-off's slow corner carries 12% more
+# wire capacitance than the flow's extraction.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # CLOCK TREE
 # The tree balances the top's registers against each partition's clock pin
 # and the insertion delay that its views give.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# The tree builder balances every clock pin of a partition with the largest
+# insertion delay of its view, that of clk, which left the top's ring_clk
+# registers 1 ns late. After the tree, delay buffers come out of their
+# branches until they meet the view's ring_clk insertion delay.
+export BALANCE_CLOCKS = ring_clk
+export BALANCE_VIEW = $(PARTITION_VIEWS)/lpc_path_slow.lib
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 
 # Timing repair waits for the port budgets, which count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -78,3 +92,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/via_resistance.tcl
