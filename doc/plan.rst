@@ -275,3 +275,23 @@ interface pin to its first register, and 3.01 ns from its output register to a
 ``cor_*`` pin, so those registers stand beside the south pins. Every minimum
 delay is 0. The budgets stand in the partition's sign-off configuration and in
 its constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that asserts each domain's reset at once
+(the last change to ``rtl/``). Synthesis of the frozen RTL gives 19,604 cells in
+the partition (19,303 without buffers, 311,218 um2 of standard cells) with
+``TAPS`` = 16, and 15,406 cells in the top's own logic (14,581 without buffers,
+285,500 um2). At 52% by the definition above, the outlines are:
+
+==========  ==========  ==========  ==============
+Level       Width (um)  Height (um) Area (um2)
+==========  ==========  ==========  ==============
+lpc_path    741.60      1,277.64    947,498
+lpc_top     3,137.76    1,568.70    4,922,205
+==========  ==========  ==========  ==============
+
+The top's outline follows from the row of partitions and the 2:1 shape, so it
+starts at 43.3%. Later RTL changes need a reason from a report, a review or a
+failing test.
