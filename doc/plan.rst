@@ -280,10 +280,11 @@ RTL freeze
 ----------
 
 The RTL is frozen as of the change that asserts each domain's reset at once
-(the last change to ``rtl/``). Synthesis of the frozen RTL gives 19,604 cells in
-the partition (19,303 without buffers, 311,218 um2 of standard cells) with
-``TAPS`` = 16, and 15,406 cells in the top's own logic (14,581 without buffers,
-285,500 um2). At 52% by the definition above, the outlines are:
+(the last change to ``rtl/``). Synthesis of the frozen RTL gives 19,627 cells in
+the partition (19,309 without buffers, 311,050 um2 of standard cells) with
+``TAPS`` = 16, and 15,451 cells in the top's own logic (14,673 without buffers,
+286,547 um2). The outlines were derived from the synthesis just before the freeze
+(19,604 and 15,406 cells), which the freeze changes by under 0.5%. At 52% by the definition above, the outlines are:
 
 ==========  ==========  ==========  ==============
 Level       Width (um)  Height (um) Area (um2)
