@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=bist",
       "+test=reset_clk",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=ring_slow +clk_ns=110"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_path0"

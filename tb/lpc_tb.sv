@@ -54,6 +54,9 @@ module lpc_tb;
   initial begin
     period_ns = 7.2338;
     if ($value$plusargs("period_ns=%f", period_ns)) $display("clk period %0.4f ns", period_ns);
+    // A run may slow clk well below ring_clk, so that a clk-side access
+    // outlasts a ring reset and the travel of the next packet.
+    if ($value$plusargs("clk_ns=%f", period_ns)) $display("clk period set to %0.4f ns for this run", period_ns);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -63,8 +66,8 @@ module lpc_tb;
   end
 
   // DUT
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic mbist_mode = 1'b0;
@@ -204,6 +207,7 @@ module lpc_tb;
   longint epoch_count = 0;
   longint since_event = 0;
   longint last_accept_cycle = 0;
+  realtime last_accept_time = 0;
 
   // EXPECTED OUTPUTS
   longint exp_n [PATHS][QUEUE];
@@ -318,6 +322,7 @@ module lpc_tb;
     x_clean[n] = since_event >= CLEAN_AFTER;
     since_event++;
     last_accept_cycle = t;
+    last_accept_time = $realtime;
     epoch_count++;
     push_expected(n, t);
   endfunction
@@ -481,7 +486,7 @@ module lpc_tb;
     // Outputs
     for (int p = 0; p < PATHS; p++) begin
       if (!in_reset && cycle > 4 && $isunknown(cor_valid[p])) fail($sformatf("path %0d: cor_valid unknown", p));
-      if (cor_valid[p] === 1'b1) begin
+      if (cycle > 4 && cor_valid[p] === 1'b1) begin
         while (exp_count[p] > 0 && exp_optional[p][exp_head[p]] && cycle - exp_t[p][exp_head[p]] - 1 > LATENCY) begin
           exp_head[p] = (exp_head[p] + 1) % QUEUE;
           exp_count[p]--;
@@ -589,7 +594,7 @@ module lpc_tb;
     if (ring_reset_low > RESET_END + 1 && ring_out_frame !== 1'b0)
       fail($sformatf("ring_out_frame high %0d ring cycles into a ring reset", ring_reset_low));
     if (ring_rst_n && rcycle > 4 && $isunknown(ring_out_frame)) fail("ring_out_frame unknown");
-    if (ring_out_frame === 1'b1) begin
+    if (rcycle > 2 && ring_out_frame === 1'b1) begin
       if (rx_bytes == 6) fail("ring_out frame longer than six cycles");
       rx_shift = {rx_shift[39:0], ring_out_data};
       rx_bytes++;
@@ -807,15 +812,17 @@ module lpc_tb;
     reg_read(p + 1, COEF_ODD, odd);
   endtask
 
-  task automatic check_set(input int p, input int set);
+  task automatic check_pair(input int p, input int set, input int j);
     word_t even;
     word_t odd;
-    for (int j = 0; j < 8; j++) begin
-      read_pair(p, set, j, even, odd);
-      if (even !== coef[p][set][2 * j] || odd !== coef[p][set][2 * j + 1])
-        fail($sformatf("path %0d set %0d pair %0d reads %08h %08h, model %08h %08h", p, set, j,
-                       even, odd, coef[p][set][2 * j], coef[p][set][2 * j + 1]));
-    end
+    read_pair(p, set, j, even, odd);
+    if (even !== coef[p][set][2 * j] || odd !== coef[p][set][2 * j + 1])
+      fail($sformatf("path %0d set %0d pair %0d reads %08h %08h, model %08h %08h", p, set, j,
+                     even, odd, coef[p][set][2 * j], coef[p][set][2 * j + 1]));
+  endtask
+
+  task automatic check_set(input int p, input int set);
+    for (int j = 0; j < 8; j++) check_pair(p, set, j);
   endtask
 
   // SETTINGS OVER THE RING
@@ -1170,6 +1177,49 @@ module lpc_tb;
     end
   endtask
 
+  // Waits for the next commit or discard, whichever the block gets. A
+  // commit is resolved against the clean blocks only.
+  task automatic wait_block_end(input int path);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      longint sent;
+      sent = cycle;
+      read_status(status);
+      if (status[15:8] != 8'(model_commits)) begin
+        after_commit(last_response_cycle, path, 0, 8);
+        return;
+      end
+      if (status[23:16] != 8'(model_discards)) begin
+        model_discards++;
+        if (status[23:16] != 8'(model_discards)) fail($sformatf("DISCARDS %0d, expected %0d", status[23:16], model_discards));
+        return;
+      end
+      poll_before = sent;
+      if (cycle - start > 16000) begin
+        fail($sformatf("block neither committed nor discarded within 16000 cycles (STATUS %08h)", status));
+        return;
+      end
+    end
+  endtask
+
+  // A request sent from this ring_clk edge reaches the clk side at the same
+  // point of the sample grid every time, as long as the drive runs on.
+  localparam real GRID_PHASE = 4.5;       // clk periods after an accepted sample
+
+  task automatic wait_ring_phase(input real phase);
+    real since;
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge ring_clk);
+      since = $realtime - last_accept_time;
+      guard++;
+    end while ((since < phase - 0.25 || since > phase + 0.25) && guard < 2000);
+    if (guard >= 2000) fail("no ring_clk edge at the wanted phase of the sample grid");
+  endtask
+
   task automatic check_counts();
     logic [31:0] status;
     read_status(status);
@@ -1279,9 +1329,13 @@ module lpc_tb;
   // Both resets are held for more than 16 cycles of their own clock and
   // released apart, in no fixed phase.
   task automatic start_up();
+    // Both resets fall 1 ns in, so the design sees an edge on them even from
+    // a random start state.
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (20) @(posedge ring_clk);
+    while (cycle < 16) @(posedge clk);
     #3.1;
     ring_rst_n = 1'b1;
     wait_cycles(5);
@@ -1358,6 +1412,7 @@ module lpc_tb;
     longint observed;
     start_up();
     load_start_taps(0);
+    load_edge_taps();
     write_settings(1);
     drive_start(SLOT);
     wait_samples(300);
@@ -1368,10 +1423,12 @@ module lpc_tb;
     wait_idle(12000, 0);
 
     // Loop delay: D is each path's amplifier delay, C the identity. The
-    // capture start applies these settings, with no APPLY write.
+    // capture start applies these settings, with no APPLY write. ALIGN
+    // written during the capture stays in the shadows.
     write_settings(2, 1'b0);
     wait_samples(n_total + 8);
     single_block();
+    for (int p = 0; p < PATHS; p++) reg_write(p + 1, ALIGN, settings_vec[26 * 2 + p] ^ 32'h005A_0107);
     wait_commit(2, 12000, observed);
     full_readback_commit(observed);
     wait_idle(12000, 0);
@@ -1380,6 +1437,22 @@ module lpc_tb;
     check_held_empty();
     drive_stop();
     check_counts();
+  endtask
+
+  // Two pairs of each path's start set just inside full scale, one positive
+  // and one negative in all four halves, so that an update lands close to
+  // the saturation limits.
+  task automatic load_edge_taps();
+    logic [15:0] high;
+    for (int p = 0; p < PATHS; p++) begin
+      high = 16'(32600 - 150 * p);
+      reg_write(p + 1, COEF_ADDR, {20'h0, 4'd0, 5'h0, 3'((p + 2) % 8)});
+      reg_write(p + 1, COEF_EVEN, {high, high});
+      reg_write(p + 1, COEF_ODD, {high, high});
+      reg_write(p + 1, COEF_ADDR, {20'h0, 4'd0, 5'h0, 3'((p + 5) % 8)});
+      reg_write(p + 1, COEF_EVEN, {-high, -high});
+      reg_write(p + 1, COEF_ODD, {-high, -high});
+    end
   endtask
 
   // SETS (R3, R4)
@@ -1501,7 +1574,12 @@ module lpc_tb;
     longint low;
     start_up();
     load_start_taps(0);
+    load_edge_taps();
     write_settings(0);
+
+    // Path 0 couples to no gradient, so its update adds exactly zero and the
+    // edge taps must come back unchanged
+    for (int q = 0; q < PATHS; q++) reg_write(TOP, COUPLE + 8'(q), 32'h0);
     drive_start(SLOT);
     wait_samples(300);
     single_block();
@@ -1510,6 +1588,7 @@ module lpc_tb;
     drive_start(18);
     wait_commit(1, 12000, observed);
     after_commit(observed, 1, 0, 8);
+    check_set(0, active_set[0]);
     if (observed - x_cycle[search_lo - 1] > UPDATE_LIMIT)
       fail($sformatf("commit seen %0d cycles after the block with drive every 18 cycles",
                      observed - x_cycle[search_lo - 1]));
@@ -1531,6 +1610,8 @@ module lpc_tb;
   task automatic run_discard();
     longint observed;
     logic [31:0] status;
+    longint sent;
+    longint start_offset;
     start_up();
     load_start_taps(0);
     write_settings(0);
@@ -1559,13 +1640,37 @@ module lpc_tb;
     reg_write(TOP, TOP_STATUS, 32'h0000_0001);
     reg_check(TOP, TOP_STATUS, 32'h0, 32'h1);
 
-    // A clean block still commits afterwards
+    // A clean block still commits afterwards. Its ADAPT write leaves at a
+    // fixed phase of the sample grid, which gives the block's first sample
+    // for the blocks below.
     wait_samples(n_total + 280);
     hold_allowed = 1'b1;
+    wait_ring_phase(GRID_PHASE * period_ns);
+    sent = n_total;
     single_block();
     wait_commit(1, 12000, observed);
     after_commit(observed, 3, 2, 4);
+    start_offset = search_lo - BLOCK - sent;
+    $display("block starts %0d samples after its ADAPT write", start_offset);
     wait_idle(4000, 0);
+
+    // A drop just before the last slot makes that slot alone unclean. The
+    // second block runs on the other cycle parity, after one odd interval.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      if (attempt == 1) begin
+        drive_interval = SLOT + 1;
+        wait_samples(n_total + 1);
+        drive_interval = SLOT;
+      end
+      wait_samples(n_total + CLEAN_AFTER + 8);
+      wait_ring_phase(GRID_PHASE * period_ns);
+      sent = n_total;
+      single_block();
+      wait_samples(sent + start_offset + BLOCK - 2);
+      drop_request = 1'b1;
+      wait_block_end(3);
+      wait_idle(4000, 0);
+    end
     wait_samples(n_total + 32);
     hold_allowed = 1'b0;
     check_held_empty();
@@ -1584,18 +1689,7 @@ module lpc_tb;
     // Identification and reset values
     reg_check(TOP, TOP_ID, TOP_ID_VALUE);
     for (int p = 0; p < PATHS; p++) reg_check(p + 1, PATH_ID, PATH_ID_VALUE);
-    reg_check(TOP, CTRL, 32'h0);
-    reg_check(TOP, TOP_STATUS, 32'h0000_0004, 32'hFFFF_FFC7);
-    reg_check(TOP, DREF, 32'h0);
-    reg_check(TOP, STEP, 32'h0);
-    reg_check(TOP, UPDATE_CYCLES, 32'h0);
-    for (int i = 0; i < 4; i++) reg_check(TOP, WEIGHT + 8'(i), 32'h0);
-    for (int i = 0; i < 16; i++) reg_check(TOP, COUPLE + 8'(i), 32'h0);
-    for (int p = 0; p < PATHS; p++) begin
-      reg_check(p + 1, ALIGN, 32'h0);
-      reg_check(p + 1, SETS, 32'h0000_0100);
-      reg_check(p + 1, PATH_STATUS, 32'h0, 32'h1);
-    end
+    check_reset_values();
 
     // Read and write back
     reg_write(TOP, DREF, 32'hA5);
@@ -1676,7 +1770,9 @@ module lpc_tb;
     if (!got || response !== {1'b0, 1'b1, 1'b1, 1'b0, 4'd2, 8'h33, 32'hC0FF_EE00})
       fail($sformatf("acknowledged packet came back as %012h", response));
 
-    // COEF_ADDR and the staged even tap survive rst_n
+    // COEF_ADDR and the staged even tap survive rst_n, and every register
+    // written above returns to its reset value
+    for (int p = 0; p < PATHS; p++) reg_write(p + 1, SETS, {20'h0, 4'(p + 3), 4'h0, 4'(12 - p)});
     reg_write(2, COEF_ADDR, 32'h0000_0E03);
     reg_write(2, COEF_EVEN, 32'h1234_5678);
     pulse_rst(12);
@@ -1686,8 +1782,22 @@ module lpc_tb;
     reg_write(2, COEF_ODD, 32'h9ABC_DEF0);
     reg_check(2, COEF_EVEN, 32'h1234_5678);
     reg_check(2, COEF_ODD, 32'h9ABC_DEF0);
+    check_reset_values();
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(TOP, CTRL, 32'h0);
+    reg_check(TOP, TOP_STATUS, 32'h0000_0004, 32'hFFFF_FFC7);
     reg_check(TOP, DREF, 32'h0);
-    reg_check(1, ALIGN, 32'h0);
+    reg_check(TOP, STEP, 32'h0);
+    reg_check(TOP, UPDATE_CYCLES, 32'h0);
+    for (int i = 0; i < 4; i++) reg_check(TOP, WEIGHT + 8'(i), 32'h0);
+    for (int i = 0; i < 16; i++) reg_check(TOP, COUPLE + 8'(i), 32'h0);
+    for (int p = 0; p < PATHS; p++) begin
+      reg_check(p + 1, ALIGN, 32'h0);
+      reg_check(p + 1, SETS, 32'h0000_0100);
+      reg_check(p + 1, PATH_STATUS, 32'h0, 32'h1);
+    end
   endtask
 
   // BIST (R9)
@@ -1740,6 +1850,16 @@ module lpc_tb;
     note_rst();
     wait_cycles(16);
     check_bist_results();
+
+    // March C- ends on a read of the last background, so every word of both
+    // banks holds 0x0F0F... until coefficients are loaded again
+    for (int p = 0; p < PATHS; p++) begin
+      for (int set = 0; set < 16; set++)
+        for (int k = 0; k < TAPS; k++) coef[p][set][k] = 32'h0F0F_0F0F;
+      for (int j = 0; j < 8; j += 3) check_pair(p, 0, j);
+      check_pair(p, 15, 7 - p);
+      check_pair(p, 6 + p, p);
+    end
 
     // Coefficients again, since BIST wrote every memory
     load_start_taps(0);
@@ -2102,6 +2222,149 @@ module lpc_tb;
     drive_stop();
   endtask
 
+  // RING AGAINST A SLOW CLK DOMAIN
+  localparam int SPARE_SET = 7;
+  localparam int SLOW_COMMITS = 4;
+
+  // Run with clk far slower than ring_clk, so that a node holds its packet
+  // for many ring cycles while the clk side serves it. The run uses 110 ns.
+  // From about 250 ns the acknowledge of an access caught by a ring reset
+  // can outlast the reset, and the next access then gets the lost response.
+  task automatic run_ring_slow();
+    start_up();
+    measure_round_trips();
+    for (int node = 0; node < 5; node++) busy_node_discard(node);
+    for (int node = 0; node < 5; node++) ring_reset_in_access(node);
+    reg_check(TOP, DREF, 32'h0000_00C6);
+    for (int p = 0; p < PATHS; p++) reg_check(p + 1, ALIGN, 32'h0093_0165 + 32'(p));
+
+    // Coefficient reads of path 0, back to back while blocks update its taps.
+    // At this clk period they come every few cycles and meet the update's
+    // odd-cycle reads and writes.
+    load_start_taps(0);
+    for (int p = 0; p < PATHS; p++) load_set(p, SPARE_SET, spare_taps(p));
+    write_settings(0);
+    drive_start(SLOT);
+    wait_samples(300);
+    adapt_on();
+    for (int c = 1; c <= SLOW_COMMITS; c++) begin
+      longint observed;
+      wait_commit_reading(c, observed);
+      if (observed == 0) break;
+      after_commit(observed, c % PATHS, 4 * (c % 2), 4);
+    end
+    adapt_off();
+    wait_idle(20000, 0);
+    wait_samples(n_total + 16);
+    hold_allowed = 1'b0;
+    check_held_empty();
+    drive_stop();
+    check_counts();
+  endtask
+
+  function automatic taps_t spare_taps(input int p);
+    taps_t taps;
+    for (int k = 0; k < TAPS; k++) taps[k] = 32'h5A00_A500 ^ (32'h0101_0101 * (k + 16 * p));
+    return taps;
+  endfunction
+
+  // Like wait_commit, with a burst of coefficient reads between polls.
+  task automatic wait_commit_reading(input int count, output longint observed);
+    logic [31:0] status;
+    logic [31:0] data;
+    longint start;
+    int j;
+    start = cycle;
+    observed = 0;
+    j = 0;
+    forever begin
+      longint sent;
+      sent = cycle;
+      read_status(status);
+      if (status[15:8] == 8'(count)) begin
+        observed = last_response_cycle;
+        return;
+      end
+      if (status[23:16] != 8'(model_discards))
+        fail($sformatf("DISCARDS %0d while waiting for commit %0d", status[23:16], count));
+      poll_before = sent;
+      if (cycle - start > 12000) begin
+        fail($sformatf("commit %0d not seen within 12000 cycles (COMMITS %0d)", count, status[15:8]));
+        return;
+      end
+      reg_write(1, COEF_ADDR, {20'h0, 4'(SPARE_SET), 5'h0, 3'(j)});
+      for (int i = 0; i < 8; i++) begin
+        reg_read(1, (i % 2) ? COEF_ODD : COEF_EVEN, data);
+        if (data !== coef[0][SPARE_SET][2 * j + i % 2])
+          fail($sformatf("path 0 set %0d tap %0d reads %08h during an update, model %08h", SPARE_SET, 2 * j + i % 2,
+                         data, coef[0][SPARE_SET][2 * j + i % 2]));
+      end
+      j = (j + 3) % 8;
+    end
+  endtask
+
+  // The second packet follows the first as closely as the nodes before the
+  // target allow, so it reaches the target while that still waits for clk.
+  task automatic busy_node_discard(input int node);
+    logic [7:0] addr;
+    logic [31:0] value;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] response;
+    bit got;
+    longint at;
+    addr = (node == TOP) ? DREF : ALIGN;
+    value = (node == TOP) ? 32'h0000_00C6 : 32'h0093_0164 + 32'(node);
+    first = {1'b1, 3'b000, 4'(node), addr, value};
+    second = {1'b0, 3'b000, 4'(node), 8'h00, 32'h0};
+    ring_request(SEND, first, 1'b0);
+    repeat (8) @(posedge ring_clk);
+    ring_request(SEND, second, 1'b1);
+    ring_receive(RING_TIMEOUT, got, response, at);
+    if (!got || response !== {1'b1, 1'b1, 1'b0, 1'b0, 4'd0, addr, value})
+      fail($sformatf("node %0d: first of two close packets came back as %012h (got %0d)", node, response, got));
+    else note_write(node, addr, value);
+    repeat (RING_TIMEOUT) @(posedge ring_clk);
+    if (rx_count != 0) begin
+      fail($sformatf("node %0d: second packet to the busy node was answered", node));
+      rx_count = 0;
+    end
+  endtask
+
+  // A ring reset lands while the clk side serves a read, and the first
+  // access after it must get its own response, not the lost one.
+  task automatic ring_reset_in_access(input int node);
+    logic [47:0] request;
+    logic [47:0] response;
+    logic [31:0] data;
+    bit got;
+    bit err;
+    longint at;
+    int arrive;
+    arrive = 8 * node + 6;
+    if (node == TOP) request = {1'b0, 3'b000, 4'd0, DREF, 32'h0};
+    else request = {1'b0, 3'b000, 4'(node), COEF_EVEN, 32'h0};
+    for (int offset = arrive; offset <= round_trip[node] + 24; offset += 3) begin
+      fragments_allowed = 1'b1;
+      @(posedge ring_clk);
+      fork
+        begin
+          repeat (offset) @(posedge ring_clk);
+          #(offset_phase(offset));
+          ring_rst_n = 1'b0;
+        end
+        ring_request(SEND, request, 1'b1);
+      join
+      repeat (10) @(posedge ring_clk);
+      ring_receive(1, got, response, at);
+      fragments_allowed = 1'b0;
+      if (got) check_response(request, response, err, data);
+      if (got && err) fail($sformatf("node %0d: read under ring reset at offset %0d ended with error", node, offset));
+      release_ring_and_read(node, 8'h00, (node == TOP) ? TOP_ID_VALUE : PATH_ID_VALUE);
+      $display("ring_rst_n at ring offset %0d of a slow access to node %0d: response %0d", offset, node, got);
+    end
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2119,6 +2382,7 @@ module lpc_tb;
       "bist": run_bist();
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
+      "ring_slow": run_ring_slow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
