@@ -105,14 +105,14 @@ reason = "request and acknowledge levels of node 0's handshake"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ctrl_tree.u_rst_sync.caught"]
-reason = "the clk domain's reset port, synchronized at both edges"
+to = ["u_ctrl_tree.u_rst_sync.caught", "u_ctrl_tree.u_rst_sync.meta", "u_ctrl_tree.u_rst_sync.released", "u_ctrl_tree.rst_stage1", "u_ctrl_tree.rst_stage2"]
+reason = "the clk domain's reset port clears the synchronizer and the tree at once, and its release passes them on clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ctrl_tree.u_ring_rst_sync.caught"]
-reason = "the ring domain's reset port, synchronized at both edges"
+to = ["u_ctrl_tree.u_ring_rst_sync.caught", "u_ctrl_tree.u_ring_rst_sync.meta", "u_ctrl_tree.u_ring_rst_sync.released", "u_ctrl_tree.ring_stage1", "u_ctrl_tree.ring_stage2"]
+reason = "the ring domain's reset port clears the synchronizer and the tree at once, and its release passes them on clock edges"
 
 # Each released reset also reaches the other domain's catch flop in node 0.
 [[crossing]]
