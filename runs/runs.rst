@@ -123,12 +123,33 @@ are estimates.
      - 0
      - 410,098
      - 42.2%
+   * - 006
+     - ``lpc_path``
+     - GDS, views
+     - +0.593
+     - 0
+     - +0.044
+     - 3
+     - 0
+     - 395,358
+     - 54.6%
+   * - 006
+     - ``lpc_top``
+     - GDS
+     - +0.168
+     - 0
+     - +0.090
+     - 38
+     - 0
+     - 408,509
+     - 42.1%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
 
 From run 005 on, WNS, TNS and hold are sign-off's, over every mode, and the DRC
-count is that of sign-off's routing check. The partition of 005b is the layout
+count is that of sign-off's routing check. Run 006 starts from the netlists of
+the frozen RTL. The partition of 005b is the layout
 of 005a with views written from an extraction with the LEF's via resistance.
 
 Records
@@ -139,6 +160,7 @@ Records
 - 003: congestion of the top under the reference history
 - 004: the top to GDS on the routed partition's views
 - 005: sign-off on both levels and its findings
+- 006: read registers at the SRAM pins
 
 .. image:: lpc_path.png
    :alt: The routed path partition
