@@ -153,3 +153,136 @@ reason = "read data and error held on the clk side, sampled under the synchroniz
 # The extra rules run at a release only for blocks of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# POWER
+# The top is fed at both ends of every TopMetal2 strap, at the west and east
+# die edges, where the chip's supply rings meet it (plan, Power).
+[power]
+sources.VDD = [
+    ["TopMetal2", 3.0, 45.36],
+    ["TopMetal2", 3134.76, 45.36],
+    ["TopMetal2", 3.0, 95.76],
+    ["TopMetal2", 3134.76, 95.76],
+    ["TopMetal2", 3.0, 146.16],
+    ["TopMetal2", 3134.76, 146.16],
+    ["TopMetal2", 3.0, 196.56],
+    ["TopMetal2", 3134.76, 196.56],
+    ["TopMetal2", 3.0, 246.96],
+    ["TopMetal2", 3134.76, 246.96],
+    ["TopMetal2", 3.0, 297.36],
+    ["TopMetal2", 3134.76, 297.36],
+    ["TopMetal2", 3.0, 347.76],
+    ["TopMetal2", 3134.76, 347.76],
+    ["TopMetal2", 3.0, 398.16],
+    ["TopMetal2", 3134.76, 398.16],
+    ["TopMetal2", 3.0, 448.56],
+    ["TopMetal2", 3134.76, 448.56],
+    ["TopMetal2", 3.0, 498.96],
+    ["TopMetal2", 3134.76, 498.96],
+    ["TopMetal2", 3.0, 549.36],
+    ["TopMetal2", 3134.76, 549.36],
+    ["TopMetal2", 3.0, 599.76],
+    ["TopMetal2", 3134.76, 599.76],
+    ["TopMetal2", 3.0, 650.16],
+    ["TopMetal2", 3134.76, 650.16],
+    ["TopMetal2", 3.0, 700.56],
+    ["TopMetal2", 3134.76, 700.56],
+    ["TopMetal2", 3.0, 750.96],
+    ["TopMetal2", 3134.76, 750.96],
+    ["TopMetal2", 3.0, 801.36],
+    ["TopMetal2", 3134.76, 801.36],
+    ["TopMetal2", 3.0, 851.76],
+    ["TopMetal2", 3134.76, 851.76],
+    ["TopMetal2", 3.0, 902.16],
+    ["TopMetal2", 3134.76, 902.16],
+    ["TopMetal2", 3.0, 952.56],
+    ["TopMetal2", 3134.76, 952.56],
+    ["TopMetal2", 3.0, 1002.96],
+    ["TopMetal2", 3134.76, 1002.96],
+    ["TopMetal2", 3.0, 1053.36],
+    ["TopMetal2", 3134.76, 1053.36],
+    ["TopMetal2", 3.0, 1103.76],
+    ["TopMetal2", 3134.76, 1103.76],
+    ["TopMetal2", 3.0, 1154.16],
+    ["TopMetal2", 3134.76, 1154.16],
+    ["TopMetal2", 3.0, 1204.56],
+    ["TopMetal2", 3134.76, 1204.56],
+    ["TopMetal2", 3.0, 1254.96],
+    ["TopMetal2", 3134.76, 1254.96],
+    ["TopMetal2", 3.0, 1305.36],
+    ["TopMetal2", 3134.76, 1305.36],
+    ["TopMetal2", 3.0, 1355.76],
+    ["TopMetal2", 3134.76, 1355.76],
+    ["TopMetal2", 3.0, 1406.16],
+    ["TopMetal2", 3134.76, 1406.16],
+    ["TopMetal2", 3.0, 1456.56],
+    ["TopMetal2", 3134.76, 1456.56],
+    ["TopMetal2", 3.0, 1506.96],
+    ["TopMetal2", 3134.76, 1506.96],
+    ["TopMetal2", 3.0, 1557.36],
+    ["TopMetal2", 3134.76, 1557.36],
+]
+sources.VSS = [
+    ["TopMetal2", 3.0, 20.16],
+    ["TopMetal2", 3134.76, 20.16],
+    ["TopMetal2", 3.0, 70.56],
+    ["TopMetal2", 3134.76, 70.56],
+    ["TopMetal2", 3.0, 120.96],
+    ["TopMetal2", 3134.76, 120.96],
+    ["TopMetal2", 3.0, 171.36],
+    ["TopMetal2", 3134.76, 171.36],
+    ["TopMetal2", 3.0, 221.76],
+    ["TopMetal2", 3134.76, 221.76],
+    ["TopMetal2", 3.0, 272.16],
+    ["TopMetal2", 3134.76, 272.16],
+    ["TopMetal2", 3.0, 322.56],
+    ["TopMetal2", 3134.76, 322.56],
+    ["TopMetal2", 3.0, 372.96],
+    ["TopMetal2", 3134.76, 372.96],
+    ["TopMetal2", 3.0, 423.36],
+    ["TopMetal2", 3134.76, 423.36],
+    ["TopMetal2", 3.0, 473.76],
+    ["TopMetal2", 3134.76, 473.76],
+    ["TopMetal2", 3.0, 524.16],
+    ["TopMetal2", 3134.76, 524.16],
+    ["TopMetal2", 3.0, 574.56],
+    ["TopMetal2", 3134.76, 574.56],
+    ["TopMetal2", 3.0, 624.96],
+    ["TopMetal2", 3134.76, 624.96],
+    ["TopMetal2", 3.0, 675.36],
+    ["TopMetal2", 3134.76, 675.36],
+    ["TopMetal2", 3.0, 725.76],
+    ["TopMetal2", 3134.76, 725.76],
+    ["TopMetal2", 3.0, 776.16],
+    ["TopMetal2", 3134.76, 776.16],
+    ["TopMetal2", 3.0, 826.56],
+    ["TopMetal2", 3134.76, 826.56],
+    ["TopMetal2", 3.0, 876.96],
+    ["TopMetal2", 3134.76, 876.96],
+    ["TopMetal2", 3.0, 927.36],
+    ["TopMetal2", 3134.76, 927.36],
+    ["TopMetal2", 3.0, 977.76],
+    ["TopMetal2", 3134.76, 977.76],
+    ["TopMetal2", 3.0, 1028.16],
+    ["TopMetal2", 3134.76, 1028.16],
+    ["TopMetal2", 3.0, 1078.56],
+    ["TopMetal2", 3134.76, 1078.56],
+    ["TopMetal2", 3.0, 1128.96],
+    ["TopMetal2", 3134.76, 1128.96],
+    ["TopMetal2", 3.0, 1179.36],
+    ["TopMetal2", 3134.76, 1179.36],
+    ["TopMetal2", 3.0, 1229.76],
+    ["TopMetal2", 3134.76, 1229.76],
+    ["TopMetal2", 3.0, 1280.16],
+    ["TopMetal2", 3134.76, 1280.16],
+    ["TopMetal2", 3.0, 1330.56],
+    ["TopMetal2", 3134.76, 1330.56],
+    ["TopMetal2", 3.0, 1380.96],
+    ["TopMetal2", 3134.76, 1380.96],
+    ["TopMetal2", 3.0, 1431.36],
+    ["TopMetal2", 3134.76, 1431.36],
+    ["TopMetal2", 3.0, 1481.76],
+    ["TopMetal2", 3134.76, 1481.76],
+    ["TopMetal2", 3.0, 1532.16],
+    ["TopMetal2", 3134.76, 1532.16],
+]
