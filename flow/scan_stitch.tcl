@@ -247,3 +247,6 @@ foreach index [lsort -integer [array names chains]] {
     $inst setDoNotTouch 1
 }
 puts "scan: [expr {2 * [array size chains]}] port buffers"
+
+# The new buffers join the supply nets like every other cell.
+global_connect

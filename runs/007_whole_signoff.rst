@@ -1,0 +1,77 @@
+Run 007: whole sign-off runs, the reset change and the partition's pass
+=======================================================================
+
+Whole runs of the sign-off command, every group and every mode, on copies of
+each level's final views (``-D final=...``), so that layout work could go on
+beside them.
+
+First whole run of the partition (layout of 005)
+------------------------------------------------
+
+::
+
+    FAIL  gatesim   0 of 20 items passed
+          fail synth/test=workload: fails from ones: %Error: lpc_error.sv:292:
+          Assertion failed in lpc_tb.dut.u_error.slot_before_next
+          fail synth/test=registers: fails from seed1, ones: BENCH FAIL node 0
+          address 09 reads 0b71c2c6, expected 00000000
+    FAIL  mutants   23 of 30 caught (76.667 %, at least 85)
+    SIGNOFF FAIL lpc_path: 26 passed; failed: mutants, gatesim, record
+
+Everything else passed: DRC and LVS, power (28.9 mW) and IR drop (0.05%).
+
+Diagnosis. Gate-level runs start from all ones and from random states. Reset
+assertion then still moved on clock edges through the synchronizer and the
+control tree, so for four cycles the logic ran from its power-up state, and an
+assertion of the top saw a sample slot that the power-up state had made. The
+second fault: the top's settings registers sit behind clock gates that are closed
+in reset, and where the reset net was already low at power-up no edge ever
+cleared them in simulation.
+
+Fix. Each domain's reset now clears the synchronizer and the tree at once and is
+released on clock edges; the SRAM pin registers keep no reset, so the memories are
+still safe (review finding S2). The reset-cleared clock gates also open in reset.
+The bench starts both resets with an edge and judges outputs only once reset has
+acted. All runs pass from eight random starts and from all ones. New bench tests
+(register reset values, settings applied only at apply, saturation pairs, memory
+words after BIST, a slow-clock ring run) raised the partition's mutants to 26 of
+30.
+
+Final whole run of the partition (layout of 006)
+------------------------------------------------
+
+::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lpc_path: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+===============================  ===============
+Figure                           Value
+===============================  ===============
+setup slack (worst mode, slow)   +0.593 ns
+hold slack (worst mode, fast)    +0.044 ns
+power, workload                  28.5 mW
+static IR drop                   0.060%
+clock latency, skew              1.875 ns, 0.151 ns
+placed cells                     23,823
+coverage, lines and branches     99.7%, 98.3%
+===============================  ===============
+
+The decks ran without the kit's extra rules, as a release of over 10,000 cells
+does. The IR drop is fed at the partition's own TopMetal1 pins; the top's share
+is measured at the top.
+
+Top
+---
+
+The whole run of the top on the layout built after the reset change (before
+006) passed every group that had
+finished before it was stopped for the final layout, gate-level simulation, IR
+drop and all timing included; its mutants stood at 25 of 30. With the grid fed at
+both ends of every TopMetal2 strap, as the plan places the feed points, the top
+dropped 0.361% (4.3 mV) at 139 mW, of which 115 mW are the four partitions.
