@@ -67,8 +67,8 @@ targets and runs.
      - Holding all 64 gradients for the cross-path update took 3,072 scan flops.
      - major
      - The update consumes one tap index's gradients as they arrive.
-     - the top synthesizes to 15,389 cells, of which the update holds one tap
-       index (run 001)
+     - the top synthesizes to 15,451 cells, of which the update holds one tap
+       index (synthesis report of the frozen RTL)
    * - R8
      - The top macros sat over partition 1's and 2's north pins.
      - major
