@@ -75,3 +75,37 @@ finished before it was stopped for the final layout, gate-level simulation, IR
 drop and all timing included; its mutants stood at 25 of 30. With the grid fed at
 both ends of every TopMetal2 strap, as the plan places the feed points, the top
 dropped 0.361% (4.3 mV) at 139 mW, of which 115 mW are the four partitions.
+
+Final whole run of the top (layout of 006)
+------------------------------------------
+
+::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  gatesim      22 of 22 items passed
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF OPEN lpc_top (not signed off): 29 passed; open: mutants
+
+===============================  ===============
+Figure                           Value
+===============================  ===============
+setup slack (worst mode, slow)   +0.168 ns
+hold slack (worst mode, fast)    +0.090 ns
+power, workload, all levels      139.1 mW
+static IR drop, edge feeds       0.378%
+placed cells over all levels     91,877
+coverage, lines and branches     99.6%, 98.1%
+===============================  ===============
+
+The five surviving mutants of the top change nothing at the ports: read data
+zeroed on an error that the ring node zeroes anyway, one capture write and one
+BIST operation at the first reset edge that are rewritten before use, a BIST
+completion flag that every path into its reader clears, and BIST reads skipped in
+one path, which fault-free memory models cannot expose. They stay listed.
+
+The whole runs were made on commit 733020a. The commit after it joins the scan
+port buffers to the supply nets at placement, which the later flow stages had
+already done, so the routed layouts are the same.

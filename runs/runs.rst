@@ -143,6 +143,26 @@ are estimates.
      - 0
      - 408,509
      - 42.1%
+   * - 007
+     - ``lpc_path``
+     - whole sign-off, PASS
+     - +0.593
+     - 0
+     - +0.044
+     - 3
+     - 0
+     - 395,358
+     - 54.6%
+   * - 007
+     - ``lpc_top``
+     - whole sign-off, open on mutants
+     - +0.168
+     - 0
+     - +0.090
+     - 38
+     - 0
+     - 408,509
+     - 42.1%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -161,6 +181,7 @@ Records
 - 004: the top to GDS on the routed partition's views
 - 005: sign-off on both levels and its findings
 - 006: read registers at the SRAM pins
+- 007: whole sign-off runs, the reset change and the partition's pass
 
 .. image:: lpc_path.png
    :alt: The routed path partition
