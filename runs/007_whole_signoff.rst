@@ -108,4 +108,4 @@ one path, which fault-free memory models cannot expose. They stay listed.
 
 The whole runs were made on commit 733020a. The commit after it joins the scan
 port buffers to the supply nets at placement, which the later flow stages had
-already done, so the routed layouts are the same.
+already done on these layouts; the layouts were not built again after it.
