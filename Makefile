@@ -224,9 +224,14 @@ handoff-views: views-lpc_path
 picture-lpc_top: handoff-views
 
 # SIGN-OFF
+# Every level and every own check runs, and the target fails at the end if
+# any of them failed.
 signoff: handoff
-	$(SIGNOFF) run signoff/lpc_path.toml
-	$(SIGNOFF) run signoff/lpc_top.toml
+	status=0; \
+	$(SIGNOFF) run signoff/lpc_path.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/lpc_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean: $(LEVELS:%=clean-%)
 
