@@ -109,3 +109,21 @@ one path, which fault-free memory models cannot expose. They stay listed.
 The whole runs were made on commit 733020a. The commit after it joins the scan
 port buffers to the supply nets at placement, which the later flow stages had
 already done on these layouts; the layouts were not built again after it.
+
+Own checks on the final layouts
+-------------------------------
+
+``make checks`` on the layouts of 006::
+
+    scan: PASS, 8 chains                (partition, 425 to 426 flops, 81 on ring_clk)
+    scan: PASS, 40 chains               (top, 0011 flush through every chain)
+    RESET_X PASS: 1347 samples of 125 control signals
+    sram_slack lpc_path: PASS, worst setup 1.686 ns
+    sram_slack lpc_top: PASS, worst setup 1.579 ns
+    flat_timing func slow: PASS, worst setup slack 0.576 ns
+    flat_timing mbist slow: PASS, worst setup slack 0.576 ns
+    flat_timing shift slow: PASS, worst setup slack 26.889 ns
+    flat_timing func fast: PASS, worst hold slack 0.058 ns   (shift and mbist alike)
+
+Flat timing read the flow's extraction of each level, one SPEF a level with the
+corner's capacitance scaling, not sign-off's own extraction.
