@@ -125,5 +125,5 @@ Own checks on the final layouts
     flat_timing shift slow: PASS, worst setup slack 26.889 ns
     flat_timing func fast: PASS, worst hold slack 0.058 ns   (shift and mbist alike)
 
-Flat timing read the flow's extraction of each level, one SPEF a level with the
-corner's capacitance scaling, not sign-off's own extraction.
+Flat timing read the flow's single extraction of each level for both corners,
+not sign-off's own extraction with its corner scaling.
