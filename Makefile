@@ -167,6 +167,9 @@ handoff-$(1): final-$(1)
 	mkdir -p build/$(1)/final
 	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.def build/$(1)/final/$(1).def
 	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.gds build/$(1)/final/$(1).gds
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.v build/$(1)/final/$(1).v
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.spef build/$(1)/final/$(1).spef
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.sdc build/$(1)/final/$(1).sdc
 
 # PICTURE OF $(1)
 .PHONY: picture-$(1)
