@@ -108,7 +108,8 @@ one path, which fault-free memory models cannot expose. They stay listed.
 
 The whole runs were made on commit 733020a. The commit after it joins the scan
 port buffers to the supply nets at placement, which the later flow stages had
-already done on these layouts; the layouts were not built again after it.
+already done. Both levels were built again from their netlists after it, at 8
+threads, and the final DEF of each level came out byte for byte the same.
 
 Own checks on the final layouts
 -------------------------------
