@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 950000

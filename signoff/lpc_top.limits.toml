@@ -81,3 +81,8 @@ max = 8192
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# Outline at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4820000
