@@ -72,7 +72,8 @@ targets and runs.
    * - R8
      - The top macros sat over partition 1's and 2's north pins.
      - major
-     - Partition north pins are confined to the western 320 um, and the top
+     - Partition north pins are confined to a western stretch (320 um at
+       first, 240.96 um since the outlines were redrawn at 52%), and the top
        macros sit over the eastern stretch.
      - floorplan check on the placed top (passes, run 001)
    * - R9
@@ -157,3 +158,90 @@ Points left open by the first review and settled here: the regressor is the FIR
 input (S1); DREF is a free setting from 0 to 255, which software sets to D plus
 the FIR and loop latency in samples; software calibrates D, FD, MU and DREF from
 the committed taps, whose peak position shows the residual delay.
+
+Review of the outlines at 52%
+-----------------------------
+
+The outlines were redrawn so that both levels start at 52%. The partition's north
+pins, which had been held within a western 320 um, were held within the 240.96 um
+that they need, and the generator chose a partition of 730.56 x 1,296.54 um and a
+top of 3,092.16 x 1,546.02 um with a 192.8 um north band. A fresh review of that
+floorplan and the power plan against the requirements worked the pins, the band,
+the channels, the port budgets and the grid through with numbers. Its findings
+and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The band no longer holds the top's logic. After the two macros and all
+       halos, 449,964 um2 (75.7% of the band) is left for cells, and the
+       earlier routed top had 378,184 um2 of cells in its band, so the band
+       would be 84% full against a placement density of 0.80. The 52.4% counts
+       116,481 um2 of channels and margins that carry soft blockages. The top's
+       flow on that outline put twice the logic into the south strip, and global
+       routing stopped with 22,144 tracks of overflow, most of it vertical in
+       the channels.
+     - major
+     - The channels and the west margin are made plain (20.16 um, the two
+       halos) and the south strip 8 rows. The generator then keeps a partition
+       of 750.24 x 1,262.52 um at 52.0% and the same top die at 52.4%, with a
+       238.1 um band whose free area the placed cells fill to about 65%. It
+       refuses outlines whose row of partitions leaves an east margin.
+     - Top global route on the new outline: 6 tracks of overflow, setup
+       +0.58 ns, hold +0.10 ns (run 008)
+   * - F2
+     - Under the top macros the 192.8 um band left a 71.8 um gap with 342
+       horizontal tracks, where the earlier route carried 376 wires under the
+       reference history and 382 under the error capture.
+     - major
+     - The 238.1 um band of F1 leaves a gap of 117.2 um (about 560 tracks on
+       Metal3 and Metal5).
+     - Same run: the tightest area, at partition 0's north-east corner, is at
+       117% of what detailed routing can fill, and detailed routing ends
+       without a violation (run 008)
+   * - F3
+     - The 1.0 ns interface budgets leave 0.41 ns, 300 um of wire, between the
+       top's registers and the partition pins, but nothing keeps those
+       registers beside the pins. In the earlier routed top they lay up to
+       944 um away.
+     - minor
+     - The budgets stay as they are, because the partition uses a small part of
+       its share. Flat timing on sign-off's extraction is the check, and the
+       port budget script reports, for each group, the delay used on either
+       side against the budget.
+     - Flat timing and port budgets on the final layouts (run 008)
+   * - F4
+     - Partition 3's ``ring_out_*`` pins reach the top's ring outputs at the
+       east end of the north edge over about 700 um on the new outline, while
+       the partition's 10.0 ns budget leaves 0.8 ns (585 um) for that wire.
+     - minor
+     - The real partition path is far inside its budget, so the assembled path
+       closes. Flat timing is the check.
+     - Flat timing on the final layouts (run 008)
+   * - F5
+     - The plan gives the 1,100 um ring wire between north pins as 1.2 ns, but
+       at 0.41 ns for 300 um it is 1.50 ns, which leaves 0.02 ns of the 11.5 ns
+       input budget. The real wire is about 770 um.
+     - note
+     - The Port budgets section gives 1.50 ns.
+     - Flat timing on the final layouts (run 008)
+   * - F6
+     - Where partition 3 ends one site short of the core, the generator wrote a
+       soft blockage one site wide east of it.
+     - note
+     - Margins narrower than half a channel get no blockage.
+     - Floorplan check (run 008)
+
+Cases that held: every pin fits at its pitch, layer and edge; the top's south pins
+stand under the partitions' pins in the required order; the top's north pins keep
+clear of both top macros; the ring between partitions, the drive tree and the
+straight ``cor_*`` and ``fb_*`` wires meet their budgets; the partition's straps
+meet a top TopMetal2 strap every 50.4 um whatever its height; and the IR drop,
+scaled from the earlier figures, comes to about 0.45% of the 3% limit.

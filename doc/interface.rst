@@ -352,7 +352,7 @@ A drive sample is at the partition's ``drv_*`` pins 3 cycles after it is at the
 top's pins, and ``cor_valid`` is high 16 cycles after that (18 edges in all from
 the drive-input register). ``cor_*`` go to the top's pins with no register between.
 
-North edge, within the western 320 um:
+North edge, within the western 240.96 um (227 pins at 0.96 um with 12 um at each end):
 
 ==========================  ====  ================================================
 Port                        Dir   Description

@@ -38,13 +38,16 @@ TOP_ROLES = {
 SOUTH_STRIP = 30.24          # port registers under the banks
 MACRO_GAP = 11.34            # bank top to history bottom
 BAND_MIN = 150.0             # alignment, correlator and ring node
-NORTH_PIN_SPAN = 320.0       # western stretch that holds the north pins
 PIN_MARGIN = 12.0            # pins kept off the die corners
 
 # TOP SIZES
-TOP_SOUTH_STRIP = 11 * ROW_HEIGHT
-TOP_WEST_MARGIN = 84 * SITE_WIDTH
-TOP_CHANNEL = 83 * SITE_WIDTH
+# The channels and the west margin are plain: the partitions' halos and the
+# core inset, with room only for repeaters along the west edge. Placeable
+# area there would count toward the top's utilization but lie far from the
+# logic, which belongs in the north band.
+TOP_SOUTH_STRIP = 8 * ROW_HEIGHT
+TOP_WEST_MARGIN = 42 * SITE_WIDTH
+TOP_CHANNEL = 42 * SITE_WIDTH
 TOP_NORTH_BAND_MIN = 47 * ROW_HEIGHT
 
 # POWER GRID
@@ -313,10 +316,8 @@ def partition_blocks(core, masters, halo, roles):
     return blocks, band
 
 
-def partition_pins(die_width, die_height, blocks, halo):
-    south = (["drv_valid"] + bus("drv_data", 32) + ["cor_valid"] + bus("cor_data", 32)
-             + ["fb_valid"] + bus("fb_data", 24))
-    north = (["ring_in_frame"] + bus("ring_in_data", 8) + ["ring_clk", "ring_rst_n"]
+def north_pins():
+    return (["ring_in_frame"] + bus("ring_in_data", 8) + ["ring_clk", "ring_rst_n"]
              + ["ring_out_frame"] + bus("ring_out_data", 8)
              + bus("scan_in", 8) + bus("scan_out", 8) + ["test_mode", "scan_en", "mbist_mode"]
              + ["clk", "rst_n", "blk_start", "blk_apply", "blk_commit"]
@@ -327,11 +328,23 @@ def partition_pins(die_width, die_height, blocks, halo):
              + bus("err_data", 32)
              + ["grad_valid"] + bus("grad_data", 48)
              + ["afb_valid", "afb_mark"] + bus("afb_data", 32))
+
+
+def north_pin_span():
+    # The western stretch of the north edge that holds the north pins: no
+    # wider than the pins at their pitch, with a margin at both ends.
+    return snap_up((len(north_pins()) - 1) * PIN_PITCH + 2 * PIN_MARGIN, SITE_WIDTH)
+
+
+def partition_pins(die_width, die_height, blocks, halo):
+    south = (["drv_valid"] + bus("drv_data", 32) + ["cor_valid"] + bus("cor_data", 32)
+             + ["fb_valid"] + bus("fb_data", 24))
+    north = north_pins()
     banks = [b["box"] for b in blocks if b["role"] in ("bank_a", "bank_b")]
     south_low = max(box[2] for box in banks if box[0] < die_width / 2) + halo + PIN_MARGIN
     south_high = min(box[0] for box in banks if box[0] > die_width / 2) - halo - PIN_MARGIN
     pins = spread(south, "S", south_low, south_high, 0.0)
-    pins += spread(north, "N", PIN_MARGIN, NORTH_PIN_SPAN - PIN_MARGIN, die_height,
+    pins += spread(north, "N", PIN_MARGIN, north_pin_span() - PIN_MARGIN, die_height,
                    pitch=PIN_PITCH)
     return pins
 
@@ -353,7 +366,7 @@ def size_partition(cells, masters, halo, roles, top_cells):
     ram = masters[SRAM_256X32]
     bank_height = oriented_size(bank, orientation_for(bank, "E"))[1]
     # The capture stays east of the stretch that holds the north pins.
-    min_sites = int((NORTH_PIN_SPAN - CORE_INSET_X + ram["width"]) / SITE_WIDTH) + 1
+    min_sites = int((north_pin_span() - CORE_INSET_X + ram["width"]) / SITE_WIDTH) + 1
     min_height = SOUTH_STRIP + bank_height + MACRO_GAP + 2 * ram["height"] + BAND_MIN + 2 * halo
 
     def layout(rows, sites):
@@ -379,15 +392,23 @@ def size_partition(cells, masters, halo, roles, top_cells):
         if band < BAND_MIN:
             continue
         die = (round(core[2] + CORE_INSET_X, 4), round(core[3] + CORE_INSET_Y, 4))
-        score = abs(size_top(die, top_cells, masters, halo, None)["utilization"] - UTILIZATION)
+        top = size_top(die, top_cells, masters, halo, None)
+        # The row of partitions must fill the top's width. Where the band's
+        # floor sets the height instead, the top gets an east margin that
+        # counts as placeable but lies far from all the logic.
+        if top["east_margin"] > TOP_WEST_MARGIN + 1e-6:
+            continue
+        # Nearest the target first, to a tenth of a percent, then the wider
+        # north band, which is the top's tightest routing.
+        score = (round(abs(top["utilization"] - UTILIZATION), 3), -top["north_band"])
         candidates.append((area / free, score, core, die, blocks, free))
         if low == min_sites:
             break
     if not candidates:
         fail("no partition outline fits the macros")
 
-    # The partition's own utilization comes first. Where the macros set the
-    # width, the shortest outline comes nearest to it.
+    # The partition's own utilization comes first; among the outlines that
+    # reach it, the one that brings the top nearest to it.
     full = [c for c in candidates if c[0] >= UTILIZATION - 0.005]
     if full:
         choice = min(full, key=lambda c: c[1])
@@ -446,6 +467,7 @@ def size_top(partition_die, cells, masters, halo, roles):
         "cell_area": round(area, 1), "placeable_area": round(free, 1),
         "utilization": round(area / free, 4),
         "north_band": round(core[3] - blocks[0]["box"][3], 2),
+        "east_margin": round(core[2] - blocks[3]["box"][2], 2),
         "channels": top_channels(core, blocks[:4]),
     }
 
@@ -455,7 +477,7 @@ def top_channels(core, paths):
     low, high = paths[0]["box"][1], paths[0]["box"][3]
     edges = [core[0]] + [x for path in paths for x in (path["box"][0], path["box"][2])] + [core[2]]
     return [(round(left, 4), low, round(right, 4), high)
-            for left, right in zip(edges[0::2], edges[1::2]) if right - left > SITE_WIDTH]
+            for left, right in zip(edges[0::2], edges[1::2]) if right - left > TOP_CHANNEL / 2]
 
 
 def top_pins(top, partition):

@@ -12,7 +12,6 @@ import floorplan  # noqa: E402
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 MAX_CHAIN = 600
-NORTH_PIN_SPAN = 320.0
 TOP_ASPECT = 2.0
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = {"lpc_path": "TopMetal1", "lpc_top": "TopMetal2"}
@@ -210,14 +209,10 @@ def main():
     free = (core[2] - core[0]) * (core[3] - core[1]) - floorplan.union_area(halo_boxes)
     start_area = floorplan.cell_area(floorplan.read_netlist(arguments.netlist, masters), masters)
     utilization = start_area / free
-    if level == "lpc_path":
-        ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-        target = f"target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}"
-    else:
-        # The top's outline follows from the row of partitions, so its
-        # utilization may only fall short of the target.
-        ok = utilization <= UTILIZATION + UTILIZATION_TOLERANCE
-        target = f"at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%"
+    # Both levels start at the target: the partition by its outline, the top
+    # by the partition's shape, which the floorplan generator chooses for it.
+    ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+    target = f"target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}"
     report.check("utilization at the start", ok,
                  f"{100 * utilization:.1f}% ({start_area:.0f} um2 of cells with scan flops over "
                  f"{free:.0f} um2 free of macros and halos; {target})")
@@ -279,8 +274,8 @@ def main():
                  f", first difference at {next((i for i, (a, b) in enumerate(zip(south, expected)) if a != b), min(len(south), len(expected)))}"))
     north = sorted((n for n, s in sides.items() if s == "N"), key=pin_x)
     if level == "lpc_path":
-        far = [n for n in north if pin_x(n) - x0 > NORTH_PIN_SPAN]
-        report.check("north pins within the western 320 um", not far,
+        far = [n for n in north if pin_x(n) - x0 > floorplan.north_pin_span()]
+        report.check(f"north pins within the western {floorplan.north_pin_span():.0f} um", not far,
                      f"{len(north)} north pins, easternmost at {max(map(pin_x, north)) - x0:.1f} um")
     else:
         ring_in = {n for n in north if n.startswith("ring_in_")}
