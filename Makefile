@@ -18,7 +18,10 @@ SIGNOFF      ?= signoff
 LEVELS       := lpc_path lpc_top
 NETLISTS     := $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 THREADS      ?= 4
-FLOW_VARIANT ?= base
+# Each level's results stand under a variant of its own, so that an
+# experiment on the top leaves the partition's layout alone.
+lpc_path_VARIANT ?= base
+lpc_top_VARIANT  ?= base
 
 # SOURCES
 RTL_ALL := $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
@@ -31,7 +34,7 @@ lpc_path_CLOCKS   := clk ring_clk
 lpc_top_CLOCKS    := clk ring_clk
 
 # The partition's results, with the views that the top's flow reads
-PARTITION_RESULTS := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
+PARTITION_RESULTS := build/lpc_path/eco/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
 VIEW_SOURCE       ?= 6_final
 
 .PHONY: all synth equiv place route final signoff clean FORCE
@@ -62,19 +65,19 @@ define orfs
 $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=build/$(1)/flow \
-    FLOW_VARIANT=$(FLOW_VARIANT) \
+    FLOW_VARIANT=$($(1)_VARIANT) \
     OPENROAD_EXE=$(PNR_EXE) \
     NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v \
     PARTITION_RESULTS=$(PARTITION_RESULTS) \
-    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)/1_2_yosys.v \
-    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)/1_2_yosys.sdc
+    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.v \
+    -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.sdc
 endef
 
 # A level's layout depends on its settings and on the scripts that they
 # name, so a script that only the other level reads leaves it alone.
-level_flow_files = flow/$(1)/config.mk \
-    $(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' flow/$(1)/config.mk))
+level_flow_files = flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk) \
+    $(filter-out %/,$(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' flow/$(1)/config.mk)))
 
 define level_rules
 # SYNTHESIS OF $(1)
@@ -123,26 +126,26 @@ equiv-$(1): build/$(1)/synth/$(1).v
 
 # LAYOUT OF $(1)
 # The partition's floorplan follows from both netlists.
-build/$(1)/flow/$$(FLOW_VARIANT).sha: $$(NETLISTS) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
+build/$(1)/flow/$$($(1)_VARIANT).sha: $$(NETLISTS) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
 	$$(call stamp,$$(NETLISTS) constraints/$(1).sdc tools/tools.mk \
 	    $$(call level_flow_files,$(1)) \
 	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
-	    $$(FLOW_VARIANT))
+	    $$($(1)_VARIANT))
 
-build/$(1)/flow/$$(FLOW_VARIANT).started: build/$(1)/flow/$$(FLOW_VARIANT).sha
-	rm -rf $$(foreach folder,results logs reports objects,build/$(1)/flow/$$(folder)/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT))
-	mkdir -p build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)
-	cp build/$(1)/synth/$(1).v build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/1_2_yosys.v
-	cp constraints/$(1).sdc build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/1_2_yosys.sdc
+build/$(1)/flow/$$($(1)_VARIANT).started: build/$(1)/flow/$$($(1)_VARIANT).sha
+	rm -rf $$(foreach folder,results logs reports objects,build/$(1)/flow/$$(folder)/$$(PLATFORM)/$(1)/$$($(1)_VARIANT))
+	mkdir -p build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)
+	cp build/$(1)/synth/$(1).v build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/1_2_yosys.v
+	cp constraints/$(1).sdc build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/1_2_yosys.sdc
 	touch $$@
 
-orfs-$(1)-%: build/$(1)/flow/$$(FLOW_VARIANT).started
+orfs-$(1)-%: build/$(1)/flow/$$($(1)_VARIANT).started
 	$$(call orfs,$(1)) $$*
 
 .PHONY: floorplan-$(1) place-gp-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 floorplan-$(1): orfs-$(1)-floorplan
-place-gp-$(1): build/$(1)/flow/$$(FLOW_VARIANT).started
-	$$(call orfs,$(1)) build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/3_3_place_gp.odb
+place-gp-$(1): build/$(1)/flow/$$($(1)_VARIANT).started
+	$$(call orfs,$(1)) build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/3_3_place_gp.odb
 place-$(1): orfs-$(1)-place
 cts-$(1): orfs-$(1)-cts
 route-$(1): orfs-$(1)-route
@@ -153,23 +156,51 @@ final-$(1): orfs-$(1)-finish
 check-constraints-$(1): place-gp-$(1)
 	for mode in flow func shift mbist; do \
 	    CHECK_MODE=$$$$mode \
-	    CHECK_DB=build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/3_3_place_gp.odb \
+	    CHECK_DB=build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/3_3_place_gp.odb \
 	    CHECK_SDC=constraints/$(1).sdc \
 	    CHECK_LIBS="$$(SLOW_LIBS) $(if $(filter lpc_top,$(1)),$$(PARTITION_RESULTS)/lpc_path_slow.lib)" \
 	    PLATFORM_DIR=$$(PLATFORM_DIR) \
 	    $$(PNR) flow/checks/constraints.tcl || exit 1; \
 	done
 
-# HAND-OFF OF $(1)
-# The final DEF and GDS at fixed paths, for sign-off and the next level
-.PHONY: handoff-$(1)
-handoff-$(1): final-$(1)
+# ROUTED LAYOUT OF $(1)
+# The flow's final layout, before the ECO stage, with sign-off's extraction
+# of it, which the ECO stage times.
+.PHONY: routed-$(1)
+routed-$(1): final-$(1)
+	rm -rf build/$(1)/routed
+	mkdir -p build/$(1)/routed
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.def build/$(1)/routed/$(1).def
+	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.gds build/$(1)/routed/$(1).gds
+
+build/$(1)/routed_rc.sha: routed-$(1) FORCE
+	$$(call stamp,build/$(1)/routed/$(1).def signoff/$(1).toml signoff/$(1).limits.toml,)
+
+build/signoff/$(1)_routed_rc/parasitics/slow_1p08V_125C.spef: build/$(1)/routed_rc.sha
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -D final=build/$(1)/routed \
+	    --out build/signoff/$(1)_routed_rc -j $$(THREADS)
+
+# FINAL LAYOUT OF $(1)
+# The ECO stage's result at fixed paths, for sign-off and the next level
+.PHONY: layout-$(1)
+layout-$(1): eco-$(1)
+	rm -rf build/$(1)/final
 	mkdir -p build/$(1)/final
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.def build/$(1)/final/$(1).def
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.gds build/$(1)/final/$(1).gds
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.v build/$(1)/final/$(1).v
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.spef build/$(1)/final/$(1).spef
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$(FLOW_VARIANT)/6_final.sdc build/$(1)/final/$(1).sdc
+	cp $$(call eco_results,$(1))/6_final.def build/$(1)/final/$(1).def
+	cp $$(call eco_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
+	cp $$(call eco_results,$(1))/6_final.v build/$(1)/final/$(1).v
+
+# SIGN-OFF EXTRACTION OF $(1)
+# Sign-off's own extraction, one SPEF for each corner, read by the timing
+# views and the hand-off. It is redone when the final layout changes.
+build/$(1)/rc.sha: layout-$(1) FORCE
+	$$(call stamp,build/$(1)/final/$(1).def signoff/$(1).toml signoff/$(1).limits.toml,)
+
+build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef: build/$(1)/rc.sha
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics --out build/signoff/$(1)_rc -j $$(THREADS)
+
+.PHONY: rc-$(1)
+rc-$(1): build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef
 
 # PICTURE OF $(1)
 .PHONY: picture-$(1)
@@ -194,37 +225,62 @@ PICTURE_EXE ?= openroad
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# PARTITION VIEWS
-# The views are written from the partition's own constraints without port
-# drivers, which the flow's saved constraints carry, under a stage name of
-# their own. One session for each corner, since with several corners loaded
-# the fast view takes the slow corner's clock-to-output.
-.PHONY: views-lpc_path
-# The flow has no rule of its own for 6_final.odb, which its finish step writes.
-views-lpc_path: build/lpc_path/flow/$(FLOW_VARIANT).started
-	$(call orfs,lpc_path) $(if $(filter 6_final,$(VIEW_SOURCE)),finish,$(PARTITION_RESULTS)/$(VIEW_SOURCE).odb)
-	$(MAKE) $(PARTITION_RESULTS)/lpc_path_slow.lib
+include flow/eco.mk
 
-$(PARTITION_RESULTS)/lpc_path_slow.lib: $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb constraints/lpc_path.sdc
-	cp $(PARTITION_RESULTS)/$(VIEW_SOURCE).odb $(PARTITION_RESULTS)/7_views.odb
-	cp constraints/lpc_path.sdc $(PARTITION_RESULTS)/7_views.sdc
-	rm -f $(PARTITION_RESULTS)/7_views.spef
-	if [ -f $(PARTITION_RESULTS)/$(VIEW_SOURCE).spef ]; then \
-	    cp $(PARTITION_RESULTS)/$(VIEW_SOURCE).spef $(PARTITION_RESULTS)/7_views.spef; \
-	fi
-	for corner in fast typ slow; do \
-	    SDC_VIEWS=1 $(call orfs,lpc_path) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$corner || exit 1; \
+# TIMING VIEWS
+# Each level's views are written from its final database and sign-off's
+# extraction at the view's corner, with the level's own constraints and no
+# port drivers (SDC_VIEWS), since a view would count the clock port's driver
+# into every arc. One session for each corner, since with several corners
+# loaded the fast view takes the slow corner's clock-to-output.
+VIEW_CORNERS := fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C
+
+define view_rules
+.PHONY: views-$(1)
+views-$(1): $$(call eco_results,$(1))/$(1)_slow.lib
+
+$$(call eco_results,$(1))/$(1)_slow.lib: build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef constraints/$(1).sdc
+	results=$$(call eco_results,$(1)); \
+	cp $$$$results/6_final.odb $$$$results/7_views.odb && \
+	cp constraints/$(1).sdc $$$$results/7_views.sdc && \
+	for pair in $$(VIEW_CORNERS); do \
+	    cp build/signoff/$(1)_rc/parasitics/$$$${pair#*:}.spef $$$$results/7_views.spef && \
+	    SDC_VIEWS=1 $$(call eco_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$$${pair%%:*} || exit 1; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# HAND-OFF
+# Each level's hand-off folder holds the views that sign-off reads and the
+# ones that chip integration needs: GDS, DEF, LEF, Liberty and SPEF for each
+# corner, the final netlist, and the constraints of each mode written out
+# flat.
+HANDOFF_MODES := func shift mbist
+
+.PHONY: handoff $(LEVELS:%=handoff-%)
+handoff: handoff-lpc_path handoff-lpc_top
+
+$(LEVELS:%=handoff-%): handoff-%: views-% rc-%
+	results=$(call eco_results,$*); \
+	cp $$results/$*.lef $(foreach corner,slow typ fast,$$results/$*_$(corner).lib) build/$*/final/
+	for pair in $(VIEW_CORNERS); do \
+	    cp build/signoff/$*_rc/parasitics/$${pair#*:}.spef build/$*/final/$*_$${pair%%:*}.spef || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    SIGNOFF_MODE=$$mode \
+	    HANDOFF_NETLIST=build/$*/final/$*.v \
+	    HANDOFF_TOP=$* \
+	    HANDOFF_LIBS="$(SLOW_LIBS) $(if $(filter lpc_top,$*),build/lpc_path/final/lpc_path_slow.lib)" \
+	    HANDOFF_SDC=constraints/$*.sdc \
+	    HANDOFF_SPEF=build/$*/final/$*_slow.spef \
+	    HANDOFF_OUT=build/$*/final/$*_$$mode.sdc \
+	    $(PNR) flow/write_sdc.tcl || exit 1; \
 	done
 
-# The partition's views go beside its layout.
-.PHONY: handoff handoff-views
-handoff: handoff-lpc_path handoff-lpc_top
-handoff-lpc_path: handoff-views
-handoff-views: views-lpc_path
-	mkdir -p build/lpc_path/final
-	cp $(foreach view,lpc_path.lef lpc_path_slow.lib lpc_path_fast.lib lpc_path_typ.lib,$(PARTITION_RESULTS)/$(view)) \
-	    build/lpc_path/final/
-picture-lpc_top: handoff-views
+# The top is placed on the partition's final views, and sign-off reads
+# them from its hand-off folder.
+handoff-lpc_top: handoff-lpc_path
+build/lpc_top/routed_rc.sha build/lpc_top/rc.sha: handoff-lpc_path
 
 # SIGN-OFF
 # Every level and every own check runs, and the target fails at the end if

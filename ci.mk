@@ -3,7 +3,7 @@
 # with its checks, an equivalence proof of that placement's netlist, early
 # sign-off runs of both levels and the floorplan check.
 CI_DIR        := build/ci
-PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(FLOW_VARIANT)
+PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan

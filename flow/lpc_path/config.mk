@@ -79,3 +79,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The final extraction, which the views and the flat timing read, takes
 # the technology LEF's via resistance.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/via_resistance.tcl
+
+# EXPERIMENTS
+# A variant of the flow may change settings in a file of its own.
+-include $(FLOW_DIR)/lpc_path/variants/$(FLOW_VARIANT).mk

@@ -97,3 +97,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/via_resistance.tcl
+
+# EXPERIMENTS
+# A variant of the flow may change settings in a file of its own.
+-include $(FLOW_DIR)/lpc_top/variants/$(FLOW_VARIANT).mk
