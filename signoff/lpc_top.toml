@@ -157,132 +157,134 @@ extra_rules = false
 # POWER
 # The top is fed at both ends of every TopMetal2 strap, at the west and east
 # die edges, where the chip's supply rings meet it (plan, Power).
+# BEGIN POWER SOURCES
+# Written by flow/power_sources.py from the top's DEF: both ends of every
+# horizontal TopMetal2 strap, half a strap width inside the die edge.
 [power]
 sources.VDD = [
-    ["TopMetal2", 3.0, 45.36],
-    ["TopMetal2", 3134.76, 45.36],
-    ["TopMetal2", 3.0, 95.76],
-    ["TopMetal2", 3134.76, 95.76],
-    ["TopMetal2", 3.0, 146.16],
-    ["TopMetal2", 3134.76, 146.16],
-    ["TopMetal2", 3.0, 196.56],
-    ["TopMetal2", 3134.76, 196.56],
-    ["TopMetal2", 3.0, 246.96],
-    ["TopMetal2", 3134.76, 246.96],
-    ["TopMetal2", 3.0, 297.36],
-    ["TopMetal2", 3134.76, 297.36],
-    ["TopMetal2", 3.0, 347.76],
-    ["TopMetal2", 3134.76, 347.76],
-    ["TopMetal2", 3.0, 398.16],
-    ["TopMetal2", 3134.76, 398.16],
-    ["TopMetal2", 3.0, 448.56],
-    ["TopMetal2", 3134.76, 448.56],
-    ["TopMetal2", 3.0, 498.96],
-    ["TopMetal2", 3134.76, 498.96],
-    ["TopMetal2", 3.0, 549.36],
-    ["TopMetal2", 3134.76, 549.36],
-    ["TopMetal2", 3.0, 599.76],
-    ["TopMetal2", 3134.76, 599.76],
-    ["TopMetal2", 3.0, 650.16],
-    ["TopMetal2", 3134.76, 650.16],
-    ["TopMetal2", 3.0, 700.56],
-    ["TopMetal2", 3134.76, 700.56],
-    ["TopMetal2", 3.0, 750.96],
-    ["TopMetal2", 3134.76, 750.96],
-    ["TopMetal2", 3.0, 801.36],
-    ["TopMetal2", 3134.76, 801.36],
-    ["TopMetal2", 3.0, 851.76],
-    ["TopMetal2", 3134.76, 851.76],
-    ["TopMetal2", 3.0, 902.16],
-    ["TopMetal2", 3134.76, 902.16],
-    ["TopMetal2", 3.0, 952.56],
-    ["TopMetal2", 3134.76, 952.56],
-    ["TopMetal2", 3.0, 1002.96],
-    ["TopMetal2", 3134.76, 1002.96],
-    ["TopMetal2", 3.0, 1053.36],
-    ["TopMetal2", 3134.76, 1053.36],
-    ["TopMetal2", 3.0, 1103.76],
-    ["TopMetal2", 3134.76, 1103.76],
-    ["TopMetal2", 3.0, 1154.16],
-    ["TopMetal2", 3134.76, 1154.16],
-    ["TopMetal2", 3.0, 1204.56],
-    ["TopMetal2", 3134.76, 1204.56],
-    ["TopMetal2", 3.0, 1254.96],
-    ["TopMetal2", 3134.76, 1254.96],
-    ["TopMetal2", 3.0, 1305.36],
-    ["TopMetal2", 3134.76, 1305.36],
-    ["TopMetal2", 3.0, 1355.76],
-    ["TopMetal2", 3134.76, 1355.76],
-    ["TopMetal2", 3.0, 1406.16],
-    ["TopMetal2", 3134.76, 1406.16],
-    ["TopMetal2", 3.0, 1456.56],
-    ["TopMetal2", 3134.76, 1456.56],
-    ["TopMetal2", 3.0, 1506.96],
-    ["TopMetal2", 3134.76, 1506.96],
-    ["TopMetal2", 3.0, 1557.36],
-    ["TopMetal2", 3134.76, 1557.36],
+    ["TopMetal2", 3.00, 45.36],
+    ["TopMetal2", 3089.16, 45.36],
+    ["TopMetal2", 3.00, 95.76],
+    ["TopMetal2", 3089.16, 95.76],
+    ["TopMetal2", 3.00, 146.16],
+    ["TopMetal2", 3089.16, 146.16],
+    ["TopMetal2", 3.00, 196.56],
+    ["TopMetal2", 3089.16, 196.56],
+    ["TopMetal2", 3.00, 246.96],
+    ["TopMetal2", 3089.16, 246.96],
+    ["TopMetal2", 3.00, 297.36],
+    ["TopMetal2", 3089.16, 297.36],
+    ["TopMetal2", 3.00, 347.76],
+    ["TopMetal2", 3089.16, 347.76],
+    ["TopMetal2", 3.00, 398.16],
+    ["TopMetal2", 3089.16, 398.16],
+    ["TopMetal2", 3.00, 448.56],
+    ["TopMetal2", 3089.16, 448.56],
+    ["TopMetal2", 3.00, 498.96],
+    ["TopMetal2", 3089.16, 498.96],
+    ["TopMetal2", 3.00, 549.36],
+    ["TopMetal2", 3089.16, 549.36],
+    ["TopMetal2", 3.00, 599.76],
+    ["TopMetal2", 3089.16, 599.76],
+    ["TopMetal2", 3.00, 650.16],
+    ["TopMetal2", 3089.16, 650.16],
+    ["TopMetal2", 3.00, 700.56],
+    ["TopMetal2", 3089.16, 700.56],
+    ["TopMetal2", 3.00, 750.96],
+    ["TopMetal2", 3089.16, 750.96],
+    ["TopMetal2", 3.00, 801.36],
+    ["TopMetal2", 3089.16, 801.36],
+    ["TopMetal2", 3.00, 851.76],
+    ["TopMetal2", 3089.16, 851.76],
+    ["TopMetal2", 3.00, 902.16],
+    ["TopMetal2", 3089.16, 902.16],
+    ["TopMetal2", 3.00, 952.56],
+    ["TopMetal2", 3089.16, 952.56],
+    ["TopMetal2", 3.00, 1002.96],
+    ["TopMetal2", 3089.16, 1002.96],
+    ["TopMetal2", 3.00, 1053.36],
+    ["TopMetal2", 3089.16, 1053.36],
+    ["TopMetal2", 3.00, 1103.76],
+    ["TopMetal2", 3089.16, 1103.76],
+    ["TopMetal2", 3.00, 1154.16],
+    ["TopMetal2", 3089.16, 1154.16],
+    ["TopMetal2", 3.00, 1204.56],
+    ["TopMetal2", 3089.16, 1204.56],
+    ["TopMetal2", 3.00, 1254.96],
+    ["TopMetal2", 3089.16, 1254.96],
+    ["TopMetal2", 3.00, 1305.36],
+    ["TopMetal2", 3089.16, 1305.36],
+    ["TopMetal2", 3.00, 1355.76],
+    ["TopMetal2", 3089.16, 1355.76],
+    ["TopMetal2", 3.00, 1406.16],
+    ["TopMetal2", 3089.16, 1406.16],
+    ["TopMetal2", 3.00, 1456.56],
+    ["TopMetal2", 3089.16, 1456.56],
+    ["TopMetal2", 3.00, 1506.96],
+    ["TopMetal2", 3089.16, 1506.96],
 ]
 sources.VSS = [
-    ["TopMetal2", 3.0, 20.16],
-    ["TopMetal2", 3134.76, 20.16],
-    ["TopMetal2", 3.0, 70.56],
-    ["TopMetal2", 3134.76, 70.56],
-    ["TopMetal2", 3.0, 120.96],
-    ["TopMetal2", 3134.76, 120.96],
-    ["TopMetal2", 3.0, 171.36],
-    ["TopMetal2", 3134.76, 171.36],
-    ["TopMetal2", 3.0, 221.76],
-    ["TopMetal2", 3134.76, 221.76],
-    ["TopMetal2", 3.0, 272.16],
-    ["TopMetal2", 3134.76, 272.16],
-    ["TopMetal2", 3.0, 322.56],
-    ["TopMetal2", 3134.76, 322.56],
-    ["TopMetal2", 3.0, 372.96],
-    ["TopMetal2", 3134.76, 372.96],
-    ["TopMetal2", 3.0, 423.36],
-    ["TopMetal2", 3134.76, 423.36],
-    ["TopMetal2", 3.0, 473.76],
-    ["TopMetal2", 3134.76, 473.76],
-    ["TopMetal2", 3.0, 524.16],
-    ["TopMetal2", 3134.76, 524.16],
-    ["TopMetal2", 3.0, 574.56],
-    ["TopMetal2", 3134.76, 574.56],
-    ["TopMetal2", 3.0, 624.96],
-    ["TopMetal2", 3134.76, 624.96],
-    ["TopMetal2", 3.0, 675.36],
-    ["TopMetal2", 3134.76, 675.36],
-    ["TopMetal2", 3.0, 725.76],
-    ["TopMetal2", 3134.76, 725.76],
-    ["TopMetal2", 3.0, 776.16],
-    ["TopMetal2", 3134.76, 776.16],
-    ["TopMetal2", 3.0, 826.56],
-    ["TopMetal2", 3134.76, 826.56],
-    ["TopMetal2", 3.0, 876.96],
-    ["TopMetal2", 3134.76, 876.96],
-    ["TopMetal2", 3.0, 927.36],
-    ["TopMetal2", 3134.76, 927.36],
-    ["TopMetal2", 3.0, 977.76],
-    ["TopMetal2", 3134.76, 977.76],
-    ["TopMetal2", 3.0, 1028.16],
-    ["TopMetal2", 3134.76, 1028.16],
-    ["TopMetal2", 3.0, 1078.56],
-    ["TopMetal2", 3134.76, 1078.56],
-    ["TopMetal2", 3.0, 1128.96],
-    ["TopMetal2", 3134.76, 1128.96],
-    ["TopMetal2", 3.0, 1179.36],
-    ["TopMetal2", 3134.76, 1179.36],
-    ["TopMetal2", 3.0, 1229.76],
-    ["TopMetal2", 3134.76, 1229.76],
-    ["TopMetal2", 3.0, 1280.16],
-    ["TopMetal2", 3134.76, 1280.16],
-    ["TopMetal2", 3.0, 1330.56],
-    ["TopMetal2", 3134.76, 1330.56],
-    ["TopMetal2", 3.0, 1380.96],
-    ["TopMetal2", 3134.76, 1380.96],
-    ["TopMetal2", 3.0, 1431.36],
-    ["TopMetal2", 3134.76, 1431.36],
-    ["TopMetal2", 3.0, 1481.76],
-    ["TopMetal2", 3134.76, 1481.76],
-    ["TopMetal2", 3.0, 1532.16],
-    ["TopMetal2", 3134.76, 1532.16],
+    ["TopMetal2", 3.00, 20.16],
+    ["TopMetal2", 3089.16, 20.16],
+    ["TopMetal2", 3.00, 70.56],
+    ["TopMetal2", 3089.16, 70.56],
+    ["TopMetal2", 3.00, 120.96],
+    ["TopMetal2", 3089.16, 120.96],
+    ["TopMetal2", 3.00, 171.36],
+    ["TopMetal2", 3089.16, 171.36],
+    ["TopMetal2", 3.00, 221.76],
+    ["TopMetal2", 3089.16, 221.76],
+    ["TopMetal2", 3.00, 272.16],
+    ["TopMetal2", 3089.16, 272.16],
+    ["TopMetal2", 3.00, 322.56],
+    ["TopMetal2", 3089.16, 322.56],
+    ["TopMetal2", 3.00, 372.96],
+    ["TopMetal2", 3089.16, 372.96],
+    ["TopMetal2", 3.00, 423.36],
+    ["TopMetal2", 3089.16, 423.36],
+    ["TopMetal2", 3.00, 473.76],
+    ["TopMetal2", 3089.16, 473.76],
+    ["TopMetal2", 3.00, 524.16],
+    ["TopMetal2", 3089.16, 524.16],
+    ["TopMetal2", 3.00, 574.56],
+    ["TopMetal2", 3089.16, 574.56],
+    ["TopMetal2", 3.00, 624.96],
+    ["TopMetal2", 3089.16, 624.96],
+    ["TopMetal2", 3.00, 675.36],
+    ["TopMetal2", 3089.16, 675.36],
+    ["TopMetal2", 3.00, 725.76],
+    ["TopMetal2", 3089.16, 725.76],
+    ["TopMetal2", 3.00, 776.16],
+    ["TopMetal2", 3089.16, 776.16],
+    ["TopMetal2", 3.00, 826.56],
+    ["TopMetal2", 3089.16, 826.56],
+    ["TopMetal2", 3.00, 876.96],
+    ["TopMetal2", 3089.16, 876.96],
+    ["TopMetal2", 3.00, 927.36],
+    ["TopMetal2", 3089.16, 927.36],
+    ["TopMetal2", 3.00, 977.76],
+    ["TopMetal2", 3089.16, 977.76],
+    ["TopMetal2", 3.00, 1028.16],
+    ["TopMetal2", 3089.16, 1028.16],
+    ["TopMetal2", 3.00, 1078.56],
+    ["TopMetal2", 3089.16, 1078.56],
+    ["TopMetal2", 3.00, 1128.96],
+    ["TopMetal2", 3089.16, 1128.96],
+    ["TopMetal2", 3.00, 1179.36],
+    ["TopMetal2", 3089.16, 1179.36],
+    ["TopMetal2", 3.00, 1229.76],
+    ["TopMetal2", 3089.16, 1229.76],
+    ["TopMetal2", 3.00, 1280.16],
+    ["TopMetal2", 3089.16, 1280.16],
+    ["TopMetal2", 3.00, 1330.56],
+    ["TopMetal2", 3089.16, 1330.56],
+    ["TopMetal2", 3.00, 1380.96],
+    ["TopMetal2", 3089.16, 1380.96],
+    ["TopMetal2", 3.00, 1431.36],
+    ["TopMetal2", 3089.16, 1431.36],
+    ["TopMetal2", 3.00, 1481.76],
+    ["TopMetal2", 3089.16, 1481.76],
+    ["TopMetal2", 3.00, 1532.16],
+    ["TopMetal2", 3089.16, 1532.16],
 ]
+# END POWER SOURCES
