@@ -297,4 +297,5 @@ clean: $(LEVELS:%=clean-%)
 FORCE:
 
 include checks/checks.mk
+include checks/antenna.mk
 include ci.mk

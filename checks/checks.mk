@@ -1,17 +1,28 @@
 # PROJECT CHECKS
-# Each check reads a copy of the flow's latest results for a level, taken
-# into build/checks/LEVEL/layout: the routed layout once the flow has
-# finished, the placed one before. The flow's folders are only read.
+# The scan and reset checks read a copy of the flow's latest results for a
+# level, taken into build/checks/LEVEL/layout: the routed layout once the flow
+# has finished, the placed one before. The timing checks read what sign-off
+# read, each level's final netlist and extraction in its sign-off folder.
+# The flow's and sign-off's folders are only read.
 OPENROAD      ?= openroad
 STA           ?= sta
 CHECK_THREADS ?= 3
 CHECK_DIR     := build/checks
 CHECK_LEVELS  := lpc_path lpc_top
+FLAT_MODES    := func shift mbist
 
-# Sign-off's own extraction can stand in for the flow's SPEF in flat timing,
-# once a full sign-off run of both levels has written it (FLAT_PARASITICS=signoff).
-FLAT_PARASITICS ?= flow
-FLAT_MODES      := func shift mbist
+# SIGN-OFF OUTPUTS
+lpc_path_SIGNOFF_OUT ?= build/signoff/lpc_path
+lpc_top_SIGNOFF_OUT  ?= build/signoff/lpc_top
+SLOW_CORNER          := slow_1p08V_125C
+FAST_CORNER          := fast_1p32V_m40C
+PORT_BUDGETS         ?= signoff/lpc_path.toml
+signoff_netlist       = $($(1)_SIGNOFF_OUT)/layout/final.v
+signoff_spef          = $($(1)_SIGNOFF_OUT)/parasitics/$(2).spef
+
+# Sign-off annotates every loaded net, so the timing checks allow no driver
+# of one to go without parasitics.
+UNANNOTATED_LIMIT ?= 0
 
 KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS  = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -20,12 +31,22 @@ FAST_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 LEVEL_LEFS   = $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-check_results = build/$(1)/flow/results/$(PLATFORM)/$(1)/$(FLOW_VARIANT)
+check_results = build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)
 check_layout  = $(CHECK_DIR)/$(1)/layout
 partition_lef = $(call check_layout,lpc_path)/lpc_path.lef
 
-.PHONY: checks check-reset-x check-flat
-checks: $(CHECK_LEVELS:%=check-scan-%) check-reset-x $(CHECK_LEVELS:%=check-sram-%) check-flat
+.PHONY: checks check-reset-x check-flat check-budgets
+checks: $(CHECK_LEVELS:%=check-floorplan-%) $(CHECK_LEVELS:%=check-scan-%) check-reset-x \
+    $(CHECK_LEVELS:%=check-sram-%) check-flat check-budgets check-antenna-lpc_top
+
+# FLOORPLAN
+# Utilization, keep-outs, pin sides, macro orientation, chains and routing
+# layers of each level's placed layout
+.PHONY: $(CHECK_LEVELS:%=check-floorplan-%)
+$(CHECK_LEVELS:%=check-floorplan-%): check-floorplan-%:
+	python3 flow/checks/floorplan_check.py $* --def $(call check_results,$*)/3_place.def \
+	    --netlist build/$*/synth/$*.v --config flow/$*/config.mk \
+	    $(if $(filter lpc_top,$*),--lef build/lpc_path/final/lpc_path.lef)
 
 # LAYOUT COPIES
 # The netlist is written from the DEF, so that it is the one placed or
@@ -79,64 +100,89 @@ check-reset-x:
 	    $(RTL) checks/reset_x_tb.sv
 
 # SRAM PIN SLACK
-# The top times its partitions by the Liberty views that the flow wrote.
+# Setup against the margin at the slow corner, hold at the fast one. The
+# partition is timed alone against its port budgets, and the top flat, with
+# the partition's netlist and extraction in every instance.
 .PHONY: $(CHECK_LEVELS:%=check-sram-%)
-check-sram-lpc_top: partition_views = $(call check_layout,lpc_top)/lpc_path
+check-sram-lpc_top: flat_partition = lpc_path
 
-$(CHECK_LEVELS:%=check-sram-%): check-sram-%: check-layout-%
-	$(if $(partition_views),cp $(PARTITION_RESULTS)/lpc_path_slow.lib $(partition_views)_slow.lib)
-	$(if $(partition_views),cp $(PARTITION_RESULTS)/lpc_path_fast.lib $(partition_views)_fast.lib)
-	layout=$(call check_layout,$*); \
-	CHECK_DESIGN=$$layout/$*.def \
-	CHECK_LEFS="$(LEVEL_LEFS) $(if $(partition_views),$(partition_lef))" \
-	CHECK_SLOW_LIBS="$(SLOW_LIBS) $(if $(partition_views),$(partition_views)_slow.lib)" \
-	CHECK_FAST_LIBS="$(FAST_LIBS) $(if $(partition_views),$(partition_views)_fast.lib)" \
-	CHECK_SDC=constraints/$*.sdc \
-	CHECK_SPEF=$$(grep -q routed $$layout/stage && echo $$layout/$*.spef) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/sram_slack.tcl > $(CHECK_DIR)/$*/sram.log 2>&1; \
-	status=$$?; \
-	sed -n '/^SRAM pin slack/,/^sram_slack/p' $(CHECK_DIR)/$*/sram.log; \
-	[ $$status -eq 0 ] || { tail -n 3 $(CHECK_DIR)/$*/sram.log; exit 1; }
+$(CHECK_LEVELS:%=check-sram-%): check-sram-%:
+	mkdir -p $(CHECK_DIR)/$*
+	failed=0; \
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; extraction=$(SLOW_CORNER); \
+	    if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; extraction=$(FAST_CORNER); fi; \
+	    log=$(CHECK_DIR)/$*/sram-$$corner.log; \
+	    CHECK_CORNER=$$corner \
+	    CHECK_LIBS="$$libs" \
+	    CHECK_TOP=$* \
+	    CHECK_TOP_NETLIST=$(call signoff_netlist,$*) \
+	    CHECK_TOP_SPEF=$(call signoff_spef,$*,$$extraction) \
+	    CHECK_PARTITION=$(flat_partition) \
+	    CHECK_PARTITION_NETLIST=$(if $(flat_partition),$(call signoff_netlist,$(flat_partition))) \
+	    CHECK_PARTITION_SPEF=$(if $(flat_partition),$(call signoff_spef,$(flat_partition),$$extraction)) \
+	    CHECK_SDC=constraints/$*.sdc \
+	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/sram_slack.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^SRAM pin slack/,/^$$/p' $$log; \
+	    grep "^sram_slack" $$log; \
+	    grep -Eq "^sram_slack $* $$corner: (PASS|FAIL)" $$log \
+	        || { echo "sram_slack $* $$corner: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # FLAT TIMING
-# One session for each mode and corner. Clocks are propagated only when
-# both levels are routed, since a placed level has no clock tree.
-check-flat: check-layout-lpc_top
+# One session for each mode and corner, as sign-off times them.
+check-flat:
 	mkdir -p $(CHECK_DIR)/flat
-	top=$(call check_layout,lpc_top); partition=$(call check_layout,lpc_path); failed=0; \
-	tree=0; \
-	if grep -q routed $$top/stage && grep -q routed $$partition/stage; then tree=1; fi; \
+	failed=0; \
 	for corner in slow fast; do \
-	    top_netlist=$$top/lpc_top.v; partition_netlist=$$partition/lpc_path.v; \
-	    top_spef=$$top/lpc_top.spef; partition_spef=$$partition/lpc_path.spef; \
-	    [ -f $$top_spef ] || top_spef=$$top/lpc_top.estimated.spef; \
-	    [ -f $$partition_spef ] || partition_spef=$$partition/lpc_path.estimated.spef; \
-	    if [ "$(FLAT_PARASITICS)" = signoff ]; then \
-	        top_netlist=build/signoff/lpc_top/layout/final.v; \
-	        partition_netlist=build/signoff/lpc_path/layout/final.v; \
-	        top_spef=build/signoff/lpc_top/parasitics/$$corner.spef; \
-	        partition_spef=build/signoff/lpc_path/parasitics/$$corner.spef; \
-	        tree=1; \
-	    fi; \
-	    libs="$(SLOW_LIBS)"; \
-	    [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    libs="$(SLOW_LIBS)"; extraction=$(SLOW_CORNER); \
+	    if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; extraction=$(FAST_CORNER); fi; \
 	    for mode in $(FLAT_MODES); do \
+	        log=$(CHECK_DIR)/flat/$$mode-$$corner.log; \
 	        SIGNOFF_MODE=$$mode \
 	        CHECK_CORNER=$$corner \
 	        CHECK_LIBS="$$libs" \
 	        CHECK_TOP=lpc_top \
 	        CHECK_PARTITION=lpc_path \
-	        CHECK_TOP_NETLIST=$$top_netlist \
-	        CHECK_PARTITION_NETLIST=$$partition_netlist \
-	        CHECK_TOP_SPEF=$$top_spef \
-	        CHECK_PARTITION_SPEF=$$partition_spef \
+	        CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top) \
+	        CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path) \
+	        CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$$extraction) \
+	        CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$$extraction) \
 	        CHECK_SDC=constraints/lpc_top.sdc \
-	        CHECK_CLOCK_TREE=$$tree \
-	        $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
-	            > $(CHECK_DIR)/flat/$$mode-$$corner.log 2>&1 || failed=1; \
-	        grep "^flat_timing" $(CHECK_DIR)/flat/$$mode-$$corner.log \
-	            || { echo "flat_timing $$mode $$corner: FAIL, no verdict"; tail -n 3 $(CHECK_DIR)/flat/$$mode-$$corner.log; failed=1; }; \
+	        CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	        $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        grep "^flat_timing" $$log; \
+	        grep -Eq "^flat_timing $$mode $$corner: (PASS|FAIL)" $$log \
+	            || { echo "flat_timing $$mode $$corner: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
 	    done; \
+	done; \
+	exit $$failed
+
+# PORT BUDGETS
+# Both sides of every partition port, timed flat at the slow corner in each
+# mode, against the budgets of the partition's sign-off configuration.
+check-budgets:
+	mkdir -p $(CHECK_DIR)/budgets
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    log=$(CHECK_DIR)/budgets/$$mode.log; \
+	    SIGNOFF_MODE=$$mode \
+	    CHECK_LIBS="$(SLOW_LIBS)" \
+	    CHECK_TOP=lpc_top \
+	    CHECK_PARTITION=lpc_path \
+	    CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top) \
+	    CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path) \
+	    CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$(SLOW_CORNER)) \
+	    CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$(SLOW_CORNER)) \
+	    CHECK_SDC=constraints/lpc_top.sdc \
+	    CHECK_BUDGETS=$(PORT_BUDGETS) \
+	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/port_budgets.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^Port budgets/,/^$$/p' $$log; \
+	    grep "^port_budgets" $$log; \
+	    grep -Eq "^port_budgets $$mode: (PASS|FAIL)" $$log \
+	        || { echo "port_budgets $$mode: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
 	done; \
 	exit $$failed

@@ -27,12 +27,33 @@ proc captured {script} {
     return $text
 }
 
-# Number in the line of a report that matches the pattern, or an error.
-proc count_in {text pattern} {
-    if {![regexp $pattern $text -> count]} {
-        error "flat_timing: no line matching '$pattern' in\n$text"
+# Drivers of loaded nets that the SPEF left bare, wholly or in part. A port
+# that nothing reads drives an empty net, which needs no parasitics.
+proc unannotated_drivers {} {
+    set text [captured { report_parasitic_annotation -report_unannotated }]
+    if {[regexp -all {Found \d+ (?:partially )?unannotated drivers} $text] != 2} {
+        error "flat_timing: no annotation report"
     }
-    return $count
+    set bare {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        if {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } elseif {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } else {
+            lappend bare $name
+            continue
+        }
+        if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+            lappend bare $name
+        }
+    }
+    return $bare
 }
 
 # One corner a session, as sign-off times them: setup is judged at the slow
@@ -49,6 +70,8 @@ set side [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 
 # LIBRARIES
+# clk and ring_clk have no common period, which every crossing path reports.
+suppress_msg 1010
 foreach lib [existing [required CHECK_LIBS]] {
     read_liberty $lib
 }
@@ -66,34 +89,51 @@ if {![llength $instances]} {
 }
 
 # PARASITICS
-# The top's SPEF ends at the partition pins, and each partition's SPEF is
-# read into every instance.
+# The top's SPEF ends at the partition pins, and the partition's SPEF is read
+# into every instance.
+set top_spef [existing [required CHECK_TOP_SPEF]]
+set partition_spef [existing [required CHECK_PARTITION_SPEF]]
 set text [captured {
-    read_spef [existing [required CHECK_TOP_SPEF]]
+    read_spef $top_spef
     foreach instance $instances {
-        read_spef -path $instance [existing [required CHECK_PARTITION_SPEF]]
+        read_spef -path $instance $partition_spef
     }
 }]
 set strays [regexp -all -line {not found} $text]
-set unannotated [count_in [captured { report_parasitic_annotation }] {Found (\d+) unannotated drivers}]
 
 # CONSTRAINTS
-# The top's constraints name ports only, so they hold in the flat design.
-set ::clock_tree_built [expr {[info exists ::env(CHECK_CLOCK_TREE)] && $::env(CHECK_CLOCK_TREE)}]
+# Read after the parasitics, as sign-off does, so that the mean clock
+# arrival that the SDC asks for is taken on the extracted wires.
+set ::clock_tree_built 1
 set text [captured { read_sdc [existing [required CHECK_SDC]] }]
 set unmatched [regexp -all -line {not found|matches nothing} $text]
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# ANNOTATION
+set bare [unannotated_drivers]
+set unannotated [llength $bare]
+set allowed [required CHECK_UNANNOTATED_LIMIT]
 
 # REPORTS
-puts "Flat timing of $top with [join $instances {, }] in $mode mode at the $corner corner,\
-    clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
-puts "$unannotated drivers without parasitics, $strays SPEF names and $unmatched constraint lines that match nothing\n"
+puts "\nFlat timing of $top with [join $instances {, }] in $mode mode at the $corner corner"
+puts "Parasitics: [file normalize $top_spef], [file normalize $partition_spef] in each instance"
+puts "$unannotated drivers without parasitics (at most $allowed), $strays SPEF names\
+    and $unmatched constraint lines that match nothing\n"
 report_checks -path_delay $side -format end -group_path_count 5 -digits 3
 report_checks -path_delay $side -fields {fanout cap slew} -digits 3
 set worst [worst_slack -$side]
 set total [total_negative_slack -$side]
+
+# WORST PATHS
+puts "flat_timing $mode $corner: worst $check paths"
+set paths [find_timing_paths -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $paths 0 2] {
+    puts [format "flat_timing %8.3f  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 # VERDICT
 set summary [format "worst %s slack %.3f ns, total negative %.3f ns" $check $worst $total]
@@ -101,8 +141,8 @@ set failures {}
 if {$worst < 0} {
     lappend failures "negative $check slack"
 }
-if {$unannotated > 0} {
-    lappend failures "$unannotated drivers without parasitics"
+if {$unannotated > $allowed} {
+    lappend failures "$unannotated drivers without parasitics, such as [lindex $bare 0]"
 }
 if {$strays > 0} {
     lappend failures "$strays SPEF names match nothing in the netlist"
