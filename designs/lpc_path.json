@@ -70,6 +70,7 @@
       "+test=discard",
       "+test=registers",
       "+test=bist",
+      "+test=bist_fault",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=ring_slow +clk_ns=110"

@@ -31,9 +31,11 @@ sdc = ["constraints/lpc_path.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/lpc_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/lpc_sram_model.sv"]
 
 # PORT BUDGETS
 # The partition's budgets, derived from the top's in the plan (Port budgets).

@@ -32,9 +32,11 @@ sdc = ["constraints/lpc_top.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/lpc_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/lpc_sram_model.sv"]
 
 # HARDENED PARTITION
 [[macro]]

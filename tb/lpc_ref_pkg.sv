@@ -157,4 +157,28 @@ package lpc_ref_pkg;
     return pack12(sat((i + 131072) >>> 18, 12), sat((q + 131072) >>> 18, 12));
   endfunction
 
+  // MEMORY FAULTS
+  // The testbench plants a stuck read-data bit in a macro, which the macro
+  // models apply. A macro is named by its unit and memory instances (u_path3
+  // and u_bank_b, say) and not by a full path, because netlists flatten and
+  // rename the levels around a macro.
+  localparam int FAULTS = 2;
+
+  string fault_unit [FAULTS];
+  string fault_memory [FAULTS];
+  int fault_bit [FAULTS];
+  bit fault_level [FAULTS];
+  int fault_serial = 0;
+
+  function automatic bit holds(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit fault_here(input int f, input string place);
+    if (fault_unit[f] == "") return 1'b0;
+    return holds(place, {fault_unit[f], "."}) && holds(place, {fault_memory[f], "."});
+  endfunction
+
 endpackage

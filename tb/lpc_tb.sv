@@ -1802,10 +1802,7 @@ module lpc_tb;
 
   // BIST (R9)
   task automatic run_bist();
-    logic [31:0] status;
     logic [31:0] bist_cycles;
-    longint earlier;
-    longint done;
     longint mark;
     start_up();
     load_start_taps(0);
@@ -1813,15 +1810,52 @@ module lpc_tb;
     wait_samples(100);
 
     // Enter BIST in mid-traffic
-    @(posedge clk);
-    #1;
-    mbist_mode = 1'b1;
-    mark = cycle;
+    raise_mbist(mark);
     for (logic [7:0] addr = COEF_ADDR; addr <= COEF_ODD; addr++) begin
       reg_refused(1'b0, 3, addr);
       reg_refused(1'b1, 3, addr, 32'h0000_0F07);
     end
     reg_check(4, PATH_ID, PATH_ID_VALUE);
+    wait_bist_done(mark, bist_cycles);
+    check_bist("after a full run", 1'b1, '0, 1'b1);
+
+    // Leave BIST in mid-traffic: no output until rst_n
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    wait_cycles(2000);
+    drive_stop();
+    pulse_rst(16);
+    note_rst();
+    wait_cycles(16);
+    check_bist("after rst_n", 1'b1, '0);
+
+    // March C- ends on a read of the last background, so every word of both
+    // banks holds 0x0F0F... until coefficients are loaded again
+    for (int p = 0; p < PATHS; p++) begin
+      for (int set = 0; set < 16; set++)
+        for (int k = 0; k < TAPS; k++) coef[p][set][k] = 32'h0F0F_0F0F;
+      for (int j = 0; j < 8; j += 3) check_pair(p, 0, j);
+      check_pair(p, 15, 7 - p);
+      check_pair(p, 6 + p, p);
+    end
+
+    // Coefficients again, since BIST wrote every memory
+    load_start_taps(0);
+    drive_start(SLOT);
+    wait_samples(n_total + 100);
+    $display("FIGURE mbist_cycles %0d", bist_cycles);
+
+    bist_cut_by_mode();
+    bist_cut_by_reset();
+  endtask
+
+  // Polls STATUS from the rise of mbist_mode until BIST_DONE, and holds
+  // BIST_CYCLES to the cycles that the polls bracket.
+  task automatic wait_bist_done(input longint mark, output logic [31:0] bist_cycles);
+    logic [31:0] status;
+    longint earlier;
+    longint done;
     done = 0;
     earlier = mark;
     while (done == 0 && cycle - mark < BIST_LIMIT + 4000) begin
@@ -1838,42 +1872,236 @@ module lpc_tb;
     if (bist_cycles < MARCH_MIN || bist_cycles > BIST_LIMIT || bist_cycles > done - mark ||
         bist_cycles + 16 < earlier - mark)
       fail($sformatf("BIST_CYCLES %0d against the bench's bounds %0d to %0d", bist_cycles, earlier - mark, done - mark));
-    check_bist_results();
+  endtask
 
-    // Leave BIST in mid-traffic: no output until rst_n
+  task automatic raise_mbist(output longint mark);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b1;
+    mark = cycle;
+  endtask
+
+  // A run ended early is not described by the specification. It is taken to
+  // leave BIST_DONE low and the results that its start cleared clear, and
+  // BIST_CYCLES to count the cycles that the run lasted.
+  task automatic check_cut_cycles(input string cause, input longint lasted);
+    logic [31:0] bist_cycles;
+    reg_read(TOP, BIST_CYCLES, bist_cycles);
+    $display("BIST_CYCLES %0d for a run that %s after %0d cycles", bist_cycles, cause, lasted);
+    if (bist_cycles + 8 < lasted || bist_cycles > lasted + 16)
+      fail($sformatf("BIST_CYCLES %0d for a run that %s after %0d cycles", bist_cycles, cause, lasted));
+  endtask
+
+  // mbist_mode falls before the March and in the March. Waiting past the end
+  // of a full run shows that the run stopped.
+  task automatic bist_cut_by_mode();
+    longint mark;
+    longint lasted;
+    raise_mbist(mark);
+    wait_cycles(1);
     @(posedge clk);
     #1;
     mbist_mode = 1'b0;
-    wait_cycles(2000);
+    lasted = cycle - mark;
+    wait_cycles(40);
+    check_bist("after a two-cycle pulse of mbist_mode", 1'b0, '0);
+    check_cut_cycles("mbist_mode ended", lasted);
+
+    raise_mbist(mark);
+    wait_cycles(1000);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    lasted = cycle - mark;
+    wait_cycles(MARCH_MIN);
+    check_bist("after mbist_mode fell in the March", 1'b0, '0);
+    check_cut_cycles("mbist_mode ended", lasted);
     drive_stop();
     pulse_rst(16);
     note_rst();
     wait_cycles(16);
-    check_bist_results();
+    load_start_taps(0);
+    drive_start(SLOT);
+    wait_samples(n_total + 40);
+  endtask
 
-    // March C- ends on a read of the last background, so every word of both
-    // banks holds 0x0F0F... until coefficients are loaded again
-    for (int p = 0; p < PATHS; p++) begin
-      for (int set = 0; set < 16; set++)
-        for (int k = 0; k < TAPS; k++) coef[p][set][k] = 32'h0F0F_0F0F;
-      for (int j = 0; j < 8; j += 3) check_pair(p, 0, j);
-      check_pair(p, 15, 7 - p);
-      check_pair(p, 6 + p, p);
-    end
-
-    // Coefficients again, since BIST wrote every memory
+  // rst_n falls in the March, where every cycle holds an operation, and
+  // mbist_mode stays high through the reset. That is no new rise, so no run
+  // starts again. The functional logic stays idle until the next rst_n after
+  // mbist_mode falls.
+  task automatic bist_cut_by_reset();
+    longint mark;
+    longint lasted;
+    raise_mbist(mark);
+    wait_cycles(3000);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    lasted = cycle - mark;
+    wait_cycles(16);
+    #1;
+    rst_n = 1'b1;
+    note_rst();
+    wait_cycles(MARCH_MIN);
+    check_bist("after rst_n in the March", 1'b0, '0);
+    check_cut_cycles("rst_n ended", lasted);
+    reg_refused(1'b0, 2, COEF_EVEN);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    wait_cycles(400);
+    drive_stop();
+    pulse_rst(16);
+    note_rst();
+    wait_cycles(16);
+    check_bist("after the next rst_n", 1'b0, '0);
     load_start_taps(0);
     drive_start(SLOT);
     wait_samples(n_total + 100);
     drive_stop();
-    $display("FIGURE mbist_cycles %0d", bist_cycles);
   endtask
 
-  task automatic check_bist_results();
-    reg_check(TOP, TOP_STATUS, 32'h0000_0008, 32'h0000_0038);
-    for (int p = 0; p < PATHS; p++) reg_check(p + 1, PATH_STATUS, 32'h0000_0002, 32'h0000_00F2);
+  // BIST RESULTS
+  // Fail bits in ring order: the reference history and error capture of
+  // node 0, then bank A, bank B, history and capture of each path.
+  localparam int MEMORIES = 2 + 4 * PATHS;
+
+  function automatic string memory_name(input int m);
+    string name;
+    if (m == 0) name = "node 0 reference history";
+    else if (m == 1) name = "node 0 error capture";
+    else begin
+      case ((m - 2) % 4)
+        0: name = "bank A";
+        1: name = "bank B";
+        2: name = "history";
+        default: name = "capture";
+      endcase
+      name = $sformatf("node %0d %s", (m - 2) / 4 + 1, name);
+    end
+    while (name.len() < 26) name = {name, " "};
+    return name;
+  endfunction
+
+  task automatic read_bist_results(output logic [PATHS:0] done, output logic [MEMORIES-1:0] failed);
+    logic [31:0] status;
+    reg_read(TOP, TOP_STATUS, status);
+    done[0] = status[3];
+    failed[0] = status[4];
+    failed[1] = status[5];
+    for (int p = 0; p < PATHS; p++) begin
+      reg_read(p + 1, PATH_STATUS, status);
+      done[p + 1] = status[1];
+      failed[2 + 4 * p +: 4] = {status[4], status[5], status[6], status[7]};
+    end
   endtask
 
+  // Every node must show the expected BIST_DONE, and exactly the memories in
+  // failed_expected must show a fail.
+  task automatic check_bist(input string title, input bit done_expected, input logic [MEMORIES-1:0] failed_expected,
+                            input bit show = 1'b0);
+    logic [PATHS:0] done;
+    logic [MEMORIES-1:0] failed;
+    logic [31:0] bist_cycles;
+    read_bist_results(done, failed);
+    if (done !== {(PATHS + 1){done_expected}})
+      fail($sformatf("BIST %s: BIST_DONE %b at nodes 4 to 0, expected all %0d", title, done, done_expected));
+    if (failed !== failed_expected)
+      fail($sformatf("BIST %s: fail bits %b, expected %b", title, failed, failed_expected));
+    if (show) begin
+      reg_read(TOP, BIST_CYCLES, bist_cycles);
+      $display("BIST results %s: BIST_CYCLES %0d, BIST_DONE %b at nodes 4 to 0", title, bist_cycles, done);
+      for (int m = 0; m < MEMORIES; m++) $display("  %s %s", memory_name(m), failed[m] ? "fail" : "pass");
+    end
+  endtask
+
+  // BIST WITH PLANTED FAULTS
+  // The March's first read stands at the BIST inputs of a path's memory
+  // collars, one cycle before it reaches the macro, 267 cycles after the
+  // bench raises mbist_mode: the 256 writes of the first element, and the
+  // synchronizer, lead-in and command registers on the way.
+  localparam int FIRST_READ = 267;
+
+  task automatic plant_fault(input int f, input string unit, input string memory, input int bit_index,
+                             input bit level);
+    fault_unit[f] = unit;
+    fault_memory[f] = memory;
+    fault_bit[f] = bit_index;
+    fault_level[f] = level;
+    fault_serial++;
+  endtask
+
+  task automatic clear_faults();
+    for (int f = 0; f < FAULTS; f++) fault_unit[f] = "";
+    fault_serial++;
+  endtask
+
+  // rst_n falls in the given cycle after the rise of mbist_mode and
+  // mbist_mode falls after the reset.
+  task automatic bist_with_reset(input int offset);
+    longint mark;
+    raise_mbist(mark);
+    while (cycle + 1 < mark + offset) @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    #1;
+    rst_n = 1'b1;
+    note_rst();
+    wait_cycles(16);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    wait_cycles(16);
+  endtask
+
+  task automatic run_bist_fault();
+    logic [31:0] bist_cycles;
+    logic [MEMORIES-1:0] failing;
+    longint mark;
+    start_up();
+    load_start_taps(0);
+    drive_start(SLOT);
+    wait_samples(60);
+
+    // A bit stuck at 1 in bank B of path 3 and one stuck at 0 in the
+    // reference history fail exactly those two memories, and the run ends
+    plant_fault(0, "u_path3", "u_bank_b", 37, 1'b1);
+    plant_fault(1, "u_error", "u_reference", 12, 1'b0);
+    failing = '0;
+    failing[0] = 1'b1;
+    failing[2 + 4 * 3 + 1] = 1'b1;
+    raise_mbist(mark);
+    wait_bist_done(mark, bist_cycles);
+    check_bist("with stuck bits in node 4 bank B and node 0 reference history", 1'b1, failing, 1'b1);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    wait_cycles(400);
+    drive_stop();
+
+    // A bit stuck at 1 in the history of path 0 fails the March's first read
+    // of it. With rst_n falling one cycle after that read reaches the collar,
+    // the read is made at the first edge of the reset and fails. One cycle
+    // earlier the memory enables fall before it, so it is never made.
+    clear_faults();
+    plant_fault(0, "u_path0", "u_history", 3, 1'b1);
+    failing = '0;
+    failing[2 + 2] = 1'b1;
+    bist_with_reset(FIRST_READ + 1);
+    check_bist("with rst_n just after the first read of a faulty memory", 1'b0, failing);
+    bist_with_reset(FIRST_READ);
+    check_bist("with rst_n at the first read of a faulty memory", 1'b0, '0);
+
+    clear_faults();
+    pulse_rst(16);
+    note_rst();
+    wait_cycles(16);
+    check_bist("after rst_n", 1'b0, '0);
+    load_start_taps(0);
+    drive_start(SLOT);
+    wait_samples(n_total + 100);
+    drive_stop();
+  endtask
 
   // RESET OF THE CLK DOMAIN (R10)
   // Round trip of an undisturbed access, ring cycles from send to response.
@@ -2069,7 +2297,54 @@ module lpc_tb;
     reg_check(TOP, TOP_STATUS, 32'h0000_0004, 32'hFFFF_FF07);
     wait_cycles(4000);
     reg_check(TOP, TOP_STATUS, 32'h0000_0004, 32'hFFFF_FF07);
+    reset_in_capture_write();
     drive_stop();
+  endtask
+
+  // While a capture runs, the capture memories of the paths and the error
+  // capture of the top all write one cycle after each sample's cycle, when
+  // samples fall in even cycles counted from the reset. rst_n falls in such a
+  // cycle. The capture is abandoned, the coefficients stay, and a block taken
+  // after the reset commits as the model says.
+  task automatic reset_in_capture_write();
+    longint write_cycle;
+    longint observed;
+    write_settings(0);
+    if ((last_accept_cycle - restart_cycle) % 2 != 0) begin
+      drive_interval = SLOT + 1;
+      wait_samples(n_total + 1);
+      drive_interval = SLOT;
+    end
+    wait_samples(n_total + 4);
+    adapt_on();
+    wait_samples(adapt_hi + 40);
+    @(negedge clk);
+    write_cycle = last_accept_cycle + 1;
+    while (write_cycle <= cycle + 1) write_cycle += SLOT;
+    while (cycle + 1 < write_cycle) @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    #1;
+    rst_n = 1'b1;
+    note_rst();
+    wait_cycles(16);
+    reg_check(TOP, CTRL, 32'h0);
+    reg_check(TOP, TOP_STATUS, 32'h0000_0004, 32'hFFFF_FF07);
+    for (int p = 0; p < PATHS; p++) begin
+      reg_check(p + 1, PATH_STATUS, 32'h0, 32'h1);
+      check_set(p, 0);
+    end
+
+    write_settings(0);
+    wait_samples(n_total + CLEAN_AFTER + 8);
+    hold_allowed = 1'b1;
+    single_block();
+    wait_commit(1, 12000, observed);
+    full_readback_commit(observed);
+    wait_idle(4000, 0);
+    wait_samples(n_total + 16);
+    hold_allowed = 1'b0;
+    check_held_empty();
   endtask
 
   // RESET OF THE RING DOMAIN (R10)
@@ -2380,6 +2655,7 @@ module lpc_tb;
       "discard": run_discard();
       "registers": run_registers();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "ring_slow": run_ring_slow();
