@@ -239,7 +239,8 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1): $$(call eco_results,$(1))/$(1)_slow.lib
 
-$$(call eco_results,$(1))/$(1)_slow.lib: build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef constraints/$(1).sdc
+$$(call eco_results,$(1))/$(1)_slow.lib: $$(call eco_results,$(1))/6_final.gds \
+    build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef constraints/$(1).sdc
 	results=$$(call eco_results,$(1)); \
 	cp $$$$results/6_final.odb $$$$results/7_views.odb && \
 	cp constraints/$(1).sdc $$$$results/7_views.sdc && \

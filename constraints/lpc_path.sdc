@@ -73,18 +73,18 @@ set on_ring [at_mean_arrival ring_clk]
 
 # CLK: TOP INTERFACE REGISTERS
 set from_top [get_ports {drv_* err_* upd_* blk_* bist_*}]
-set_input_delay {*}$on_clk -max 1.0 $from_top
+set_input_delay {*}$on_clk -max 2.0 $from_top
 set_input_delay {*}$on_clk -min 0.0 $from_top
 
 set to_top [get_ports {afb_* grad_*}]
-set_output_delay {*}$on_clk -max 1.0 $to_top
+set_output_delay {*}$on_clk -max 4.4 $to_top
 set_output_delay {*}$on_clk -min 0.0 $to_top
 
 # CLK: TOP PINS
-set_output_delay {*}$on_clk -max 4.0 [get_ports cor_*]
+set_output_delay {*}$on_clk -max 4.4 [get_ports cor_*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports cor_*]
 
-set_input_delay {*}$on_clk -max 4.3 [get_ports fb_*]
+set_input_delay {*}$on_clk -max 4.6 [get_ports fb_*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports fb_*]
 
 # CLK: SCAN CHAINS 0 TO 6
@@ -119,9 +119,9 @@ if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency 36.0 -from [get_ports {rst_n ring_rst_n}]
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 } else {
-    set_input_delay {*}$on_clk -max 1.3 [get_ports rst_n]
+    set_input_delay {*}$on_clk -max 2.4 [get_ports rst_n]
     set_input_delay {*}$on_clk -min 0.0 [get_ports rst_n]
-    set_input_delay {*}$on_ring -max 1.3 [get_ports ring_rst_n]
+    set_input_delay {*}$on_ring -max 3.0 [get_ports ring_rst_n]
     set_input_delay {*}$on_ring -min 0.0 [get_ports ring_rst_n]
 }
 

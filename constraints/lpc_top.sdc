@@ -57,6 +57,12 @@ switch $mode {
         # shift period.
         set_max_delay -ignore_clock_latency 20.0 -from $test_controls
         set_false_path -hold -from $test_controls
+
+        # A partition's timing view gives its output pins no fanout limit, so
+        # a pin that enables a whole captured word (grad_valid, afb_valid) was
+        # left driving 50 loads. The flow holds every net to the cells' own
+        # limit of 8.
+        set_max_fanout 8 [current_design]
     }
 }
 

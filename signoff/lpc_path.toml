@@ -43,42 +43,42 @@ model = ["tb/lpc_sram_model.sv"]
 # The top's drive tree registers at the partition's south pins
 [[timing.port]]
 name = "drv_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The top's interface registers above the north pins
 [[timing.port]]
 name = "err_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The top's interface registers above the north pins
 [[timing.port]]
 name = "upd_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The control tree's last stage
 [[timing.port]]
 name = "blk_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The control tree's last stage
 [[timing.port]]
 name = "bist_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The top's 3.6 ns feedback budget, port buffer and wire
 [[timing.port]]
 name = "fb_*"
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
@@ -92,21 +92,21 @@ load_ff = 30
 # The top's interface registers above the north pins
 [[timing.port]]
 name = "afb_*"
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The top's interface registers above the north pins
 [[timing.port]]
 name = "grad_*"
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 # The top's 3.3 ns output budget, wire and port buffer
 [[timing.port]]
 name = "cor_*"
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
@@ -121,14 +121,14 @@ load_ff = 30
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 1.3]
+input_ns = [0.0, 2.4]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 1.3]
+input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 

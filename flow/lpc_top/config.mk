@@ -55,8 +55,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 # PLACEMENT
 # The top's own chains, by clock port, with the scan port index of each
 export SCAN_CHAINS = clk {32 33 34 35 36 37 38} ring_clk 39
-# Each SRAM's read registers are kept beside its data outputs.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/read_registers.tcl
+# Each SRAM's read registers are kept beside its data outputs, and the
+# register behind each partition data pin beside that pin.
+export READ_REGISTERS_TCL = $(FLOW_DIR)/read_registers.tcl
+export PORT_REGISTERS_TCL = $(FLOW_DIR)/port_registers.tcl
+export PORT_REGISTERS_HALO = $(word 1,$(MACRO_PLACE_HALO))
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 # The top's logic belongs in the north band. A dense target keeps it there,
