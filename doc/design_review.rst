@@ -212,11 +212,15 @@ and what followed:
        registers beside the pins. In the earlier routed top they lay up to
        944 um away.
      - minor
-     - The budgets stay as they are, because the partition uses a small part of
-       its share. Flat timing on sign-off's extraction is the check, and the
-       port budget script reports, for each group, the delay used on either
-       side against the budget.
-     - Flat timing and port budgets on the final layouts (run 008)
+     - The register behind each data pin is kept in a region beside the pin
+       at both levels. The budget check then still found the top over 1.0 ns
+       on most groups, because a port register's clock-to-output is 0.81 ns
+       into its net rather than the 0.38 ns of the derivation, and a valid
+       bit fans out to a whole word's enables. The budgets were derived again
+       from the measured figures (2.0 ns in, 4.4 ns for the outputs whose
+       valid bit enables a whole word), and the top's flow holds its nets,
+       those driven by partition pins included, to a fanout of 8.
+     - Port budget check on the final layouts (run 008)
    * - F4
      - Partition 3's ``ring_out_*`` pins reach the top's ring outputs at the
        east end of the north edge over about 700 um on the new outline, while

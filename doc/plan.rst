@@ -209,27 +209,67 @@ them in the south part, so every bank pin faces the MAC that uses it. The drive
 history (pins north) and the capture (against the north edge's eastern part, pins
 south) are in the north part, with alignment, correlator, ring node and collars in
 the band between. South pins follow the top's pin order (drive, corrected output,
-feedback). North pins lie within the western 320 um, which leaves the eastern
-stretch free for the top's macros.
+feedback). North pins lie within a western stretch no wider than they need: 227
+pins at 0.96 um and a 12 um margin at each end take 240.96 um. That leaves the
+eastern stretch free for the top's macros.
 
-Top. A south strip of about 40 um holds the port buffers, the drive-input
+Top. A south strip of 30.24 um (8 rows) holds the port buffers, the drive-input
 register and the drive tree. The four partitions sit above it in one row, all R0,
-with 40 um plain channels. A 40 um west margin carries the drive up to the
-reference history. A north band holds the two top macros against the north edge
-with pins facing south, the reference history over the pin-free eastern stretch
-of partition 0 and the error capture over that of partition 2, and the mixer,
-error, sequencer and cross-path update between and around them. The plan put the
-reference history over partition 1, but there it blocked every signal between
-the western partitions and the centre logic, and global routing overflowed on
-7,330 tracks; over partition 0 the overflow fell to 48 (runs 003 and 004).
+with plain channels of 20.16 um between them, which are the two partitions' 10 um
+halos and nothing more. A west margin of the same width, with a 10 um column free
+of the halo, carries the drive up to the reference history. A north band holds
+the two top macros against the north edge with pins facing south, the reference
+history over the pin-free eastern stretch of partition 0 and the error capture
+over that of partition 2, and the mixer, error, sequencer and cross-path update
+between and around them. The plan put the reference history over partition 1, but
+there it blocked every signal between the western partitions and the centre
+logic, and global routing overflowed on 7,330 tracks; over partition 0 the
+overflow fell to 48 (runs 003 and 004). One set of interface registers sits above
+each partition's pins, and the ring node, BIST controller and test pins run along
+the north edge.
 
-The partition's outline comes out at 741.6 x 1,277.6 um at 52.0%. Its width is
-set by the capture, which must lie east of the 320 um pin stretch, so the row of
-four partitions with its channels and margins fixes the top's width at 3,137.8 um,
-and the 2:1 shape its height at 1,568.7 um. The north band is then 234 um tall
-rather than about 180, and the top starts at 43.3% rather than 52% (run 001). One set of interface registers sits above each
-partition's pins, and the ring node, BIST controller and test pins run along the
-north edge.
+Choice of the outlines. The top's width is the row of partitions (four widths,
+three channels and the west margin) and its height follows from the 2:1 shape.
+Utilization counts every placeable square micron of the top alike, but the top's
+logic talks to the partitions' north pins and to itself, so it belongs in the
+north band. Placeable area in the channels, the west margin or the south strip
+is counted and stays nearly empty, and the band must then hold the logic more
+densely. With 40 um channels and margin and an 11-row south strip, 17% of the
+top's placeable area lay in channels and margins, the band had 451,000 um2 free
+for about 384,000 um2 of placed cells (85%), and global routing of the top
+overflowed on 22,144 tracks, most of them up the channels, where the logic that
+the band could not hold had gone (design review F1). The channels and the margin
+were therefore made plain and the strip 8 rows, which moves that area into the
+band.
+
+The floorplan generator walks the partition's row counts, takes the narrowest
+core that holds the cells at 52.0% for each, and keeps the one that brings the
+top nearest 52% to a tenth of a percent, the wider north band breaking a tie.
+A candidate whose row of partitions does not fill the top's width is refused,
+since the band's floor would then set the height and leave an east margin that
+counts as placeable but lies away from the logic. The next row count in either
+direction moves the top by about two points.
+
+==========  ==========  ==========  ==========  ============  ===========
+Level       Width (um)  Height (um) Area (um2)  Utilization   North band
+==========  ==========  ==========  ==========  ============  ===========
+lpc_path    750.24      1,262.52    947,193     52.0%         n/a
+lpc_top     3,092.16    1,546.02    4,780,541   52.4%         238.1 um
+==========  ==========  ==========  ==========  ============  ===========
+
+Port registers. The register behind each data pin of a partition is kept in a
+region beside the pin's edge, on both sides of the boundary: inside the partition
+along its north and south edges, and in the top above each partition's north pins
+and in the south strip under its drive pins. Each region spans its pins and 40 um
+past them, and is deep enough that the registers fill half of it (about 100 um in
+the north, 20 um in the south). Left free, the placer drew these registers
+towards the logic that they feed, and the wire at the pin, driven by whatever cell
+sat there, took up to 2.4 ns of a 1.0 ns budget (design review F3).
+
+The band has about 591,000 um2 free of macros and halos, so the placed cells fill
+it to about 65%, close to the 64% of the earlier 234 um band. Earlier the north
+pins were held within a western 320 um, which set the partition at 741.6 x 1,277.6
+um and the top at 3,137.8 x 1,568.7 um, where the top started at 43.3% (run 001).
 
 Power
 -----
@@ -240,6 +280,13 @@ TopMetal2 and joins the partitions by a macro grid. The static IR-drop limit of 
 is shared out as 1.5% inside a partition and 1.5% at the top, because the two
 drops add.
 
+The top's TopMetal2 straps (6 um wide at a 50.4 um pitch) run horizontally across
+the whole die and are fed at both ends, on the west and east edges, so the
+farthest cell is half the die's width (about 1,546 um) from a feed point. Its
+TopMetal1 straps (2.2 um at 75.6 um) run vertically and carry the supply down to
+the rails. Each partition's TopMetal1 straps (2.2 um at about 50.4 um) run the
+partition's height and meet the top's TopMetal2 straps wherever they cross.
+
 Port budgets
 ------------
 
@@ -247,34 +294,137 @@ Every partition data port is registered inside the partition. The top launches
 and captures them from registers beside the partition's pins (the drive tree's
 last stage in the south strip, the interface registers above the north pins),
 except ``cor_*`` and ``fb_*``, which run straight to the top's south pins. The
-budgets follow from slow-corner figures with the 5% late derate: a flop's clock
-to output of 0.38 ns, a scan flop's setup of 0.35 ns, 0.41 ns for 300 um of
-buffered wire, 0.45 ns for the top's port buffer and wire to a partition pin, and
-0.2 ns of clock skew between the top's registers and the partition's.
+flow keeps the registers on both sides in regions beside the pins (Floorplan).
 
-==================================  =======  ===========  =========================
-Partition ports                     Delay    Budget (ns)  Derivation
-==================================  =======  ===========  =========================
-``drv_*``, ``err_*``, ``upd_*``,    input    1.0          0.38 + 0.41 + 0.2
-``blk_*``, ``bist_*``
-``afb_*``, ``grad_*``               output   1.0          0.41 + 0.35 + 0.2
-``cor_*``                           output   4.0          3.3 (top) + 0.45 + 0.2
-``fb_*``                            input    4.3          3.6 (top) + 0.45 + 0.2
-``rst_n``, ``ring_rst_n``           input    1.3          as above, with the bypass
-``ring_out_*``                      output   10.0         9.0 (top) + 0.8 + 0.2
-``ring_in_*``                       input    11.5         see below
-``scan_in``, ``scan_out``           both     50% of the   buffers only
-                                             period
-==================================  =======  ===========  =========================
+The budgets follow from slow-corner figures with the 5% late derate, measured on
+the routed top: a scan flop (``sg13g2_sdfrbpq_1``) takes 0.81 ns from clock to
+output into the 0.1 pF of a port register's net, 300 um of buffered wire takes
+0.41 ns, and the top's registers arrive up to 0.2 ns after the partition's mean.
+That is 1.42 ns for a register, wire and register, and each budget keeps about
+0.5 ns more for the top's repair. The first budgets of 1.0 ns counted 0.38 ns
+from clock to output, and the budget check on the routed layouts showed the
+top's side over them on every group (run 008). A word that the partition sends
+with a valid bit fans that bit out to the enables of the whole captured word,
+33 for ``afb_*`` and 49 for ``grad_*``, and the top's buffer tree for it took
+3.9 ns on the routed top, so those groups get 4.4 ns. The top's own 3.3 ns and 3.6 ns for
+``cor*`` and ``fb*`` come on top of its port buffer and 40 um of wire (0.6 ns)
+and the skew. A reset pin is a register of the control tree with the test-mode
+bypass behind it (0.3 ns), and ``ring_rst_n`` reaches the partitions across the
+band from the ring node.
+
+A budget is the delay that the top may use outside the partition, counted from
+the mean clock arrival at the partition's registers. The partition keeps the rest
+of the period less the 0.22 ns setup uncertainty. Budgets hold in every mode
+unless the table names one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Clock
+     - Budget (ns)
+     - Derivation
+   * - ``drv_*``, ``err_*``, ``upd_*``, ``blk_*``, ``bist_*``
+     - input
+     - ``clk``
+     - 2.0
+     - 0.81 + 0.41 + 0.2, and 0.58 for repair
+   * - ``afb_*``, ``grad_*``
+     - output
+     - ``clk``
+     - 4.4
+     - the valid bit's tree to the word's enables, 3.9 measured, and 0.5 for
+       repair
+   * - ``cor_*``
+     - output
+     - ``clk``
+     - 4.4
+     - 3.3 (top) + 0.6 + 0.2, and 0.3 for repair
+   * - ``fb_*``
+     - input
+     - ``clk``
+     - 4.6
+     - 3.6 (top) + 0.6 + 0.2, and 0.2 for repair
+   * - ``rst_n`` (func, mbist)
+     - input
+     - ``clk``
+     - 2.4
+     - the tree's register, the test-mode bypass and the band, 2.16 measured,
+       and 0.24 for repair; the partition's reset tree keeps 4.61
+   * - ``ring_rst_n`` (func, mbist)
+     - input
+     - ``ring_clk``
+     - 3.0
+     - the ring node's reset register, 1,500 um of band and the bypass, with
+       the partition's share still 16.78 ns
+   * - ``rst_n``, ``ring_rst_n`` (shift)
+     - input
+     - none
+     - 4.0
+     - the top's 40 ns bound from its reset ports less the partition's 36 ns
+       maximum delay
+   * - ``ring_out_*``
+     - output
+     - ``ring_clk``
+     - 10.0
+     - 9.0 (top) + 0.8 + 0.2
+   * - ``ring_in_*``
+     - input
+     - ``ring_clk``
+     - 11.5
+     - 9.78 + 1.50 + 0.2 from the previous partition, see below
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - both
+     - ``clk``
+     - 50% of the period
+     - buffers only
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - both
+     - ``ring_clk``
+     - 50% of the period
+     - buffers only
+   * - ``clk``, ``ring_clk``
+     - input
+     - n/a
+     - none
+     - clock pins; the skew between the levels is part of every budget above
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - input
+     - n/a
+     - none
+     - held constant in every sign-off mode; nothing inside reads ``test_mode``
 
 Between two partitions the ring's budgets must add up within the 20 ns period
 less 0.22 ns of uncertainty: the sender keeps 9.78 ns to its pin, the wire of up to
-1,100 um between north pins takes 1.2 ns, and 0.2 ns of skew leaves 11.18 ns, which
-the 11.5 ns input budget covers. The partition keeps 6.01 ns for a path from an
-interface pin to its first register, and 3.01 ns from its output register to a
+1,100 um between north pins takes 1.50 ns at 0.41 ns for 300 um, and 0.2 ns of skew
+leaves 11.48 ns, which the 11.5 ns input budget just covers. On the final outline the
+wire is about 770 um (1.05 ns). The partition keeps 5.01 ns for a path from an
+interface pin to its first register, and 2.61 ns from its output register to a
 ``cor_*`` pin, so those registers stand beside the south pins. Every minimum
 delay is 0. The budgets stand in the partition's sign-off configuration and in
-its constraints.
+its constraints, except the shift-mode reset budget, which only the constraints
+carry as the 36 ns maximum delay.
+
+Each level's sign-off holds its own side to these figures, the top through the
+partition's timing views, but neither compares the two sides. The budget check
+(``make check-budgets``) does. It times both levels flat on the netlists and
+parasitics that sign-off read, at the slow corner in each mode, and splits every
+timed path through a partition pin:
+
+- An input is split at the partition's first cell behind the pin. Its outside
+  delay runs up to that cell, and its inside delay from there to the capturing
+  register's setup. An output is split at the partition's cell that drives the
+  pin. The net that crosses the boundary counts to the top, because the
+  partition's port buffers stand at its pins.
+- Both sides count from the mean clock arrival at the registers of that
+  instance, midway between early and late, as the constraints do.
+- A port group fails in any of the four instances when its outside delay
+  exceeds the budget or its inside delay exceeds the partition's share.
+
+The check reads the budgets from the partition's sign-off configuration, where
+the first entry that matches a port binds it. Hold across the boundary is left
+to flat timing at the fast corner, and so is the shift-mode reset path.
 
 RTL freeze
 ----------
@@ -283,16 +433,6 @@ The RTL is frozen as of the change that asserts each domain's reset at once
 (the last change to ``rtl/``). Synthesis of the frozen RTL gives 19,627 cells in
 the partition (19,309 without buffers, 311,050 um2 of standard cells) with
 ``TAPS`` = 16, and 15,451 cells in the top's own logic (14,673 without buffers,
-286,547 um2). The outlines were derived from the synthesis just before the freeze
-(19,604 and 15,406 cells), which the freeze changes by under 0.5%. At 52% by the definition above, the outlines are:
-
-==========  ==========  ==========  ==============
-Level       Width (um)  Height (um) Area (um2)
-==========  ==========  ==========  ==============
-lpc_path    741.60      1,277.64    947,498
-lpc_top     3,137.76    1,568.70    4,922,205
-==========  ==========  ==========  ==============
-
-The top's outline follows from the row of partitions and the 2:1 shape, so it
-starts at 43.3%. Later RTL changes need a reason from a report, a review or a
-failing test.
+286,547 um2). At 52% by the definition above, the outlines are those of the
+table in Floorplan, 750.24 x 1,262.52 um and 3,092.16 x 1,546.02 um. Later RTL
+changes need a reason from a report, a review or a failing test.
