@@ -56,6 +56,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# COPIES
+# A copy is rewritten only when its content changes, so that a sign-off run
+# that reads it is never left with a file half written.
+define update
+cmp -s $(1) $(2) || { cp $(1) $(2).new && mv $(2).new $(2) && echo "$(2): updated"; }
+endef
+
 # ORFS
 # The flow starts from the synthesized netlist, copied to the place of the
 # flow's own synthesis result. The -o options keep the flow from running
@@ -168,10 +175,9 @@ check-constraints-$(1): place-gp-$(1)
 # of it, which the ECO stage times.
 .PHONY: routed-$(1)
 routed-$(1): final-$(1)
-	rm -rf build/$(1)/routed
 	mkdir -p build/$(1)/routed
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.def build/$(1)/routed/$(1).def
-	cp build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.gds build/$(1)/routed/$(1).gds
+	$$(call update,build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.def,build/$(1)/routed/$(1).def)
+	$$(call update,build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/6_final.gds,build/$(1)/routed/$(1).gds)
 
 build/$(1)/routed_rc.sha: routed-$(1) FORCE
 	$$(call stamp,build/$(1)/routed/$(1).def signoff/$(1).toml signoff/$(1).limits.toml,)
@@ -184,11 +190,10 @@ build/signoff/$(1)_routed_rc/parasitics/slow_1p08V_125C.spef: build/$(1)/routed_
 # The ECO stage's result at fixed paths, for sign-off and the next level
 .PHONY: layout-$(1)
 layout-$(1): eco-$(1)
-	rm -rf build/$(1)/final
 	mkdir -p build/$(1)/final
-	cp $$(call eco_results,$(1))/6_final.def build/$(1)/final/$(1).def
-	cp $$(call eco_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
-	cp $$(call eco_results,$(1))/6_final.v build/$(1)/final/$(1).v
+	$$(call update,$$(call eco_results,$(1))/6_final.def,build/$(1)/final/$(1).def)
+	$$(call update,$$(call eco_results,$(1))/6_final.gds,build/$(1)/final/$(1).gds)
+	$$(call update,$$(call eco_results,$(1))/6_final.v,build/$(1)/final/$(1).v)
 
 # SIGN-OFF EXTRACTION OF $(1)
 # Sign-off's own extraction, one SPEF for each corner, read by the timing
@@ -262,11 +267,13 @@ HANDOFF_MODES := func shift mbist
 handoff: handoff-lpc_path handoff-lpc_top
 
 $(LEVELS:%=handoff-%): handoff-%: views-% rc-%
-	results=$(call eco_results,$*); \
-	cp $$results/$*.lef $(foreach corner,slow typ fast,$$results/$*_$(corner).lib) build/$*/final/
-	for pair in $(VIEW_CORNERS); do \
-	    cp build/signoff/$*_rc/parasitics/$${pair#*:}.spef build/$*/final/$*_$${pair%%:*}.spef || exit 1; \
-	done
+	$(call update,$(call eco_results,$*)/$*.lef,build/$*/final/$*.lef)
+	$(call update,$(call eco_results,$*)/$*_slow.lib,build/$*/final/$*_slow.lib)
+	$(call update,$(call eco_results,$*)/$*_typ.lib,build/$*/final/$*_typ.lib)
+	$(call update,$(call eco_results,$*)/$*_fast.lib,build/$*/final/$*_fast.lib)
+	$(call update,build/signoff/$*_rc/parasitics/slow_1p08V_125C.spef,build/$*/final/$*_slow.spef)
+	$(call update,build/signoff/$*_rc/parasitics/typ_1p20V_25C.spef,build/$*/final/$*_typ.spef)
+	$(call update,build/signoff/$*_rc/parasitics/fast_1p32V_m40C.spef,build/$*/final/$*_fast.spef)
 	for mode in $(HANDOFF_MODES); do \
 	    SIGNOFF_MODE=$$mode \
 	    HANDOFF_NETLIST=build/$*/final/$*.v \

@@ -63,6 +63,27 @@ switch $mode {
         # left driving 50 loads. The flow holds every net to the cells' own
         # limit of 8.
         set_max_fanout 8 [current_design]
+
+        # Each partition's views carry its own clock insertion in every arc,
+        # while the top's registers stay ideal until the tree is built. Until
+        # then the clocks get that insertion as ideal latency, or placement
+        # and repair see the partitions' outputs 1.9 ns late and their inputs
+        # 1.9 ns early, build buffer chains on the first and leave weak
+        # drivers on the second.
+        if {[info exists ::env(BALANCE_VIEW)] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+            set view [open $::env(BALANCE_VIEW)]
+            set liberty [read $view]
+            close $view
+            foreach clock {clk ring_clk} {
+                set start [string first "pin(\"$clock\")" $liberty]
+                set arc [string first max_clock_tree_path $liberty $start]
+                if {$start < 0 || $arc < 0
+                    || ![regexp -start $arc {values\("([0-9.]+)} $liberty -> insertion]} {
+                    error "lpc_top.sdc: no insertion delay for $clock in $::env(BALANCE_VIEW)"
+                }
+                set_clock_latency $insertion [get_clocks $clock]
+            }
+        }
     }
 }
 
