@@ -163,12 +163,65 @@ are estimates.
      - 0
      - 408,509
      - 42.1%
+   * - 008a
+     - ``lpc_top``
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 22,144
+     - n/a
+     - n/a
+     - n/a
+   * - 008b
+     - ``lpc_path``
+     - physical sign-off
+     - +0.531
+     - 0
+     - +0.050
+     - 4
+     - 0
+     - 395,440
+     - 54.6%
+   * - 008b
+     - ``lpc_top``
+     - physical sign-off
+     - +0.245
+     - 0
+     - +0.099
+     - 6
+     - 0
+     - 404,520
+     - 48.7%
+   * - 009
+     - ``lpc_path``
+     - whole sign-off, PASS
+     - +0.431
+     - 0
+     - +0.055
+     - 32
+     - 0
+     - 395,944
+     - 54.7%
+   * - 009
+     - ``lpc_top``
+     - whole sign-off, PASS
+     - +0.192
+     - 0
+     - +0.048
+     - 106
+     - 0
+     - 404,083
+     - 48.6%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
 
 From run 005 on, WNS, TNS and hold are sign-off's, over every mode, and the DRC
-count is that of sign-off's routing check. Run 006 starts from the netlists of
+count is that of sign-off's routing check. From run 008 on, the outlines are
+those of the plan's Floorplan section, and utilization by this table's measure
+(over the core less macros and partitions, without halos) differs from the
+floorplan's 52%, which also takes the halos off. Run 006 starts from the netlists of
 the frozen RTL. The partition of 005b is the layout
 of 005a with views written from an extraction with the LEF's via resistance.
 
@@ -182,6 +235,9 @@ Records
 - 005: sign-off on both levels and its findings
 - 006: read registers at the SRAM pins
 - 007: whole sign-off runs, the reset change and the partition's pass
+- 008: both levels at 52%, port registers and budgets
+- 009: closure of both levels, whole sign-off runs and own checks
+- 010: BIST of the 18 macros, with injected faults
 
 .. image:: lpc_path.png
    :alt: The routed path partition
