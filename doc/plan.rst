@@ -46,16 +46,16 @@ multiply-accumulators of 8 taps each.
 Number formats
 --------------
 
-============================  =========  ===========================
-Signal                        Format     Width
-============================  =========  ===========================
-drive x, output y             Q1.15      16 + 16
-feedback                      Q1.11      12 + 12
-taps w, weights W, coupling C Q2.14      16 + 16
-aligned feedback, error       Q1.15      16 + 16
-gradient g                    integer    24 + 24 (correlation >>> 16)
-tap update d                  Q2.14      16 + 16
-============================  =========  ===========================
+===============================  =========  ============================
+Signal                           Format     Width
+===============================  =========  ============================
+drive x, output y                Q1.15      16 + 16
+feedback                         Q1.11      12 + 12
+taps w, weights W, coupling C    Q2.14      16 + 16
+aligned feedback, error          Q1.15      16 + 16
+gradient g                       integer    24 + 24 (correlation >>> 16)
+tap update d                     Q2.14      16 + 16
+===============================  =========  ============================
 
 Products and sums are kept at full precision and rounded or truncated once at
 the end of each unit, as the interface specification gives. Every result is
@@ -250,12 +250,12 @@ since the band's floor would then set the height and leave an east margin that
 counts as placeable but lies away from the logic. The next row count in either
 direction moves the top by about two points.
 
-==========  ==========  ==========  ==========  ============  ===========
-Level       Width (um)  Height (um) Area (um2)  Utilization   North band
-==========  ==========  ==========  ==========  ============  ===========
-lpc_path    750.24      1,262.52    947,193     52.0%         n/a
-lpc_top     3,092.16    1,546.02    4,780,541   52.4%         238.1 um
-==========  ==========  ==========  ==========  ============  ===========
+==========  ==========  ===========  ==========  ===========  ==========
+Level       Width (um)  Height (um)  Area (um2)  Utilization  North band
+==========  ==========  ===========  ==========  ===========  ==========
+lpc_path    750.24      1,262.52     947,193     52.0%        n/a
+lpc_top     3,092.16    1,546.02     4,780,541   52.4%        238.1 um
+==========  ==========  ===========  ==========  ===========  ==========
 
 Port registers. The register behind each data pin of a partition is kept in a
 region beside the pin's edge, on both sides of the boundary: inside the partition
