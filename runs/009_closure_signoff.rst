@@ -29,6 +29,21 @@ Hold after routing (flow)       +0.071 ns    +0.082 ns
 Router DRC count                0            0
 ==============================  ===========  ===========
 
+The stage was also tried on a copy of the partition's routed layout with the
+clock cut to 6.4 ns and 0.1 ns of hold uncertainty, on sign-off's extraction of
+that copy. Its change log::
+
+                                 before      after
+    Setup WNS (ns)               -0.274      0.007
+    Hold WNS (ns)                -0.015      0.057
+    Routing violations                -          0
+    Cells added                    1147
+    Cells resized                  1247
+    Nets rerouted                  4418
+
+A sign-off run of the routing, slack and electrical groups on its result passed
+at the real period. The round took under a minute with the finish steps.
+
 Sign-off
 --------
 
@@ -69,8 +84,9 @@ Flat timing, slow               PASS: +0.192 ns func and mbist, +27.67 ns
                                 shift
 Flat timing, fast               PASS: +0.049 ns in every mode
 Port budgets                    FAIL: ``grad_*`` 4.450 ns on the top's side
-                                against 4.4 ns, in func and shift
-Strict antennas, top GDS        see below
+                                against 4.4 ns, in every mode
+Strict antennas, top GDS        PASS: no ratio above a limit, none within
+                                1.1 times it (18 minutes, 4 threads)
 ==============================  ===========================================
 
 Flat timing read each level's final netlist and sign-off's SPEF at each corner,
@@ -88,8 +104,9 @@ The budget check found every group within its budget but one::
     err_*   inp  clk     2.000    1.242  u_path2/err_data[27] 5.014  0.981  ok
 
 ``grad_valid`` enables all 48 bits of its captured word in ``u_xupdate``. Repair
-drove those 49 loads through a chain of twelve ``sg13g2_buf_1`` stages (fanout
-buffers and rebuffers), not a tree, which takes 4.3 ns from the partition's pin.
+drove those 49 loads through a chain of twelve ``sg13g2_buf_1`` and
+``sg13g2_inv_1`` stages (fanout buffers and rebuffers), not a tree, which takes
+4.3 ns from the partition's pin.
 The whole path has 1.46 ns of slack in flat timing, so neither level's sign-off
 nor flat timing misses. It stays open in ``signoff/pending``. A fix that would
 hold is a tree of strong buffers built for these four nets, or a clock gate per
