@@ -112,5 +112,19 @@ nor flat timing misses. It stays open in ``signoff/pending``. A fix that would
 hold is a tree of strong buffers built for these four nets, or a clock gate per
 captured word, which leaves one load on the valid bit.
 
+Release runs
+------------
+
+``signoff run --release`` of both levels on the same layouts::
+
+    SIGNOFF PASS lpc_path: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared each level's main figures with ``runs/signoff.csv``
+(20 of 20 within 2%). A rebuild by ``make signoff`` in a fresh clone of commit
+``c136768`` gave the same DEF, netlist, LEF and Liberty views at both levels,
+byte for byte, and the same GDS (compared by layout) and SPEF but for their time
+stamps.
+
 Not run here: the kit's extra DRC rules and density rules, as at a release of
 over 10,000 cells.
