@@ -90,10 +90,20 @@ Strict antennas, top GDS        PASS: no ratio above a limit, none within
 ==============================  ===========================================
 
 Flat timing read each level's final netlist and sign-off's SPEF at each corner,
-the partition's once for each instance. Its worst setup path is the top's own
-(``u_node0.req_addr[3]`` to ``u_regs.ack_rdata[26]``), the same as the top's
-sign-off, and its worst hold path runs from the drive tree's last stage into
-partition 1 (+0.049 ns).
+the partition's once for each instance. The worst path of each mode and corner::
+
+    func  slow  +0.192  u_xupdate.product[0]$_DFFE_PP0P_/Q -> u_xupdate.operand_couple[5]$_DFF_P_/D
+    func  fast  +0.049  u_drive_in.path_drv_data[67]$_DFFE_PP_/Q -> u_path1/u_fir.sample_data[3]$_DFFE_PP_/D
+    shift slow  +27.669 scan_in[21] -> u_path2/u_capture_mem.rdata[13]$_DFF_P_/SCD
+    shift fast  +0.049  u_drive_in.path_drv_data[67]$_DFFE_PP_/Q -> u_path1/u_fir.sample_data[3]$_DFFE_PP_/D
+    mbist slow  +0.192  u_xupdate.product[0]$_DFFE_PP0P_/Q -> u_xupdate.operand_couple[5]$_DFF_P_/D
+    mbist fast  +0.049  u_drive_in.path_drv_data[67]$_DFFE_PP_/Q -> u_path1/u_fir.sample_data[3]$_DFFE_PP_/D
+
+The worst setup path lies in the top's own logic, as in the top's sign-off
+(+0.192 ns), and the worst hold path runs from the drive tree's last stage into
+partition 1. The next hold path, +0.055 ns, is a BIST collar's pattern register
+into its bank's BIST data pin inside a partition, as in the partition's own
+sign-off.
 
 The budget check found every group within its budget but one::
 
