@@ -120,7 +120,9 @@ drove those 49 loads through a chain of twelve ``sg13g2_buf_1`` and
 The whole path has 1.46 ns of slack in flat timing, so neither level's sign-off
 nor flat timing misses. It stays open in ``signoff/pending``. A fix that would
 hold is a tree of strong buffers built for these four nets, or a clock gate per
-captured word, which leaves one load on the valid bit.
+captured word, which leaves one load on the valid bit. The chain is already in
+place after timing-driven global placement (``3_3_place_gp``), so such a tree
+has to be built before that step, not at the repair that follows it.
 
 Release runs
 ------------
