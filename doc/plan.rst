@@ -195,6 +195,93 @@ first stage. The top was planned with 5 chains on ``clk``, but its synthesized
 netlist has 3,671 ``clk`` flops, which 5 chains could hold only at 734 each, so it
 has 7 (chains 32 to 38; chain 39 is its ``ring_clk`` chain).
 
+Clock gating
+------------
+
+Release 1.0 drew 28.8 mW in a partition and 139.6 mW at the top on the
+workload, and registers with their clocks took 66% of the partition and 86% of
+the top's own logic. Most of those registers are clocked in every cycle but
+load at most once a sample (8 cycles) or once a block, so each of them spends
+about 5 uW on its clock pin for nothing. We therefore gate the clock of every
+register group of 8 bits or more whose load cycles are known from a valid bit,
+a step or a BIST flag, and make the few enables that are on in every cycle
+follow what the function uses.
+
+Rules for every new gate:
+
+- A gate is an ``lpc_clock_gate`` (``sg13g2_slgcp_1``) with its test enable on
+  ``scan_en``, so scan shift clocks every flop through it.
+- Its enable is exactly the register's load condition in 1.0, taken from
+  registers or ports of the same clock. The gate's latch holds the enable
+  through the high phase, so a gated register loads on the same edges as the
+  1.0 register with that enable, and a valid in the cycle in which the enable
+  falls is still taken.
+- A register without a reset that reaches an SRAM pin, a port, an enable or a
+  select gets a gate that also opens while its reset is asserted, as the
+  sample lines already do. Such a register then leaves reset with the value
+  that the 1.0 register would have had, and never powers up unknown into a
+  macro.
+- Registers that only the ``ring_clk`` domain clocks, synchronizers, the reset
+  tree and the held words of the ring crossings keep their 1.0 clocking.
+- Groups under 8 bits stay on the free clock, since a gate and its tree cost
+  about as much as they save.
+
+Gated groups and their enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Registers
+     - Enable
+   * - ``lpc_path``
+     - FIR corrector
+     - sample and weight operands, products, terms and sums of both MACs
+     - the tap cycles of a slot, delayed by one stage for each register stage
+   * - ``lpc_path``
+     - FIR corrector
+     - word 0 read of the coefficient banks
+     - only when a slot can start in the next cycle, not in every even cycle
+   * - ``lpc_path``
+     - capture and correlator
+     - error input word, read address, operands, products and term
+     - the error word's valid and its steps
+   * - ``lpc_path``
+     - alignment
+     - feedback sample, interpolator bases, slopes, products and values
+     - the feedback valid and the sample steps
+   * - ``lpc_path``
+     - coefficient update
+     - update word
+     - its valid
+   * - both
+     - SRAM collars, BIST command registers
+     - collar address, pattern, expected data and command
+     - BIST running, its quiet cycles, or reset
+   * - ``lpc_top``
+     - feedback mixer, cross-path update
+     - ``afb_*`` and ``grad_*`` capture words, one gate each
+     - the word's valid pin, which then drives only that gate and the valid
+       register
+   * - ``lpc_top``
+     - drive broadcast, error and delta launch
+     - the word registers of each partition's set
+     - the valid that goes out with the word
+   * - ``lpc_top``
+     - feedback mixer, cross-path update, error
+     - operands, products, terms, sums, estimate and SRAM write words
+     - the step counters and pipeline valids that already qualify them
+   * - ``lpc_top``
+     - BIST controller
+     - cycle counter and address
+     - BIST running
+
+The ``afb_*`` and ``grad_*`` budgets in 1.0 allowed for the valid bit's tree to
+the 33 and 49 enables of a captured word. With a gate per word, the valid pin
+reaches one gate enable and one register, so both groups are budgeted like the
+other registered outputs (Port budgets).
+
 Floorplan
 ---------
 
