@@ -132,9 +132,8 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	$$(EQUIV)
 
 # LAYOUT OF $(1)
-# The partition's floorplan follows from both netlists.
-build/$(1)/flow/$$($(1)_VARIANT).sha: $$(NETLISTS) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
-	$$(call stamp,$$(NETLISTS) constraints/$(1).sdc tools/tools.mk \
+build/$(1)/flow/$$($(1)_VARIANT).sha: build/$(1)/synth/$(1).v $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
+	$$(call stamp,build/$(1)/synth/$(1).v constraints/$(1).sdc tools/tools.mk \
 	    $$(call level_flow_files,$(1)) \
 	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
 	    $$($(1)_VARIANT))

@@ -34,6 +34,13 @@ TOP_ROLES = {
     "error": (SRAM_256X32, r"capt"),
 }
 
+# RELEASED OUTLINE
+# Chip integration holds the abstracts of release 1.0, so the partition keeps
+# the core of 330 rows and 1,543 sites that the frozen RTL gave at 52%. Later
+# netlists only report their utilization on it.
+PARTITION_ROWS = 330
+PARTITION_SITES = 1543
+
 # PARTITION SIZES
 SOUTH_STRIP = 30.24          # port registers under the banks
 MACRO_GAP = 11.34            # bank top to history bottom
@@ -360,14 +367,8 @@ def spread(names, side, low, high, y, pitch=None):
             for index, name in enumerate(names)]
 
 
-def size_partition(cells, masters, halo, roles, top_cells):
+def size_partition(cells, masters, halo, roles):
     area = cell_area(cells, masters)
-    bank = masters[SRAM_64X64]
-    ram = masters[SRAM_256X32]
-    bank_height = oriented_size(bank, orientation_for(bank, "E"))[1]
-    # The capture stays east of the stretch that holds the north pins.
-    min_sites = int((north_pin_span() - CORE_INSET_X + ram["width"]) / SITE_WIDTH) + 1
-    min_height = SOUTH_STRIP + bank_height + MACRO_GAP + 2 * ram["height"] + BAND_MIN + 2 * halo
 
     def layout(rows, sites):
         core = (CORE_INSET_X, CORE_INSET_Y,
@@ -376,45 +377,13 @@ def size_partition(cells, masters, halo, roles, top_cells):
         blocks, band = partition_blocks(core, masters, halo, roles)
         return core, blocks, band, placeable_area(core, blocks, halo)
 
-    candidates = []
-    for rows in range(int(min_height / ROW_HEIGHT), int(3 * min_height / ROW_HEIGHT)):
-        # narrowest core that holds the cells at the target utilization
-        low, high = min_sites, 4 * min_sites
-        if area / layout(rows, high)[3] > UTILIZATION:
-            continue
-        while low < high:
-            middle = (low + high) // 2
-            if area / layout(rows, middle)[3] <= UTILIZATION:
-                high = middle
-            else:
-                low = middle + 1
-        core, blocks, band, free = layout(rows, low)
-        if band < BAND_MIN:
-            continue
-        die = (round(core[2] + CORE_INSET_X, 4), round(core[3] + CORE_INSET_Y, 4))
-        top = size_top(die, top_cells, masters, halo, None)
-        # The row of partitions must fill the top's width. Where the band's
-        # floor sets the height instead, the top gets an east margin that
-        # counts as placeable but lies far from all the logic.
-        if top["east_margin"] > TOP_WEST_MARGIN + 1e-6:
-            continue
-        # Nearest the target first, to a tenth of a percent, then the wider
-        # north band, which is the top's tightest routing.
-        score = (round(abs(top["utilization"] - UTILIZATION), 3), -top["north_band"])
-        candidates.append((area / free, score, core, die, blocks, free))
-        if low == min_sites:
-            break
-    if not candidates:
-        fail("no partition outline fits the macros")
-
-    # The partition's own utilization comes first; among the outlines that
-    # reach it, the one that brings the top nearest to it.
-    full = [c for c in candidates if c[0] >= UTILIZATION - 0.005]
-    if full:
-        choice = min(full, key=lambda c: c[1])
-    else:
-        choice = max(candidates, key=lambda c: c[0])
-    utilization, _, core, die, blocks, free = choice
+    core, blocks, band, free = layout(PARTITION_ROWS, PARTITION_SITES)
+    if band < BAND_MIN:
+        fail("the released outline leaves no band for the logic")
+    if area / free > UTILIZATION + 0.02:
+        fail(f"the cells fill {100 * area / free:.1f}% of the released outline")
+    die = (round(core[2] + CORE_INSET_X, 4), round(core[3] + CORE_INSET_Y, 4))
+    utilization = area / free
     return {
         "level": PARTITION, "die": die, "core": core, "blocks": blocks,
         "grid": choose_grid(core, blocks, masters),
@@ -589,7 +558,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=[PARTITION, "lpc_top"])
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top-netlist")
     parser.add_argument("--partition-plan", help="floorplan.json of the partition")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, required=True)
@@ -597,14 +565,10 @@ def main():
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
-    # The partition's shape follows from the top's cells too, so the partition
-    # waits for the top's netlist rather than take another shape without it.
-    if arguments.level == PARTITION and not arguments.top_netlist:
-        fail("the partition needs the top's netlist")
     if arguments.level != PARTITION and not arguments.partition_plan:
         fail("the top needs the partition's floorplan.json")
     inputs = [arguments.netlist] + arguments.lef
-    inputs += [name for name in (arguments.top_netlist, arguments.partition_plan) if name]
+    inputs += [name for name in (arguments.partition_plan,) if name]
     for name in inputs:
         if not os.path.exists(name):
             fail(f"missing input {name}")
@@ -618,8 +582,7 @@ def main():
     if arguments.level == PARTITION:
         roles = {role: (pattern, find_role(cells, role, master, pattern))
                  for role, (master, pattern) in PARTITION_ROLES.items()}
-        top_cells = read_netlist(arguments.top_netlist, masters)
-        plan = size_partition(cells, masters, arguments.halo, roles, top_cells)
+        plan = size_partition(cells, masters, arguments.halo, roles)
     else:
         partition = json.loads(Path(arguments.partition_plan).read_text())
         if PARTITION in masters:

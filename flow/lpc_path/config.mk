@@ -8,7 +8,6 @@ SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # DESIGN
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/lpc_path/synth/lpc_path.v
-TOP_NETLIST ?= $(PROJECT_DIR)/build/lpc_top/synth/lpc_top.v
 export VERILOG_FILES ?= $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/lpc_path.sdc
 
@@ -31,7 +30,6 @@ CELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOORPLAN_LEFS = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 FLOORPLAN_RESULT := $(shell python3 $(FLOW_DIR)/floorplan.py lpc_path \
     --netlist $(abspath $(SYNTH_NETLIST_FILES)) \
-    --top-netlist $(abspath $(TOP_NETLIST)) \
     $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
     --halo $(word 1,$(MACRO_PLACE_HALO)) --out $(FLOORPLAN_DIR) >&2 || echo failed)
 ifneq ($(FLOORPLAN_RESULT),)
