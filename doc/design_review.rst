@@ -249,3 +249,91 @@ clear of both top macros; the ring between partitions, the drive tree and the
 straight ``cor_*`` and ``fb_*`` wires meet their budgets; the partition's straps
 meet a top TopMetal2 strap every 50.4 um whatever its height; and the IR drop,
 scaled from the earlier figures, comes to about 0.45% of the 3% limit.
+
+Review of the clock gating
+--------------------------
+
+The plan's clock gating (Clock gating in the plan) was reviewed before any RTL
+change, against the requirements and the plan, with the 1.0 RTL to work cases
+through. The cases were worked by hand, cycle by cycle, and none was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's drive, error and delta words were to be gated by the valid
+       that goes out with them. That valid is loaded on the same edge as the
+       word, so the gate is still shut at that edge and the word keeps the
+       previous sample: every output is built from x[n-1], and tap k gets
+       d[k-1].
+     - blocker
+     - Each word is gated by its 1.0 load condition, which is the data input
+       of the outgoing valid (``sample_valid`` for the broadcast, the delta's
+       path select for the update words).
+     - bench ``workload`` and ``align`` on RTL and netlists
+   * - G2
+     - Dropping the word-0 read of the coefficient banks outside a slot. A
+       slot needs word 0 requested two cycles before it starts, one cycle
+       before the drive valid that starts it is seen, and odd-cycle update and
+       ring reads overwrite the read register in between. With the drive idle,
+       an update read followed by a sample gives taps 0 and 1 from the update
+       word.
+     - major
+     - The read stays as in 1.0. No enable known in time can drop it.
+     - bench ``sets`` and ``pause``
+   * - G3
+     - Enables on ``bist_run`` alone miss both ends of a BIST. The cycle
+       counter clears on ``start`` while ``bist_run`` is still low, so a second
+       BIST reads 20,496 cycles. In the tail ``bist_run`` falls with
+       ``bist_done`` rising, and a command stage enabled by its incoming run
+       flag never takes the fall, so ``A_BIST_EN`` stays high and the done
+       bits read 0 over the ring.
+     - major
+     - The counter is enabled by ``start`` or BIST running, its 1.0 load
+       condition. Each command stage is enabled by its incoming run flag or
+       its own run copy, and each collar by its whole run sequence and reset.
+       The done bits stay on the free clock.
+     - bench ``bist`` and ``bist_fault``
+   * - G4
+     - A gate that opens in reset loads its register's data input on every
+       reset edge. A counter whose hold term was moved into the gate then
+       counts through ``rst_n``, and BIST_CYCLES changes across a reset that
+       must leave it.
+     - minor
+     - Only registers at SRAM pins, enables and selects get the reset term,
+       and they keep 1.0's hold term in their data input. Results get none.
+     - bench ``reset_clk``
+   * - G5
+     - A 32- or 49-bit word behind a gate needs the gate and a buffer level,
+       up to about 0.5 ns off the free tree at the slow corner, and several
+       gated registers sit at partition pins. The plan said nothing of how the
+       tree balances them.
+     - major
+     - The tree builder balances the gates' leaf clusters against the free
+       branches, and sign-off's clock check holds the registers at ports to
+       their mean arrival. The budget check measures both sides again.
+     - sign-off ``clocks``; ``make check-budgets``
+   * - G6
+     - The plan's budget table still gave ``afb_*`` and ``grad_*`` 4.4 ns for
+       an enable tree that the gates remove, and the budget check splits paths
+       only at registers, not at a gate's enable.
+     - minor
+     - New budgets derived from the gated capture (Port budgets), and the
+       check takes a gate's enable as the captured end.
+     - ``make check-budgets``
+
+Cases that held: scan shift through every gate with ``scan_en`` on the test
+enable, and the capture cycle after it; a valid in the cycle in which a gate
+closes; back-to-back correlator words every second cycle; the FIR pipeline
+enables with latency 18 unchanged; 8 cycles a sample, the update within 8,192
+cycles and BIST in 10,248 cycles once G3 is fixed; the collar and command
+pipelines flushed by the 13 reset edges; an asynchronous reset that can only
+delay a gated edge, never move an SRAM pin into its hold window; and a reset of
+one domain alone, which leaves the ring domain on its 1.0 clocks.
+

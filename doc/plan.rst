@@ -211,16 +211,21 @@ Rules for every new gate:
 
 - A gate is an ``lpc_clock_gate`` (``sg13g2_slgcp_1``) with its test enable on
   ``scan_en``, so scan shift clocks every flop through it.
-- Its enable is exactly the register's load condition in 1.0, taken from
-  registers or ports of the same clock. The gate's latch holds the enable
-  through the high phase, so a gated register loads on the same edges as the
-  1.0 register with that enable, and a valid in the cycle in which the enable
-  falls is still taken.
-- A register without a reset that reaches an SRAM pin, a port, an enable or a
-  select gets a gate that also opens while its reset is asserted, as the
-  sample lines already do. Such a register then leaves reset with the value
-  that the 1.0 register would have had, and never powers up unknown into a
-  macro.
+- Its enable is the register's load condition in 1.0 where it had one, and
+  otherwise the cycles whose new value a reader uses, taken from registers or
+  ports of the same clock. The gate's latch holds the enable through the high
+  phase, so a gated register loads on the same edges as a 1.0 register with
+  that enable, and a valid in the cycle in which the enable falls is still
+  taken.
+- A register without a reset that reaches an SRAM pin, an enable or a select
+  gets a gate that also opens while its reset is asserted, as the sample lines
+  already do, and keeps 1.0's hold term in its data input. It then leaves reset
+  with a known value and never powers up unknown into a macro. Results that
+  must survive a reset (BIST cycle count and done bits) get no such term.
+- The tree builder drives each gate's registers as leaf clusters and balances
+  them against the free branches. Registers at partition pins may be gated,
+  so their arrival is measured against the mean by sign-off's clock check and
+  the budget check, which counts a gate's enable as captured at the gate.
 - Registers that only the ``ring_clk`` domain clocks, synchronizers, the reset
   tree and the held words of the ring crossings keep their 1.0 clocking.
 - Groups under 8 bits stay on the free clock, since a gate and its tree cost
@@ -240,10 +245,6 @@ Gated groups and their enables:
      - sample and weight operands, products, terms and sums of both MACs
      - the tap cycles of a slot, delayed by one stage for each register stage
    * - ``lpc_path``
-     - FIR corrector
-     - word 0 read of the coefficient banks
-     - only when a slot can start in the next cycle, not in every even cycle
-   * - ``lpc_path``
      - capture and correlator
      - error input word, read address, operands, products and term
      - the error word's valid and its steps
@@ -258,7 +259,8 @@ Gated groups and their enables:
    * - both
      - SRAM collars, BIST command registers
      - collar address, pattern, expected data and command
-     - BIST running, its quiet cycles, or reset
+     - BIST start, BIST running and its quiet cycles, or the stage's own run
+       copy, so that the stage after ``bist_run`` falls still loads
    * - ``lpc_top``
      - feedback mixer, cross-path update
      - ``afb_*`` and ``grad_*`` capture words, one gate each
@@ -267,7 +269,8 @@ Gated groups and their enables:
    * - ``lpc_top``
      - drive broadcast, error and delta launch
      - the word registers of each partition's set
-     - the valid that goes out with the word
+     - the word's 1.0 load condition, which is also the data input of the
+       valid that goes out with it
    * - ``lpc_top``
      - feedback mixer, cross-path update, error
      - operands, products, terms, sums, estimate and SRAM write words
@@ -275,7 +278,11 @@ Gated groups and their enables:
    * - ``lpc_top``
      - BIST controller
      - cycle counter and address
-     - BIST running
+     - BIST start or BIST running, the counter's 1.0 load condition
+
+The coefficient banks keep 1.0's read of word 0 in every even cycle outside a
+slot. A slot can start one cycle after the read that its first word needs, so
+no enable known in time can drop that read (design review G2).
 
 The ``afb_*`` and ``grad_*`` budgets in 1.0 allowed for the valid bit's tree to
 the 33 and 49 enables of a captured word. With a gate per word, the valid pin
