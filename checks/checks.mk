@@ -186,3 +186,23 @@ check-budgets:
 	        || { echo "port_budgets $$mode: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
 	done; \
 	exit $$failed
+
+# POWER BREAKDOWN
+# A level's power on the workload by unit, register group and clock gate,
+# from the instance power, activity, final netlist and report of its whole
+# sign-off run. POWER_SOURCE reads a copy laid out as the release copies
+# (power/instances.tsv, activity.tcl, LEVEL.v, report.json) instead, such
+# as a copy kept from an earlier release. Not part of checks.
+POWER_SOURCE ?=
+POWER_TOP    ?= 0
+power_inputs  = $(if $(POWER_SOURCE),--instances $(POWER_SOURCE)/power/instances.tsv \
+    --activity $(POWER_SOURCE)/activity.tcl --netlist $(POWER_SOURCE)/$(1).v \
+    --report $(POWER_SOURCE)/report.json,--signoff $($(1)_SIGNOFF_OUT))
+
+.PHONY: $(CHECK_LEVELS:%=power-breakdown-%)
+$(CHECK_LEVELS:%=power-breakdown-%): power-breakdown-%:
+	mkdir -p $(CHECK_DIR)/$*
+	rm -f $(CHECK_DIR)/$*/power_breakdown.rst
+	python3 checks/power_breakdown.py $(call power_inputs,$*) --top $(POWER_TOP) \
+	    --out $(CHECK_DIR)/$*/power_breakdown.rst
+	@echo "$*: power breakdown in $(CHECK_DIR)/$*/power_breakdown.rst"
