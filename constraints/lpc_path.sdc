@@ -77,7 +77,7 @@ set_input_delay {*}$on_clk -max 2.0 $from_top
 set_input_delay {*}$on_clk -min 0.0 $from_top
 
 set to_top [get_ports {afb_* grad_*}]
-set_output_delay {*}$on_clk -max 4.4 $to_top
+set_output_delay {*}$on_clk -max 2.0 $to_top
 set_output_delay {*}$on_clk -min 0.0 $to_top
 
 # CLK: TOP PINS

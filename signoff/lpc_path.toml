@@ -89,17 +89,17 @@ input_ns = [0.0, 11.5]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
-# The top's interface registers above the north pins
+# The top's gated capture words above the north pins
 [[timing.port]]
 name = "afb_*"
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
-# The top's interface registers above the north pins
+# The top's gated capture words above the north pins
 [[timing.port]]
 name = "grad_*"
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
@@ -189,3 +189,9 @@ reason = "read data and error held on the clk side, sampled under the synchroniz
 # The extra rules run at a release only for blocks of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# POWER
+# Release 1.1 draws at most 85% of release 1.0's 28.8 mW on the workload.
+[[goal]]
+figure = "power_mw"
+max = 24.5

@@ -157,6 +157,12 @@ reason = "read data and error held on the clk side, sampled under the synchroniz
 extra_rules = false
 
 # POWER
+# Release 1.1 draws at most 85% of release 1.0's 139.6 mW on the workload,
+# the partitions' own runs included.
+[[goal]]
+figure = "power_mw"
+max = 118.6
+
 # The top is fed at both ends of every TopMetal2 strap, at the west and east
 # die edges, where the chip's supply rings meet it (plan, Power).
 # BEGIN POWER SOURCES
