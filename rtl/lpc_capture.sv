@@ -4,6 +4,7 @@ module lpc_capture #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        parity,          // 1 in odd cycles
   input  logic        enable,
 
@@ -47,8 +48,10 @@ module lpc_capture #(
   logic       take;
   logic [7:0] write_slot;
   logic       write_final;
+  logic       arm;
 
   assign take = sample_valid & (armed | capturing);
+  assign arm = start_delayed & ~capturing & ~full;
   assign capture_mark = sample_valid & armed;
 
   capture_start_free : assert property (
@@ -62,20 +65,35 @@ module lpc_capture #(
       armed <= 1'b0;
       capturing <= 1'b0;
       write_index <= '0;
-      write_slot <= '0;
       write_final <= 1'b0;
     end else begin
       start_delayed <= capture_start;
-      if (start_delayed && !capturing && !full) begin
+      if (arm) begin
         armed <= 1'b1;
         write_index <= '0;
       end else if (take) begin
         armed <= 1'b0;
         capturing <= write_index != 7'(LAST_INDEX);
         write_index <= write_index + 7'd1;
-        write_slot <= {write_count[0], write_index};
         write_final <= write_index == 7'(LAST_INDEX);
       end
+    end
+  end
+
+  logic slot_clk;
+
+  lpc_clock_gate u_write_slot_gate (
+    .clk         (clk),
+    .enable      (take & ~arm),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+    end else begin
+      write_slot <= {write_count[0], write_index};
     end
   end
 
@@ -107,6 +125,7 @@ module lpc_capture #(
   logic [3:0]  err_tap_q;
   logic [6:0]  err_index_q;
   logic [31:0] err_data_q;
+  logic        input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +135,14 @@ module lpc_capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_error_input_gate (
+    .clk         (clk),
+    .enable      (err_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     err_last_q <= err_last;
     err_tap_q <= err_tap;
     err_index_q <= err_index;
@@ -146,10 +172,6 @@ module lpc_capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_held <= read_direct;
-  end
-
   // CAPTURE PORT
   // Set up in odd cycles for the correlator read of the next even cycle, and
   // in even cycles for the capture write of the next odd cycle.
@@ -157,10 +179,27 @@ module lpc_capture #(
     if (parity) begin
       capture_men <= read_issue;
       capture_wen <= 1'b0;
-      capture_addr <= read_wait ? read_held : read_direct;
     end else begin
       capture_men <= write_issue;
       capture_wen <= 1'b1;
+    end
+  end
+
+  // The address loads with every access and also in reset, so that it leaves
+  // reset known and never changes between clock edges.
+  logic address_clk;
+
+  lpc_clock_gate u_capture_addr_gate (
+    .clk         (clk),
+    .enable      (read_issue | write_issue | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (parity) begin
+      capture_addr <= read_wait ? read_held : read_direct;
+    end else begin
       capture_addr <= write_slot;
     end
   end
@@ -170,8 +209,21 @@ module lpc_capture #(
   logic [9:2]  word_step;
   logic [9:2]  word_first;
   logic [10:2] word_last;
+  logic        word_active;
+  logic        step_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The steps only change while a word is in flight, and word_last reaches
+  // one stage further than word_step.
+  assign word_active = err_valid_q | (|word_step) | word_last[10];
+
+  lpc_clock_gate u_word_step_gate (
+    .clk         (clk),
+    .enable      (word_active),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_step <= '0;
       word_first <= '0;
@@ -183,29 +235,70 @@ module lpc_capture #(
     end
   end
 
-  // OPERANDS
-  // The read data is there in step 5 whatever the word's parity. Both
-  // operands are held for steps 6 and 7, in which two multipliers form the
-  // four products, with the halves of e swapped for the second step. Words
-  // come at most every second cycle, so e waits in two stages before that.
+  // HELD WORD
   logic [31:0] error_hold;
+  logic        held_clk;
+
+  lpc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (err_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    read_held <= read_direct;
+    error_hold <= err_data_q;
+  end
+
+  // OPERANDS
+  // The read data is there in step 5 whatever the word's parity, and only
+  // until step 6, when the next word's data can arrive. Both operands are
+  // held for steps 6 and 7, in which two multipliers form the four products,
+  // with the halves of e swapped for the second step. Words come at most
+  // every second cycle, so e waits in two stages before that.
   logic [31:0] error_wait;
   logic [31:0] error_operand;
   logic [31:0] aligned_operand;
+  logic        error_wait_clk;
+  logic        error_operand_clk;
+  logic        aligned_operand_clk;
 
-  always_ff @(posedge clk) begin
-    if (err_valid_q) begin
-      error_hold <= err_data_q;
-    end
-    if (word_step[3]) begin
-      error_wait <= error_hold;
-    end
+  lpc_clock_gate u_error_wait_gate (
+    .clk         (clk),
+    .enable      (word_step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (error_wait_clk)
+  );
+
+  always_ff @(posedge error_wait_clk) begin
+    error_wait <= error_hold;
+  end
+
+  lpc_clock_gate u_error_operand_gate (
+    .clk         (clk),
+    .enable      (word_step[5] | word_step[6]),
+    .test_enable (scan_en),
+    .gated_clk   (error_operand_clk)
+  );
+
+  always_ff @(posedge error_operand_clk) begin
     if (word_step[5]) begin
       error_operand <= error_wait;
-      aligned_operand <= capture_rdata;
-    end else if (word_step[6]) begin
+    end else begin
       error_operand <= {error_operand[15:0], error_operand[31:16]};
     end
+  end
+
+  lpc_clock_gate u_aligned_operand_gate (
+    .clk         (clk),
+    .enable      (word_step[5]),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_operand_clk)
+  );
+
+  always_ff @(posedge aligned_operand_clk) begin
+    aligned_operand <= capture_rdata;
   end
 
   // PRODUCTS
@@ -213,13 +306,29 @@ module lpc_capture #(
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic signed [32:0] term;
+  logic               product_clk;
+  logic               term_clk;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (word_step[6] | word_step[7]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_i <= $signed(error_operand[31:16]) * $signed(aligned_operand[31:16]);
     product_q <= $signed(error_operand[15:0]) * $signed(aligned_operand[15:0]);
   end
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (word_step[7] | word_step[8]),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     if (word_step[8]) begin
       term <= 33'(product_i) - 33'(product_q);
     end else begin
@@ -233,26 +342,54 @@ module lpc_capture #(
 
   logic signed [ACC_WIDTH-1:0] acc_i;
   logic signed [ACC_WIDTH-1:0] acc_q;
+  logic                        acc_i_clk;
+  logic                        acc_q_clk;
 
-  always_ff @(posedge clk) begin
-    if (word_step[8]) begin
-      acc_i <= (word_first[8] ? '0 : acc_i) + ACC_WIDTH'(term);
-    end
-    if (word_step[9]) begin
-      acc_q <= (word_first[9] ? '0 : acc_q) + ACC_WIDTH'(term);
-    end
+  lpc_clock_gate u_acc_i_gate (
+    .clk         (clk),
+    .enable      (word_step[8]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_i_clk)
+  );
+
+  always_ff @(posedge acc_i_clk) begin
+    acc_i <= (word_first[8] ? '0 : acc_i) + ACC_WIDTH'(term);
+  end
+
+  lpc_clock_gate u_acc_q_gate (
+    .clk         (clk),
+    .enable      (word_step[9]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_q_clk)
+  );
+
+  always_ff @(posedge acc_q_clk) begin
+    acc_q <= (word_first[9] ? '0 : acc_q) + ACC_WIDTH'(term);
   end
 
   // GRADIENT OUTPUT
+  logic grad_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grad_valid <= 1'b0;
-      grad_data <= '0;
     end else begin
       grad_valid <= word_last[10] & enable;
-      if (word_last[10]) begin
-        grad_data <= {acc_i[ACC_WIDTH-1:16], acc_q[ACC_WIDTH-1:16]};
-      end
+    end
+  end
+
+  lpc_clock_gate u_grad_gate (
+    .clk         (clk),
+    .enable      (word_last[10]),
+    .test_enable (scan_en),
+    .gated_clk   (grad_clk)
+  );
+
+  always_ff @(posedge grad_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grad_data <= '0;
+    end else begin
+      grad_data <= {acc_i[ACC_WIDTH-1:16], acc_q[ACC_WIDTH-1:16]};
     end
   end
 

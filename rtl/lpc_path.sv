@@ -399,6 +399,7 @@ module lpc_path #(
   ) u_capture (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .parity        (parity),
     .enable        (enable),
     .capture_start (blk_start_q),
