@@ -41,11 +41,20 @@ module lpc_align (
   // DRIVE HISTORY
   // x[n] is written one cycle before the read at delay D, so D = 0 reads it back.
   logic [7:0] write_pointer;
+  logic       pointer_clk;
+  logic       address_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lpc_clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (step[2]) begin
+    end else begin
       write_pointer <= write_pointer + 8'd1;
     end
   end
@@ -53,17 +62,40 @@ module lpc_align (
   always_ff @(posedge clk) begin
     history_men <= sample_valid | step[2];
     history_wen <= sample_valid;
+  end
+
+  // The address loads with every access and also in reset, so that it leaves
+  // reset known and never changes between clock edges.
+  lpc_clock_gate u_history_addr_gate (
+    .clk         (clk),
+    .enable      (sample_valid | step[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     history_addr <= sample_valid ? write_pointer : write_pointer - delay;
   end
 
   // FEEDBACK LINE
   logic        fb_shift;
   logic [23:0] fb_sample;
+  logic        sample_clk;
   logic        line_clk;
   logic [23:0] feedback [5];
 
   always_ff @(posedge clk) begin
     fb_shift <= fb_valid & enable;
+  end
+
+  lpc_clock_gate u_fb_sample_gate (
+    .clk         (clk),
+    .enable      (fb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     fb_sample <= fb_data;
   end
 
@@ -91,9 +123,9 @@ module lpc_align (
 
   // INTERPOLATOR
   // Formed as 256 * f[FD] + MU * (f[FD+1] - f[FD]), which always fits 16 bits
-  // after the shift. The stages run free, and the line they take two cycles
-  // after the sample holds every feedback sample that was at the pins up to
-  // the sample's own cycle.
+  // after the shift. Each stage loads in its sample step, and the line that
+  // step 2 takes holds every feedback sample that was at the pins up to the
+  // sample's own cycle.
   logic [23:0]        near;
   logic [23:0]        far;
   logic signed [11:0] base_i;
@@ -101,11 +133,19 @@ module lpc_align (
   logic signed [12:0] slope_i;
   logic signed [12:0] slope_q;
   logic [7:0]         fraction;
+  logic               base_clk;
 
   assign near = feedback[3'(fine_delay)];
   assign far = feedback[3'(fine_delay) + 3'd1];
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     base_i <= near[23:12];
     base_q <= near[11:0];
     slope_i <= 13'($signed(far[23:12])) - 13'($signed(near[23:12]));
@@ -117,8 +157,16 @@ module lpc_align (
   logic signed [11:0] base_q_q;
   logic signed [21:0] product_i;
   logic signed [21:0] product_q;
+  logic               product_clk;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     base_i_q <= base_i;
     base_q_q <= base_q;
     product_i <= slope_i * $signed({1'b0, fraction});
@@ -129,27 +177,48 @@ module lpc_align (
   logic [21:0] sum_q;
   logic [15:0] value_i;
   logic [15:0] value_q;
+  logic        value_clk;
 
   assign sum_i = {{2{base_i_q[11]}}, base_i_q, 8'd0} + product_i;
   assign sum_q = {{2{base_q_q[11]}}, base_q_q, 8'd0} + product_q;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (step[4]),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     value_i <= sum_i[19:4];
     value_q <= sum_q[19:4];
   end
 
   // OUTPUT REGISTER
+  logic afb_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       afb_valid <= 1'b0;
       afb_mark <= 1'b0;
-      afb_data <= '0;
     end else begin
       afb_valid <= step[5] & enable;
       afb_mark <= step[5] & mark[5] & enable;
-      if (step[5]) begin
-        afb_data <= {value_i, value_q};
-      end
+    end
+  end
+
+  lpc_clock_gate u_afb_gate (
+    .clk         (clk),
+    .enable      (step[5]),
+    .test_enable (scan_en),
+    .gated_clk   (afb_clk)
+  );
+
+  always_ff @(posedge afb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      afb_data <= '0;
+    end else begin
+      afb_data <= {value_i, value_q};
     end
   end
 
