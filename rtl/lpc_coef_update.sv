@@ -2,6 +2,7 @@
 module lpc_coef_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        parity,          // 1 in odd cycles
   input  logic        enable,
 
@@ -46,6 +47,9 @@ module lpc_coef_update (
   logic [31:0] delta_even;
   logic [31:0] delta_odd;
   logic [2:0]  pair;
+  logic        input_clk;
+  logic        even_clk;
+  logic        odd_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,17 +59,42 @@ module lpc_coef_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_update_input_gate (
+    .clk         (clk),
+    .enable      (upd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     upd_tap_q <= upd_tap;
     upd_data_q <= upd_data;
   end
 
+  lpc_clock_gate u_delta_even_gate (
+    .clk         (clk),
+    .enable      (upd_valid_q & ~upd_tap_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    delta_even <= upd_data_q;
+  end
+
+  lpc_clock_gate u_delta_odd_gate (
+    .clk         (clk),
+    .enable      (upd_valid_q & upd_tap_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    delta_odd <= upd_data_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (upd_valid_q && !upd_tap_q[0]) begin
-      delta_even <= upd_data_q;
-    end
     if (upd_valid_q && upd_tap_q[0]) begin
-      delta_odd <= upd_data_q;
       pair <= upd_tap_q[3:1];
     end
   end
@@ -168,23 +197,54 @@ module lpc_coef_update (
     if (parity) begin
       bank_a_men <= fir_read;
       bank_a_wen <= 1'b0;
-      bank_a_addr <= fir_address;
       bank_b_men <= fir_read;
       bank_b_wen <= 1'b0;
-      bank_b_addr <= fir_address;
     end else begin
       bank_a_men <= odd_access & ~odd_bank;
       bank_a_wen <= odd_write;
-      bank_a_addr <= odd_address;
       bank_b_men <= odd_access & odd_bank;
       bank_b_wen <= odd_write;
+    end
+  end
+
+  // The addresses and the write word also load in reset, so that they leave
+  // reset as in every other cycle and never change between clock edges.
+  logic address_load;
+  logic address_clk;
+  logic wdata_load;
+  logic wdata_clk;
+
+  assign address_load = parity ? fir_read : odd_access;
+
+  lpc_clock_gate u_bank_addr_gate (
+    .clk         (clk),
+    .enable      (address_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (parity) begin
+      bank_a_addr <= fir_address;
+      bank_b_addr <= fir_address;
+    end else begin
+      bank_a_addr <= odd_address;
       bank_b_addr <= odd_address;
     end
   end
 
   // The update's word is taken at the end of an odd cycle and a ring write's
   // data at the end of an even one, so the two never meet.
-  always_ff @(posedge clk) begin
+  assign wdata_load = rmw_line[2] | (ring_issue & coef_write);
+
+  lpc_clock_gate u_bank_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (rmw_line[2]) begin
       bank_wdata <= updated_word;
     end else if (ring_issue && coef_write) begin

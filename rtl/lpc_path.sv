@@ -256,6 +256,7 @@ module lpc_path #(
   lpc_coef_update u_coef_update (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .parity       (parity),
     .enable       (enable),
     .fir_read     (fir_read),
