@@ -186,6 +186,7 @@ module lpc_path #(
   lpc_path_regs u_regs (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (req),
     .req_write    (req_write),
     .req_addr     (req_addr),

@@ -2,6 +2,7 @@
 module lpc_path_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        req_write,
@@ -74,26 +75,44 @@ module lpc_path_regs (
   logic [7:0] shadow_delay;
   logic [1:0] shadow_fine_delay;
   logic [7:0] shadow_mu;
+  logic       shadow_clk;
+  logic       working_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lpc_clock_gate u_shadow_align_gate (
+    .clk         (clk),
+    .enable      (req & req_write & ~error & req_addr == ADDR_ALIGN),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_delay <= '0;
       shadow_fine_delay <= '0;
       shadow_mu <= '0;
+    end else begin
+      shadow_delay <= req_wdata[7:0];
+      shadow_fine_delay <= req_wdata[9:8];
+      shadow_mu <= req_wdata[23:16];
+    end
+  end
+
+  lpc_clock_gate u_working_align_gate (
+    .clk         (clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (working_clk)
+  );
+
+  always_ff @(posedge working_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay <= '0;
       fine_delay <= '0;
       mu <= '0;
     end else begin
-      if (req && req_write && !error && req_addr == ADDR_ALIGN) begin
-        shadow_delay <= req_wdata[7:0];
-        shadow_fine_delay <= req_wdata[9:8];
-        shadow_mu <= req_wdata[23:16];
-      end
-      if (apply) begin
-        delay <= shadow_delay;
-        fine_delay <= shadow_fine_delay;
-        mu <= shadow_mu;
-      end
+      delay <= shadow_delay;
+      fine_delay <= shadow_fine_delay;
+      mu <= shadow_mu;
     end
   end
 
@@ -106,15 +125,24 @@ module lpc_path_regs (
   // COEF_ADDR and the staging value are not reset. The ring node holds the
   // write data until the access ends, so the memory word is taken from it.
   logic [31:0] staging;
+  logic        staging_clk;
 
   always_ff @(posedge clk) begin
     if (req && req_write && !error && req_addr == ADDR_COEF_ADDR) begin
       coef_pair <= req_wdata[2:0];
       coef_set <= req_wdata[11:8];
     end
-    if (req && req_write && !error && req_addr == ADDR_COEF_EVEN) begin
-      staging <= req_wdata;
-    end
+  end
+
+  lpc_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (req & req_write & ~error & req_addr == ADDR_COEF_EVEN),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= req_wdata;
   end
 
   assign coef_request = req & memory_access;
@@ -136,6 +164,8 @@ module lpc_path_regs (
   end
 
   // RESPONSE
+  logic response_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
@@ -146,10 +176,17 @@ module lpc_path_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_ack_rdata_gate (
+    .clk         (clk),
+    .enable      (register_access | coef_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (register_access) begin
       ack_rdata <= error || req_write ? 32'd0 : read_value;
-    end else if (coef_done) begin
+    end else begin
       ack_rdata <= req_addr == ADDR_COEF_ODD ? coef_rdata[63:32] : coef_rdata[31:0];
     end
   end
