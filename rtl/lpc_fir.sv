@@ -152,25 +152,46 @@ module lpc_fir #(
   logic [31:0] weight_operand [MACS];
   logic [31:0] odd_weight [MACS];
   logic [63:0] bank_rdata [MACS];
+  logic        operand_clk;
+  logic        odd_weight_clk;
   logic        first_operand;
 
   assign bank_rdata[0] = bank_a_rdata;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (mac_busy),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     sample_operand[0] <= tap == 3'd0 ? sample_data : line[LINE_BITS'(tap)];
   end
 
   if (MACS > 1) begin : g_mac_b_operand
     assign bank_rdata[1] = bank_b_rdata;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       sample_operand[1] <= tap == 3'd0 ? line[7] : line[{1'b1, tap}];
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_odd_weight_gate (
+    .clk         (clk),
+    .enable      (mac_busy & ~tap[0]),
+    .test_enable (scan_en),
+    .gated_clk   (odd_weight_clk)
+  );
+
+  always_ff @(posedge odd_weight_clk) begin
     for (int mac = 0; mac < MACS; mac++) begin
       odd_weight[mac] <= bank_rdata[mac][63:32];
+    end
+  end
+
+  always_ff @(posedge operand_clk) begin
+    for (int mac = 0; mac < MACS; mac++) begin
       weight_operand[mac] <= parity ? odd_weight[mac] : bank_rdata[mac][31:0];
     end
   end
