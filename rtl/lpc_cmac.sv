@@ -5,8 +5,10 @@ module lpc_cmac #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [31:0]                 sample,
   input  logic [31:0]                 weight,
+  input  logic                        valid,     // with the operands: they hold a tap
   input  logic                        first,     // with the operands: start a new sum
   output logic signed [ACC_WIDTH-1:0] acc_i,
   output logic signed [ACC_WIDTH-1:0] acc_q
@@ -24,13 +26,41 @@ module lpc_cmac #(
   assign weight_i = weight[31:16];
   assign weight_q = weight[15:0];
 
+  // STAGE VALIDS
+  logic product_valid;
+  logic term_valid;
+  logic first_product;
+  logic first_term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      term_valid <= 1'b0;
+      first_product <= 1'b0;
+      first_term <= 1'b0;
+    end else begin
+      product_valid <= valid;
+      term_valid <= product_valid;
+      first_product <= first;
+      first_term <= first_product;
+    end
+  end
+
   // PRODUCTS
+  logic               product_clk;
   logic signed [31:0] product_ii;
   logic signed [31:0] product_qq;
   logic signed [31:0] product_iq;
   logic signed [31:0] product_qi;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_ii <= sample_i * weight_i;
     product_qq <= sample_q * weight_q;
     product_iq <= sample_i * weight_q;
@@ -38,29 +68,35 @@ module lpc_cmac #(
   end
 
   // TERMS
+  logic               term_clk;
   logic signed [32:0] term_i;
   logic signed [32:0] term_q;
 
-  always_ff @(posedge clk) begin
+  lpc_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     term_i <= 33'(product_ii) - 33'(product_qq);
     term_q <= 33'(product_iq) + 33'(product_qi);
   end
 
   // SUM
-  logic first_product;
-  logic first_term;
+  // The sum holds from its last term until the next slot's first term, which
+  // comes no earlier than the cycle in which the FIR takes it.
+  logic acc_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_product <= 1'b0;
-      first_term <= 1'b0;
-    end else begin
-      first_product <= first;
-      first_term <= first_product;
-    end
-  end
+  lpc_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acc_clk) begin
     acc_i <= (first_term ? ROUND_VALUE : acc_i) + ACC_WIDTH'(term_i);
     acc_q <= (first_term ? ROUND_VALUE : acc_q) + ACC_WIDTH'(term_q);
   end

@@ -154,6 +154,7 @@ module lpc_fir #(
   logic [63:0] bank_rdata [MACS];
   logic        operand_clk;
   logic        odd_weight_clk;
+  logic        operand_valid;
   logic        first_operand;
 
   assign bank_rdata[0] = bank_a_rdata;
@@ -198,8 +199,10 @@ module lpc_fir #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       first_operand <= 1'b0;
     end else begin
+      operand_valid <= mac_busy;
       first_operand <= mac_busy & tap == 3'd0;
     end
   end
@@ -214,13 +217,15 @@ module lpc_fir #(
       .ACC_WIDTH (ACC_WIDTH),
       .ROUND     (mac == 0 ? 1 << 13 : 0)
     ) u_mac (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .sample (sample_operand[mac]),
-      .weight (weight_operand[mac]),
-      .first  (first_operand),
-      .acc_i  (acc_i[mac]),
-      .acc_q  (acc_q[mac])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .sample  (sample_operand[mac]),
+      .weight  (weight_operand[mac]),
+      .valid   (operand_valid),
+      .first   (first_operand),
+      .acc_i   (acc_i[mac]),
+      .acc_q   (acc_q[mac])
     );
   end
 
