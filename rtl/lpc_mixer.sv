@@ -4,6 +4,7 @@ module lpc_mixer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [PATHS-1:0] path_afb_valid,
   input  logic [PATHS-1:0] path_afb_mark,
@@ -35,11 +36,19 @@ module lpc_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PATHS; p++) begin
-      if (path_afb_valid[p]) begin
-        afb_data[p] <= path_afb_data[p];
-      end
+  // One gate per word, so the valid pin loads only the gate and afb_valid.
+  logic [PATHS-1:0] afb_clk;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_afb
+    lpc_clock_gate u_afb_gate (
+      .clk         (clk),
+      .enable      (path_afb_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (afb_clk[p])
+    );
+
+    always_ff @(posedge afb_clk[p]) begin
+      afb_data[p] <= path_afb_data[p];
     end
   end
 
@@ -123,8 +132,17 @@ module lpc_mixer #(
     end
   end
 
+  logic operand_clk;
+
+  lpc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   // I: Wi*ai - Wq*aq, Q: Wi*aq + Wq*ai
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     operand_weight_i <= step_weight[31:16];
     operand_weight_q <= step_weight[15:0];
     operand_afb_a <= step[0] ? step_afb[15:0] : step_afb[31:16];
@@ -153,7 +171,16 @@ module lpc_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  lpc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_a <= operand_weight_i * operand_afb_a;
     product_b <= operand_weight_q * operand_afb_b;
   end
@@ -179,7 +206,16 @@ module lpc_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic term_clk;
+
+  lpc_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     if (product_quadrature) begin
       term <= 33'(product_a) + 33'(product_b);
     end else begin
@@ -200,13 +236,29 @@ module lpc_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (term_valid && !term_quadrature) begin
-      sum_i <= term_first ? 35'(term) : sum_i + 35'(term);
-    end
-    if (term_valid && term_quadrature) begin
-      sum_q <= term_first ? 35'(term) : sum_q + 35'(term);
-    end
+  logic sum_i_clk;
+  logic sum_q_clk;
+
+  lpc_clock_gate u_sum_i_gate (
+    .clk         (clk),
+    .enable      (term_valid && !term_quadrature),
+    .test_enable (scan_en),
+    .gated_clk   (sum_i_clk)
+  );
+
+  lpc_clock_gate u_sum_q_gate (
+    .clk         (clk),
+    .enable      (term_valid && term_quadrature),
+    .test_enable (scan_en),
+    .gated_clk   (sum_q_clk)
+  );
+
+  always_ff @(posedge sum_i_clk) begin
+    sum_i <= term_first ? 35'(term) : sum_i + 35'(term);
+  end
+
+  always_ff @(posedge sum_q_clk) begin
+    sum_q <= term_first ? 35'(term) : sum_q + 35'(term);
   end
 
   // ESTIMATE
@@ -237,10 +289,17 @@ module lpc_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_done) begin
-      est_data <= {round_saturate(sum_i), round_saturate(sum_q)};
-    end
+  logic estimate_clk;
+
+  lpc_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (sum_done),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    est_data <= {round_saturate(sum_i), round_saturate(sum_q)};
   end
 
   // HAZARDS

@@ -207,6 +207,7 @@ module lpc_top (
   ) u_mixer (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .path_afb_valid (path_afb_valid),
     .path_afb_mark  (path_afb_mark),
     .path_afb_data  (path_afb_data),
