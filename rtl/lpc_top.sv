@@ -342,6 +342,7 @@ module lpc_top (
   ) u_xupdate (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .functional      (functional),
     .path_grad_valid (path_grad_valid),
     .path_grad_data  (path_grad_data),

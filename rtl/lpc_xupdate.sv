@@ -4,6 +4,7 @@ module lpc_xupdate #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             functional,
 
   input  logic [PATHS-1:0] path_grad_valid,
@@ -42,11 +43,19 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PATHS; p++) begin
-      if (path_grad_valid[p]) begin
-        grad_data[p] <= path_grad_data[p];
-      end
+  // One gate per word, so the valid pin loads only the gate and grad_valid.
+  logic [PATHS-1:0] grad_clk;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_grad
+    lpc_clock_gate u_grad_gate (
+      .clk         (clk),
+      .enable      (path_grad_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (grad_clk[p])
+    );
+
+    always_ff @(posedge grad_clk[p]) begin
+      grad_data[p] <= path_grad_data[p];
     end
   end
 
@@ -171,7 +180,16 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+
+  lpc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_couple <= product_term[0] ? product_couple[15:0] : product_couple[31:16];
     if (product_term == 2'd1 || product_term == 2'd2) begin
       operand_grad <= product_grad[23:0];
@@ -210,7 +228,16 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic partial_clk;
+
+  lpc_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_high <= operand_couple * signed'(operand_grad[23:12]);
     partial_low <= operand_couple * signed'({1'b0, operand_grad[11:0]});
   end
@@ -242,7 +269,16 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic full_clk;
+
+  lpc_clock_gate u_full_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (full_clk)
+  );
+
+  always_ff @(posedge full_clk) begin
     full_product <= (40'(partial_high) <<< 12) + 40'(partial_low);
   end
 
@@ -268,13 +304,29 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (full_valid && !full_quadrature) begin
-      sum_i <= sum_new;
-    end
-    if (full_valid && full_quadrature) begin
-      sum_q <= sum_new;
-    end
+  logic sum_i_clk;
+  logic sum_q_clk;
+
+  lpc_clock_gate u_sum_i_gate (
+    .clk         (clk),
+    .enable      (full_valid && !full_quadrature),
+    .test_enable (scan_en),
+    .gated_clk   (sum_i_clk)
+  );
+
+  lpc_clock_gate u_sum_q_gate (
+    .clk         (clk),
+    .enable      (full_valid && full_quadrature),
+    .test_enable (scan_en),
+    .gated_clk   (sum_q_clk)
+  );
+
+  always_ff @(posedge sum_i_clk) begin
+    sum_i <= sum_new;
+  end
+
+  always_ff @(posedge sum_q_clk) begin
+    sum_q <= sum_new;
   end
 
   // STEP SHIFT
@@ -295,11 +347,18 @@ module lpc_xupdate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_done) begin
-      shift_i <= 29'(sum_i >>> 14) >>> step;
-      shift_q <= 29'(sum_q >>> 14) >>> step;
-    end
+  logic shift_clk;
+
+  lpc_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (sum_done),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift_i <= 29'(sum_i >>> 14) >>> step;
+    shift_q <= 29'(sum_q >>> 14) >>> step;
   end
 
   // DELTA LAUNCH
@@ -315,27 +374,44 @@ module lpc_xupdate #(
 
   assign launch_last = shift_valid && shift_path == 2'(PATHS - 1) && run_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      path_upd_valid <= '0;
-      for (int p = 0; p < PATHS; p++) begin
-        path_upd_tap[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < PATHS; p++) begin
-        path_upd_valid[p] <= shift_valid && shift_path == 2'(p) && functional;
-        if (shift_valid && shift_path == 2'(p)) begin
-          path_upd_tap[p] <= run_tap;
-        end
-      end
+  logic [PATHS-1:0] launch;
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      launch[p] = shift_valid && shift_path == 2'(p);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PATHS; p++) begin
-      if (shift_valid && shift_path == 2'(p)) begin
-        path_upd_data[p] <= {saturate29(shift_i), saturate29(shift_q)};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_upd_valid <= '0;
+    end else begin
+      path_upd_valid <= launch & {PATHS{functional}};
+    end
+  end
+
+  // Each word's gate opens on its path select, the data input of
+  // path_upd_valid. A gate on the valid itself would open one word late.
+  logic [PATHS-1:0] launch_clk;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_launch
+    lpc_clock_gate u_upd_gate (
+      .clk         (clk),
+      .enable      (launch[p]),
+      .test_enable (scan_en),
+      .gated_clk   (launch_clk[p])
+    );
+
+    always_ff @(posedge launch_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        path_upd_tap[p] <= '0;
+      end else begin
+        path_upd_tap[p] <= run_tap;
       end
+    end
+
+    always_ff @(posedge launch_clk[p]) begin
+      path_upd_data[p] <= {saturate29(shift_i), saturate29(shift_q)};
     end
   end
 
