@@ -4,6 +4,7 @@ module lpc_drive_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             drv_valid,
   input  logic [31:0]      drv_data,
@@ -32,7 +33,17 @@ module lpc_drive_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Enabled straight from the port, because only a word with drv_valid is ever accepted.
+  logic input_clk;
+
+  lpc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (drv_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_data <= drv_data;
   end
 
@@ -87,10 +98,17 @@ module lpc_drive_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sample_data <= input_data;
-    end
+  logic sample_clk;
+
+  lpc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_data <= input_data;
   end
 
   // BROADCAST STAGE 2
@@ -103,11 +121,20 @@ module lpc_drive_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PATHS; p++) begin
-      if (sample_valid) begin
-        path_drv_data[p] <= sample_data;
-      end
+  // The gates open on sample_valid, the data input of path_drv_valid, so the
+  // word loads on the same edge as its valid.
+  logic [PATHS-1:0] broadcast_clk;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_broadcast
+    lpc_clock_gate u_drv_gate (
+      .clk         (clk),
+      .enable      (sample_valid),
+      .test_enable (scan_en),
+      .gated_clk   (broadcast_clk[p])
+    );
+
+    always_ff @(posedge broadcast_clk[p]) begin
+      path_drv_data[p] <= sample_data;
     end
   end
 

@@ -178,6 +178,7 @@ module lpc_top (
   ) u_drive_in (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .drv_valid      (drv_valid),
     .drv_data       (drv_data),
     .mbist          (mbist),
