@@ -75,7 +75,6 @@ module lpc_error (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-      arrival_index <= '0;
       read_due1 <= 1'b0;
       read_due2 <= 1'b0;
       write_pending <= 1'b0;
@@ -83,25 +82,51 @@ module lpc_error (
       read_due1 <= arrival;
       read_due2 <= read_due1;
       write_pending <= sample_valid && read_due2;
-      if (arrival) begin
-        arrival_index <= arrival_index + 8'd1;
-      end
       if (write_go) begin
         write_index <= write_index + 8'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      read_address <= arrival_index - dref;
+  logic arrival_clk;
+
+  lpc_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (arrival),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_index <= '0;
+    end else begin
+      arrival_index <= arrival_index + 8'd1;
     end
+  end
+
+  always_ff @(posedge arrival_clk) begin
+    read_address <= arrival_index - dref;
   end
 
   // SRAM pins: no reset, enables come from reset-cleared state only.
   always_ff @(posedge clk) begin
     reference_men <= read_due2 || write_go;
     reference_wen <= !read_due2;
+  end
+
+  // Address and data load only for an access. The gate also opens in reset,
+  // so they leave reset loaded on clock edges like the enables.
+  logic reference_clk;
+
+  lpc_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (read_due2 | write_go | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
     reference_addr <= read_due2 ? read_address : write_index;
     reference_wdata <= sample_data;
   end
@@ -150,11 +175,18 @@ module lpc_error (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (est_valid) begin
-      error_data[31:16] <= saturate17(17'(signed'(reference_rdata[31:16])) - 17'(signed'(est_data[31:16])));
-      error_data[15:0] <= saturate17(17'(signed'(reference_rdata[15:0])) - 17'(signed'(est_data[15:0])));
-    end
+  logic error_clk;
+
+  lpc_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (est_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_data[31:16] <= saturate17(17'(signed'(reference_rdata[31:16])) - 17'(signed'(est_data[31:16])));
+    error_data[15:0] <= saturate17(17'(signed'(reference_rdata[15:0])) - 17'(signed'(est_data[15:0])));
   end
 
   // BLOCK COUNTERS
@@ -253,10 +285,26 @@ module lpc_error (
   logic [7:0]  capture_addr;
   logic [31:0] capture_wdata;
 
+  logic capture_access;
+  logic capture_clk;
+
+  assign capture_access = parity ? stream_read : slot_pending;
+
   // SRAM pins: no reset. Odd parity loads a stream read for the next, even, cycle.
   always_ff @(posedge clk) begin
-    capture_men <= parity ? stream_read : slot_pending;
+    capture_men <= capture_access;
     capture_wen <= !parity;
+  end
+
+  // Opens in reset too, as the reference gate does.
+  lpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_access | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_addr <= parity ? {read_block, stream_index} : {write_block, slot};
     capture_wdata <= error_data;
   end
