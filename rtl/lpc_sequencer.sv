@@ -4,6 +4,7 @@ module lpc_sequencer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             functional,
   input  logic             adapt,
   output logic             parity,           // 0 in even cycles, the first after reset is even
@@ -71,15 +72,27 @@ module lpc_sequencer #(
   assign unclean_now = (sample_gap || drop_seen) ? 9'(CLEAN_AFTER) : unclean_left;
   assign sample_dirty = unclean_now != 9'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clean_clk;
+
+  lpc_clock_gate u_clean_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clean_clk)
+  );
+
+  always_ff @(posedge clean_clk or negedge rst_n) begin
     if (!rst_n) begin
       unclean_left <= 9'(CLEAN_AFTER);
+    end else begin
+      unclean_left <= sample_dirty ? unclean_now - 9'd1 : 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_seen <= 1'b0;
     end else begin
-      if (sample_valid) begin
-        unclean_left <= sample_dirty ? unclean_now - 9'd1 : 9'd0;
-      end
-
       if (drop) begin
         drop_seen <= 1'b1;
       end else if (sample_valid) begin
@@ -191,20 +204,48 @@ module lpc_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= '0;
-      for (int stage = 0; stage < READ_STAGES; stage++) begin
+    end else begin
+      word_valid <= {word_valid[READ_STAGES-2:0], stream_read};
+    end
+  end
+
+  // Each stage loads with the valid that it takes in.
+  logic [READ_STAGES-1:0] word_load;
+  logic [READ_STAGES-1:0] word_clk;
+  logic                   word_last_in [READ_STAGES];
+  logic [3:0]             word_tap_in [READ_STAGES];
+  logic [6:0]             word_index_in [READ_STAGES];
+
+  assign word_load = {word_valid[READ_STAGES-2:0], stream_read};
+
+  always_comb begin
+    word_last_in[0] = last_word;
+    word_tap_in[0] = tap;
+    word_index_in[0] = index;
+    for (int stage = 1; stage < READ_STAGES; stage++) begin
+      word_last_in[stage] = word_last[stage-1];
+      word_tap_in[stage] = word_tap[stage-1];
+      word_index_in[stage] = word_index[stage-1];
+    end
+  end
+
+  for (genvar stage = 0; stage < READ_STAGES; stage++) begin : g_word
+    lpc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[stage])
+    );
+
+    always_ff @(posedge word_clk[stage] or negedge rst_n) begin
+      if (!rst_n) begin
         word_last[stage] <= 1'b0;
         word_tap[stage] <= '0;
         word_index[stage] <= '0;
-      end
-    end else begin
-      word_valid <= {word_valid[READ_STAGES-2:0], stream_read};
-      word_last[0] <= last_word;
-      word_tap[0] <= tap;
-      word_index[0] <= index;
-      for (int stage = 1; stage < READ_STAGES; stage++) begin
-        word_last[stage] <= word_last[stage-1];
-        word_tap[stage] <= word_tap[stage-1];
-        word_index[stage] <= word_index[stage-1];
+      end else begin
+        word_last[stage] <= word_last_in[stage];
+        word_tap[stage] <= word_tap_in[stage];
+        word_index[stage] <= word_index_in[stage];
       end
     end
   end
@@ -215,27 +256,38 @@ module lpc_sequencer #(
     if (!rst_n) begin
       path_err_valid <= '0;
       path_err_last <= '0;
-      for (int p = 0; p < PATHS; p++) begin
-        path_err_tap[p] <= '0;
-        path_err_index[p] <= '0;
-      end
     end else begin
       path_err_valid <= {PATHS{word_valid[READ_STAGES-1]}};
       if (word_valid[READ_STAGES-1]) begin
         path_err_last <= {PATHS{word_last[READ_STAGES-1]}};
-        for (int p = 0; p < PATHS; p++) begin
-          path_err_tap[p] <= word_tap[READ_STAGES-1];
-          path_err_index[p] <= word_index[READ_STAGES-1];
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PATHS; p++) begin
-      if (word_valid[READ_STAGES-1]) begin
-        path_err_data[p] <= stream_data;
+  // The gates open on word_valid, the data input of path_err_valid, so each
+  // word loads on the same edge as its valid.
+  logic [PATHS-1:0] launch_clk;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_launch
+    lpc_clock_gate u_err_gate (
+      .clk         (clk),
+      .enable      (word_valid[READ_STAGES-1]),
+      .test_enable (scan_en),
+      .gated_clk   (launch_clk[p])
+    );
+
+    always_ff @(posedge launch_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        path_err_tap[p] <= '0;
+        path_err_index[p] <= '0;
+      end else begin
+        path_err_tap[p] <= word_tap[READ_STAGES-1];
+        path_err_index[p] <= word_index[READ_STAGES-1];
       end
+    end
+
+    always_ff @(posedge launch_clk[p]) begin
+      path_err_data[p] <= stream_data;
     end
   end
 
@@ -248,12 +300,28 @@ module lpc_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  // One gate for the stamps, which keep their own load conditions.
+  logic stamp_clk;
+
+  lpc_clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (block_written | stream_begin | commit),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_stamp[0] <= '0;
       block_stamp[1] <= '0;
       update_stamp <= '0;
       update_cycles <= '0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
       if (block_written) begin
         block_stamp[written_block] <= cycle_count;
       end

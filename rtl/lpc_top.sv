@@ -295,6 +295,7 @@ module lpc_top (
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .functional     (functional),
     .adapt          (adapt),
     .parity         (parity),
