@@ -71,7 +71,19 @@ module lpc_top_regs #(
   logic [WORDS-1:0] word_clk;
   logic [31:0]      word_shadow [WORDS];
 
-  always_ff @(posedge clk) begin
+  // An access takes the request cycle and the acknowledge cycle, in which the
+  // decoded writes return to 0. The gate also opens in reset, so the write
+  // enables are 0 when reset ends.
+  logic access_clk;
+
+  lpc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (req | ack | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     for (int p = 0; p < PATHS; p++) begin
       word_write[p] <= write && is_weight && req_addr[1:0] == 2'(p);
     end
@@ -113,11 +125,17 @@ module lpc_top_regs #(
     if (!rst_n) begin
       dref_write <= 1'b0;
       step_write <= 1'b0;
-      dref_shadow <= '0;
-      step_shadow <= '0;
     end else begin
       dref_write <= write && req_addr == ADDR_DREF;
       step_write <= write && req_addr == ADDR_STEP;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dref_shadow <= '0;
+      step_shadow <= '0;
+    end else begin
       if (dref_write) begin
         dref_shadow <= write_data[7:0];
       end
@@ -177,8 +195,6 @@ module lpc_top_regs #(
       adapt <= 1'b0;
       apply <= 1'b0;
       drop_flag <= 1'b0;
-      commits <= '0;
-      discards <= '0;
     end else begin
       apply <= write && req_addr == ADDR_CTRL && req_wdata[1];
       if (write && req_addr == ADDR_CTRL) begin
@@ -191,7 +207,23 @@ module lpc_top_regs #(
       end else if (write && req_addr == ADDR_STATUS && req_wdata[0]) begin
         drop_flag <= 1'b0;
       end
+    end
+  end
 
+  logic count_clk;
+
+  lpc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (commit | discard),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commits <= '0;
+      discards <= '0;
+    end else begin
       if (commit) begin
         commits <= commits + 8'd1;
       end
@@ -233,13 +265,19 @@ module lpc_top_regs #(
     if (!rst_n) begin
       ack <= 1'b0;
       ack_err <= 1'b0;
-      ack_rdata <= '0;
     end else begin
       ack <= req;
       if (req) begin
         ack_err <= access_error;
-        ack_rdata <= (req_write || access_error) ? 32'd0 : read_value;
       end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata <= '0;
+    end else if (req) begin
+      ack_rdata <= (req_write || access_error) ? 32'd0 : read_value;
     end
   end
 
