@@ -47,16 +47,30 @@ module lpc_mem #(
     end
   end
 
+  // COLLAR CLOCK
+  // The enable takes bist_run and its three delayed copies, so the last stages
+  // still load while the sequence drains. It also opens in reset, so these pin
+  // registers are flushed on clock edges and never power up unknown into the
+  // macro.
+  logic run_q;
+  logic bist_enable;
+  logic bist_enable_q;
+  logic collar_clk;
+
+  lpc_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_run | run_q | bist_enable | bist_enable_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
   // BIST mode sequence
   // These registers have no reset because they drive macro pins. A_BIST_EN
   // follows bist_run two cycles late, and block keeps the functional enable low
   // from the cycle after bist_run rises until the cycle after A_BIST_EN falls.
-  logic run_q;
-  logic bist_enable;
-  logic bist_enable_q;
   logic block;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     run_q <= bist_run;
     bist_enable <= run_q;
     bist_enable_q <= bist_enable;
@@ -78,7 +92,7 @@ module lpc_mem #(
   logic [7:0]           collar_pattern;
   logic                 collar_cmp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     collar_men <= take;
     collar_wen <= bist_wen;
     collar_addr <= bist_addr[ADDR_BITS-1:0];
@@ -164,7 +178,7 @@ module lpc_mem #(
   logic       compare_read;
   logic       compare_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     expected_read <= collar_pattern;
     expected_data <= expected_read;
     compare_read <= collar_cmp;
