@@ -121,11 +121,21 @@ module lpc_path #(
   logic [1:0] bist_bg_q;
   logic       bist_inv_q;
   logic       bist_cmp_q;
+  logic       command_clk;
 
-  always_ff @(posedge clk) begin
+  // The gate also opens on the stage's own run copy, so the stage takes the
+  // fall of bist_run, and in reset, so the collars are flushed with the
+  // controller's reset values.
+  lpc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (bist_run | bist_run_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     bist_run_q <= bist_run;
     bist_clear_q <= bist_clear;
-    bist_done_q <= bist_done;
     bist_men_q <= bist_men;
     bist_wen_q <= bist_wen;
     bist_ren_q <= bist_ren;
@@ -133,6 +143,10 @@ module lpc_path #(
     bist_bg_q <= bist_bg;
     bist_inv_q <= bist_inv;
     bist_cmp_q <= bist_cmp;
+  end
+
+  always_ff @(posedge clk) begin
+    bist_done_q <= bist_done;
   end
 
   // RING NODE AND REGISTERS
