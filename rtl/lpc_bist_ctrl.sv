@@ -2,6 +2,7 @@
 module lpc_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_mode,
   output logic        bist_run,
   output logic        bist_clear,

@@ -7,6 +7,7 @@ module lpc_ctrl_tree #(
   input  logic             rst_n,            // port, asynchronous
   input  logic             ring_rst_n,       // port, asynchronous
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             blk_start,
   input  logic             blk_apply,

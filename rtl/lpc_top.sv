@@ -90,6 +90,7 @@ module lpc_top (
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .blk_start       (capture_start),
     .blk_apply       (apply),
     .blk_commit      (commit),
@@ -148,6 +149,7 @@ module lpc_top (
   lpc_bist_ctrl u_bist_ctrl (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .scan_en      (scan_en),
     .mbist_mode   (mbist),
     .bist_run     (bist_run),
     .bist_clear   (bist_clear),
