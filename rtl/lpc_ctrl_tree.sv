@@ -185,10 +185,21 @@ module lpc_ctrl_tree #(
   logic [COPIES-1:0] inv_stage2;
   logic [COPIES-1:0] cmp_stage2;
 
-  always_ff @(posedge clk) begin
+  // Each stage's gate opens on its incoming run flag or its own run copy, so
+  // the stage still takes the fall of bist_run. It also opens while the BIST
+  // controller is in reset, so its reset values reach the collars.
+  logic stage1_clk;
+
+  lpc_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (bist_run | run_stage1 | ~top_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     run_stage1 <= bist_run;
     clear_stage1 <= bist_clear;
-    done_stage1 <= bist_done;
     men_stage1 <= bist_men;
     wen_stage1 <= bist_wen;
     ren_stage1 <= bist_ren;
@@ -196,8 +207,20 @@ module lpc_ctrl_tree #(
     bg_stage1 <= bist_bg;
     inv_stage1 <= bist_inv;
     cmp_stage1 <= bist_cmp;
+  end
 
-    done_stage2 <= {PATHS{done_stage1}};
+  // The copies always hold the same values, so the top's copy stands for
+  // the stage's own run flag.
+  logic stage2_clk;
+
+  lpc_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (run_stage1 | run_stage2[PATHS] | ~top_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
       run_stage2[copy] <= run_stage1;
       clear_stage2[copy] <= clear_stage1;
@@ -209,6 +232,12 @@ module lpc_ctrl_tree #(
       inv_stage2[copy] <= inv_stage1;
       cmp_stage2[copy] <= cmp_stage1;
     end
+  end
+
+  // BIST DONE
+  always_ff @(posedge clk) begin
+    done_stage1 <= bist_done;
+    done_stage2 <= {PATHS{done_stage1}};
   end
 
   assign path_bist_run = run_stage2[PATHS-1:0];
