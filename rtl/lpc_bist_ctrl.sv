@@ -46,6 +46,38 @@ module lpc_bist_ctrl (
   assign start = state == IDLE && mbist_mode && !mode_q;
   assign abort = (state == LEAD || state == MARCH) && !mbist_mode;
 
+  // CLOCKS
+  // Between BISTs nothing here moves but mode_q and bist_done, so the sequence,
+  // the command and the cycle count are clocked only on start and while
+  // bist_run is high.
+  logic running;
+  logic sequence_clk;
+  logic command_clk;
+  logic cycles_clk;
+
+  assign running = start | bist_run;
+
+  lpc_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  lpc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  lpc_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
   // March C- elements 0 to 5
   // Elements 1 to 4 read then write each address, elements 3 and 4 run downwards.
   logic pair;
@@ -60,11 +92,19 @@ module lpc_bist_ctrl (
   assign value = (element == 3'd2 || element == 3'd4) ? !second : (element == 3'd1 || element == 3'd3) && second;
   assign last_op = background == 2'd3 && element == 3'd5 && index == 8'd255;
 
-  // sequence
+  // mode edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       mode_q <= 1'b1;
+    end else begin
+      mode_q <= mbist_mode;
+    end
+  end
+
+  // sequence
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       wait_count <= '0;
       background <= '0;
       element <= '0;
@@ -72,8 +112,6 @@ module lpc_bist_ctrl (
       index <= '0;
       complete <= 1'b0;
     end else begin
-      mode_q <= mbist_mode;
-
       case (state)
         IDLE: begin
           if (start) begin
@@ -134,7 +172,7 @@ module lpc_bist_ctrl (
 
   assign issue = state == MARCH && !abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_run <= 1'b0;
       bist_clear <= 1'b0;
@@ -175,10 +213,12 @@ module lpc_bist_ctrl (
     end else if (state == TAIL && wait_count == 3'(QUIET) && complete) begin
       bist_done <= 1'b1;
     end
+  end
 
+  always_ff @(posedge cycles_clk) begin
     if (start) begin
       bist_cycles <= '0;
-    end else if (bist_active) begin
+    end else begin
       bist_cycles <= bist_cycles + 32'd1;
     end
   end
