@@ -47,9 +47,16 @@ module lpc_mixer #(
       .gated_clk   (afb_clk[p])
     );
 
+    // A word of its own in each block, since one array written under four
+    // gated clocks reads as a memory with four write clocks, which no
+    // formal model of the RTL takes.
+    logic [31:0] word;
+
     always_ff @(posedge afb_clk[p]) begin
-      afb_data[p] <= path_afb_data[p];
+      word <= path_afb_data[p];
     end
+
+    assign afb_data[p] = word;
   end
 
   assign arrival = afb_valid[0];

@@ -54,9 +54,16 @@ module lpc_xupdate #(
       .gated_clk   (grad_clk[p])
     );
 
+    // A word of its own in each block, since one array written under four
+    // gated clocks reads as a memory with four write clocks, which no
+    // formal model of the RTL takes.
+    logic [47:0] word;
+
     always_ff @(posedge grad_clk[p]) begin
-      grad_data[p] <= path_grad_data[p];
+      word <= path_grad_data[p];
     end
+
+    assign grad_data[p] = word;
   end
 
   // BLOCK
