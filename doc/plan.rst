@@ -222,6 +222,10 @@ Rules for every new gate:
   already do, and keeps 1.0's hold term in its data input. It then leaves reset
   with a known value and never powers up unknown into a macro. Results that
   must survive a reset (BIST cycle count and done bits) get no such term.
+- A gate whose registers have an asynchronous reset also opens while that
+  reset is asserted. A reset held low from power-up has no falling edge, so
+  in simulation such registers are cleared only on clock edges, as the sample
+  lines of 1.0 are.
 - The tree builder drives each gate's registers as leaf clusters and balances
   them against the free branches. Registers at partition pins may be gated,
   so their arrival is measured against the mean by sign-off's clock check and
@@ -343,6 +347,12 @@ A candidate whose row of partitions does not fill the top's width is refused,
 since the band's floor would then set the height and leave an east margin that
 counts as placeable but lies away from the logic. The next row count in either
 direction moves the top by about two points.
+
+That search chose the outlines at RTL freeze. Since release 1.0 the partition
+is held on that outline (330 rows of 1,543 sites), because chip integration
+holds its abstract, and the top follows from the partition as before. A later
+netlist only reports its utilization on it, and the generator stops if the
+cells would fill more than 54%.
 
 ==========  ==========  ===========  ==========  ===========  ==========
 Level       Width (um)  Height (um)  Area (um2)  Utilization  North band
@@ -530,3 +540,7 @@ the partition (19,309 without buffers, 311,050 um2 of standard cells) with
 286,547 um2). At 52% by the definition above, the outlines are those of the
 table in Floorplan, 750.24 x 1,262.52 um and 3,092.16 x 1,546.02 um. Later RTL
 changes need a reason from a report, a review or a failing test.
+
+Release 1.1 changes the RTL for power alone, by the clock gating above, with the
+reason of each change from the power breakdown of release 1.0's whole sign-off
+runs (run 011). Every port behaves as in 1.0 in every cycle.

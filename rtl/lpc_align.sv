@@ -46,7 +46,7 @@ module lpc_align (
 
   lpc_clock_gate u_write_pointer_gate (
     .clk         (clk),
-    .enable      (step[2]),
+    .enable      (step[2] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
@@ -209,7 +209,7 @@ module lpc_align (
 
   lpc_clock_gate u_afb_gate (
     .clk         (clk),
-    .enable      (step[5]),
+    .enable      (step[5] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (afb_clk)
   );

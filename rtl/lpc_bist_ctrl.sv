@@ -57,16 +57,19 @@ module lpc_bist_ctrl (
 
   assign running = start | bist_run;
 
+  // The sequence and command gates also open in reset, so a reset held low
+  // from power-up clears their registers on clock edges, as the sample lines
+  // are cleared. The cycle count has no reset and must keep its value.
   lpc_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (running),
+    .enable      (running | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
 
   lpc_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (running),
+    .enable      (running | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );

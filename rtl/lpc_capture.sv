@@ -84,7 +84,7 @@ module lpc_capture #(
 
   lpc_clock_gate u_write_slot_gate (
     .clk         (clk),
-    .enable      (take & ~arm),
+    .enable      ((take & ~arm) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
@@ -218,7 +218,7 @@ module lpc_capture #(
 
   lpc_clock_gate u_word_step_gate (
     .clk         (clk),
-    .enable      (word_active),
+    .enable      (word_active | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -380,7 +380,7 @@ module lpc_capture #(
 
   lpc_clock_gate u_grad_gate (
     .clk         (clk),
-    .enable      (word_last[10]),
+    .enable      (word_last[10] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (grad_clk)
   );

@@ -92,7 +92,7 @@ module lpc_error (
 
   lpc_clock_gate u_arrival_gate (
     .clk         (clk),
-    .enable      (arrival),
+    .enable      (arrival | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (arrival_clk)
   );

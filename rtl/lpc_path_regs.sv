@@ -80,7 +80,7 @@ module lpc_path_regs (
 
   lpc_clock_gate u_shadow_align_gate (
     .clk         (clk),
-    .enable      (req & req_write & ~error & req_addr == ADDR_ALIGN),
+    .enable      ((req & req_write & ~error & req_addr == ADDR_ALIGN) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -99,7 +99,7 @@ module lpc_path_regs (
 
   lpc_clock_gate u_working_align_gate (
     .clk         (clk),
-    .enable      (apply),
+    .enable      (apply | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (working_clk)
   );

@@ -76,7 +76,7 @@ module lpc_sequencer #(
 
   lpc_clock_gate u_clean_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clean_clk)
   );
@@ -232,7 +232,7 @@ module lpc_sequencer #(
   for (genvar stage = 0; stage < READ_STAGES; stage++) begin : g_word
     lpc_clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (word_load[stage]),
+      .enable      (word_load[stage] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[stage])
     );
@@ -271,7 +271,7 @@ module lpc_sequencer #(
   for (genvar p = 0; p < PATHS; p++) begin : g_launch
     lpc_clock_gate u_err_gate (
       .clk         (clk),
-      .enable      (word_valid[READ_STAGES-1]),
+      .enable      (word_valid[READ_STAGES-1] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (launch_clk[p])
     );
@@ -310,7 +310,7 @@ module lpc_sequencer #(
 
   lpc_clock_gate u_stamp_gate (
     .clk         (clk),
-    .enable      (block_written | stream_begin | commit),
+    .enable      (block_written | stream_begin | commit | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (stamp_clk)
   );

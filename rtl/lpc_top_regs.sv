@@ -214,7 +214,7 @@ module lpc_top_regs #(
 
   lpc_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (commit | discard),
+    .enable      (commit | discard | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

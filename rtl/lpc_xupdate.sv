@@ -404,7 +404,7 @@ module lpc_xupdate #(
   for (genvar p = 0; p < PATHS; p++) begin : g_launch
     lpc_clock_gate u_upd_gate (
       .clk         (clk),
-      .enable      (launch[p]),
+      .enable      (launch[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (launch_clk[p])
     );
