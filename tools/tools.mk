@@ -26,3 +26,29 @@ EQUIV_EXE    ?= eqcheck
 EQUIV_SCRIPT := tools/eqcheck/run.sh
 EQUIV_WALL   ?= 3600
 EQUIV        = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) sh $(EQUIV_SCRIPT)
+
+# EQUIVALENCE WITH A RELEASE
+# A sequential proof of a unit against the same unit of a released RTL.
+RELEASE_EQUIV_SCRIPT  := tools/eqcheck/release_equiv.sh
+RELEASE_EQUIV_THREADS ?= 4
+RELEASE_EQUIV_WALL    ?= 1200
+# Ticks of reset, whether a library clock gate may stand for an enable, and
+# what an x of the released RTL may be (release_equiv.sh tells of each).
+RELEASE_EQUIV_RESET_CYCLES ?= 2
+RELEASE_EQUIV_CLOCK_GATES  ?= as_enables
+RELEASE_EQUIV_GOLDEN_X     ?= free
+RELEASE_EQUIV         = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+    REQ_THREADS=$(RELEASE_EQUIV_THREADS) REQ_WALL=$(RELEASE_EQUIV_WALL) \
+    REQ_RESET_CYCLES=$(RELEASE_EQUIV_RESET_CYCLES) REQ_CLOCK_GATES=$(RELEASE_EQUIV_CLOCK_GATES) \
+    REQ_GOLDEN_X=$(RELEASE_EQUIV_GOLDEN_X) sh $(RELEASE_EQUIV_SCRIPT)
+
+# POWER ESTIMATE
+# A gate-level binary of a file list and its top module in a work folder
+# ($(1) files, $(2) top, $(3) folder), whose $dumpfile writes SAIF of every
+# net, those with a leading underscore too; and its run with plusargs
+# ($(1) folder, $(2) plusargs). The layout session that estimates power.
+SIM_SAIF_OPTIONS := --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
+sim_saif_build = $(VERILATE) $(SIM_SAIF_OPTIONS) --Mdir $(3) -j $(SIM_THREADS) -f $(1) --top-module $(2) -o bench
+sim_saif_run   = $(1)/bench +verilator+seed+1 $(2)
+PNR_ESTIMATE   = $(PNR) -threads $(THREADS)
