@@ -304,5 +304,6 @@ clean: $(LEVELS:%=clean-%)
 FORCE:
 
 include checks/checks.mk
+include checks/release_equiv.mk
 include checks/antenna.mk
 include ci.mk
