@@ -230,6 +230,7 @@ PICTURE_EXE ?= openroad
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/eco.mk
+include flow/estimate.mk
 
 # TIMING VIEWS
 # Each level's views are written from its final database and sign-off's
