@@ -407,10 +407,16 @@ output into the 0.1 pF of a port register's net, 300 um of buffered wire takes
 That is 1.42 ns for a register, wire and register, and each budget keeps about
 0.5 ns more for the top's repair. The first budgets of 1.0 ns counted 0.38 ns
 from clock to output, and the budget check on the routed layouts showed the
-top's side over them on every group (run 008). A word that the partition sends
-with a valid bit fans that bit out to the enables of the whole captured word,
-33 for ``afb_*`` and 49 for ``grad_*``, and the top's buffer tree for it took
-3.9 ns on the routed top, so those groups get 4.4 ns. The top's own 3.3 ns and 3.6 ns for
+top's side over them on every group (run 008). In release 1.0 a word that the
+partition sent with a valid bit fanned that bit out to the enables of the whole
+captured word, 33 for ``afb_*`` and 49 for ``grad_*``, and the top's buffer
+tree for it took 3.9 ns, so those groups had 4.4 ns. Since release 1.1 each
+captured word has its own clock gate, the valid pin reaches that gate's enable
+and the valid register, and the data pins reach one register each, so both
+groups are budgeted like the registered inputs at 2.0 ns. The gate's enable is
+checked against the gate's clock pin, which the tree reaches before the word's
+registers, and the top's side used 1.12 ns of it on the routed top (run 011).
+The top's own 3.3 ns and 3.6 ns for
 ``cor*`` and ``fb*`` come on top of its port buffer and 40 um of wire (0.6 ns)
 and the skew. A reset pin is a register of the control tree with the test-mode
 bypass behind it (0.3 ns), and ``ring_rst_n`` reaches the partitions across the
@@ -437,9 +443,9 @@ unless the table names one.
    * - ``afb_*``, ``grad_*``
      - output
      - ``clk``
-     - 4.4
-     - the valid bit's tree to the word's enables, 3.9 measured, and 0.5 for
-       repair
+     - 2.0
+     - a gate enable or a register per pin, 0.41 of wire, 0.2 of skew and the
+       gate's early clock, 1.12 measured, and the rest for repair
    * - ``cor_*``
      - output
      - ``clk``

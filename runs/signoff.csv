@@ -4,34 +4,34 @@ lpc_path,bench_latency_spread_cycles,0
 lpc_path,bench_mbist_cycles,10248
 lpc_path,bench_sample_cycles,8
 lpc_path,bench_update_cycles,6479
-lpc_path,cell_area_um2,395944
+lpc_path,cell_area_um2,398090
 lpc_path,core_area_um2,923874
 lpc_path,die_area_um2,947193
-lpc_path,excepted_endpoints,2334
+lpc_path,excepted_endpoints,2376
 lpc_path,exceptions,12
-lpc_path,hold_slack_ns,0.055372
+lpc_path,hold_slack_ns,0.051793
 lpc_path,max_delays_ns,83.2338
 lpc_path,period_ns,7.2338
-lpc_path,power_mw,28.7848
-lpc_path,setup_slack_ns,0.431313
-lpc_path,synth_cells,19626
-lpc_path,timed_endpoints,23454
-lpc_path,wire_length_um,1.32616e+06
+lpc_path,power_mw,22.2546
+lpc_path,setup_slack_ns,0.63045
+lpc_path,synth_cells,19725
+lpc_path,timed_endpoints,23331
+lpc_path,wire_length_um,1.29761e+06
 lpc_top,bench_latency_cycles,18
 lpc_top,bench_latency_spread_cycles,0
 lpc_top,bench_mbist_cycles,10248
 lpc_top,bench_sample_cycles,8
 lpc_top,bench_update_cycles,6479
-lpc_top,cell_area_um2,404083
+lpc_top,cell_area_um2,397023
 lpc_top,core_area_um2,4.71909e+06
 lpc_top,die_area_um2,4.78054e+06
-lpc_top,excepted_endpoints,4370
+lpc_top,excepted_endpoints,4420
 lpc_top,exceptions,17
-lpc_top,hold_slack_ns,0.048283
+lpc_top,hold_slack_ns,0.09065
 lpc_top,max_delays_ns,67.2338
 lpc_top,period_ns,7.2338
-lpc_top,power_mw,139.564
-lpc_top,setup_slack_ns,0.191624
-lpc_top,synth_cells,15445
-lpc_top,timed_endpoints,31385
-lpc_top,wire_length_um,2.06433e+06
+lpc_top,power_mw,101.311
+lpc_top,setup_slack_ns,0.113483
+lpc_top,synth_cells,13017
+lpc_top,timed_endpoints,31544
+lpc_top,wire_length_um,1.94342e+06
