@@ -213,6 +213,26 @@ are estimates.
      - 0
      - 404,083
      - 48.6%
+   * - 011
+     - ``lpc_path``
+     - whole sign-off, PASS
+     - +0.630
+     - 0
+     - +0.052
+     - 100
+     - 0
+     - 398,090
+     - 55.0%
+   * - 011
+     - ``lpc_top``
+     - whole sign-off, PASS
+     - +0.113
+     - 0
+     - +0.091
+     - 48
+     - 0
+     - 397,023
+     - 47.8%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -238,6 +258,7 @@ Records
 - 008: both levels at 52%, port registers and budgets
 - 009: closure of both levels, whole sign-off runs and own checks
 - 010: BIST of the 18 macros, with injected faults
+- 011: power recovery by clock gating, release 1.1
 
 .. image:: lpc_path.png
    :alt: The routed path partition
