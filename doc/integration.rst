@@ -11,30 +11,32 @@ around it.
 
 Both levels are built on their final outlines and signed off. The outline and
 pin figures below were chosen in run 008. Every figure measured on the
-layouts comes from the sign-off runs and our own checks of run 009, on the
-layouts of commit 106c588.
+layouts comes from the sign-off runs and our own checks of run 011, on the
+layouts of commit f343d0c.
 
 Outline
 -------
 
-Both outlines come from the floorplan generator, run on the netlists of the
-frozen RTL. They are whole rows (3.78 um) and sites (0.48 um), with a core
-inset of 4.80 um at the west and east edges and 7.56 um at the south and north.
+Both outlines come from the floorplan generator, run on the netlists of release
+1.0's frozen RTL, and release 1.1 keeps them. They are whole rows (3.78 um) and
+sites (0.48 um), with a core inset of 4.80 um at the west and east edges and
+7.56 um at the south and north.
 
 ==========  ==========  ===========  ==========  ============================
 Level       Width (um)  Height (um)  Area (um2)  Utilization at the start
 ==========  ==========  ===========  ==========  ============================
-lpc_path    750.24      1,262.52     947,193     52.0%
-lpc_top     3,092.16    1,546.02     4,780,541   52.4%
+lpc_path    750.24      1,262.52     947,193     52.1%
+lpc_top     3,092.16    1,546.02     4,780,541   49.5%
 ==========  ==========  ===========  ==========  ============================
 
-Utilization at the start is the generator's figure: standard cells, with flops
-counted as scan flops, over the core less macros, partitions and their 10 um
-halos. Run 008 chose these outlines. With 40 um channels and an 11-row south
-strip the north band could not hold the top's logic, the rest was placed below
-it, and global routing overflowed up the channels. The channels were therefore
-made plain and the strip 8 rows, and the generator then chose the partition
-outline above.
+Utilization at the start counts standard cells, with flops counted as scan
+flops, over the core less macros, partitions and their 10 um halos. The figures
+come from our floorplan check on the netlists of run 011, and the top's lies
+under the 52% +- 2 target (Open items). Run 008 chose these outlines. With
+40 um channels and an 11-row south strip the north band could not hold the
+top's logic, the rest was placed below it, and global routing overflowed up the
+channels. The channels were therefore made plain and the strip 8 rows, and the
+generator then chose the partition outline above.
 
 Inside the top, with coordinates from its lower left corner (the top's core
 runs from 4.80, 7.56 to 3,087.36, 1,538.46 um):
@@ -58,15 +60,15 @@ planned.
 
 The register behind each data pin of a partition is placed in a region beside
 that pin, on both sides of the boundary. The port budgets below count on it.
-The regions of the final layouts (run 009):
+The regions of the final layouts (run 011):
 
 =========================================  ===================  =====  ==========
 Region                                     x (um)               Cells  Depth (um)
 =========================================  ===================  =====  ==========
-Partition, north pins                      4.80 to 268.80       209    102.06
-Partition, south pins                      57.60 to 692.64      91     18.90
-Top, north of ``u_path0``                  4.80 to 293.76       354    94.50
-Top, north of ``u_path1`` to ``u_path3``   partition x + 11.52  343    102.06
+Partition, north pins                      4.80 to 268.80       213    102.06
+Partition, south pins                      57.60 to 692.64      92     18.90
+Top, north of ``u_path0``                  4.80 to 293.76       197    86.94
+Top, north of ``u_path1`` to ``u_path3``   partition x + 11.52  185    94.50
                                            to + 268.80
 Top, south of each partition               partition x + 51.36  33     15.12
                                            to + 330.72
@@ -196,30 +198,33 @@ remove them.
 
 Setup is timed with 0.22 ns of uncertainty and hold with 0.05 ns, with 5% OCV
 derates. The top's clock tree balances its own registers against each
-partition's clock pin plus the insertion delay in the partition's Liberty
-view. In ``mbist`` each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated
-clock at the full rate.
+partition's clock pin plus the insertion delay in the partition's Liberty view.
+Since release 1.1 every register group of 8 bits or more that loads once a
+sample or once a block is clocked through an ``sg13g2_slgcp_1`` gate, and the
+tree builder balances the gated branches against the free ones. In ``mbist``
+each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated clock at the full
+rate.
 
-The clock trees from sign-off (run 009), each figure the worst over corners and
+The clock trees from sign-off (run 011), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner:
 
 ============  ===============================  ==========
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
-``lpc_path``  1.824 ns from its ``clk`` pin    0.175 ns
-``lpc_top``   3.557 ns from its ``clk`` port   0.359 ns
+``lpc_path``  1.980 ns from its ``clk`` pin    0.213 ns
+``lpc_top``   3.784 ns from its ``clk`` port   0.682 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (run 009). Setup is at the slow corner and
+Worst slack over all three modes (run 011). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack                                ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.431 ns     +0.192 ns    +0.192 ns
-Setup, ``shift``                     +18.32 ns     +27.62 ns    +27.67 ns
-Hold                                 +0.055 ns     +0.048 ns    +0.049 ns
-Setup at the SRAM pins (own check)   1.651 ns                   1.607 ns
+Setup, ``func`` and ``mbist``        +0.630 ns     +0.113 ns    +0.113 ns
+Setup, ``shift``                     +18.35 ns     +27.62 ns    +27.69 ns
+Hold                                 +0.052 ns     +0.091 ns    +0.052 ns
+Setup at the SRAM pins (own check)   1.670 ns                   1.670 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
@@ -259,7 +264,7 @@ At power-up both should be held low until each clock has run for 8 cycles.
 They can be released in either order. In ``test_mode`` a bypass after the last
 tree stage takes every asynchronous reset straight from its port. The full
 behaviour is in the Redpoll-LPC interface, section Resets. Our four-state reset
-check on the RTL passed in run 009, with all 125 control signals known in each
+check on the RTL passed in run 011, with all 125 control signals known in each
 of 1,347 samples after reset.
 
 Power
@@ -295,23 +300,24 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-(run 009):
+(run 011):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
-``lpc_path``  1.5%    its TopMetal1 supply pins       0.073% (0.874 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.710% (8.5 mV)
+``lpc_path``  1.5%    its TopMetal1 supply pins       0.045% (0.54 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.359% (4.3 mV)
                       strap
-Both          3%                                      0.783%
+Both          3%                                      0.404%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
-typical corner a partition draws 28.8 mW, and both levels together draw
-139.6 mW with each partition counted at that figure (run 009). Activity comes
-from a simulation without cell delays, so glitch power is not included.
+typical corner a partition draws 22.3 mW, and both levels together draw
+101.3 mW with each partition counted at that figure (run 011). Release 1.0 drew
+28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
+glitch power is not included.
 
 Partition port budgets
 ----------------------
@@ -327,7 +333,7 @@ Ports                                    Dir    Clock         Budget
 =======================================  =====  ============  ====================
 ``drv_*``, ``err_*``, ``upd_*``,         in     ``clk``       2.0 ns
 ``blk_*``, ``bist_*``
-``afb_*``, ``grad_*``                    out    ``clk``       4.4 ns
+``afb_*``, ``grad_*``                    out    ``clk``       2.0 ns
 ``cor_*``                                out    ``clk``       4.4 ns
 ``fb_*``                                 in     ``clk``       4.6 ns
 ``rst_n``                                in     ``clk``       2.4 ns
@@ -345,31 +351,33 @@ straight from the top's ports through the bypass and are bounded to 36 ns.
 Sign-off holds each level to its own side of these budgets. Our budget check
 compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner and splits every path at the partition pin. Its worst figures
-over the four instances in ``func`` (run 009):
+over the four instances in ``func`` (run 011):
 
 ==============  =======  =======  ======  ======  =====================
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  =====================
-``drv_*``       2.000    1.177    5.014   1.672   pass
-``err_*``       2.000    1.242    5.014   0.981   pass
-``upd_*``       2.000    1.158    5.014   0.960   pass
-``blk_*``       2.000    0.969    5.014   0.939   pass
-``bist_*``      2.000    1.058    5.014   0.883   pass
-``fb_*``        4.600    4.563    2.414   1.096   pass
-``afb_*``       4.400    2.740    2.614   1.120   pass
-``grad_*``      4.400    4.450    2.614   1.223   outside over
-``cor_*``       4.400    3.927    2.614   0.843   pass
-``rst_n``       2.400    1.971    4.614   4.205   pass
-``ring_in_*``   11.500   2.134    8.280   0.909   pass
-``ring_out_*``  10.000   9.502    9.780   1.483   pass
-``ring_rst_n``  3.000    2.442    16.780  14.245  pass
+``drv_*``       2.000    1.105    5.014   1.987   pass
+``err_*``       2.000    1.145    5.014   1.248   pass
+``upd_*``       2.000    1.191    5.014   1.037   pass
+``blk_*``       2.000    0.944    5.014   0.972   pass
+``bist_*``      2.000    1.280    5.014   1.251   pass
+``fb_*``        4.600    4.221    2.414   1.145   pass
+``afb_*``       2.000    1.121    5.014   1.169   pass
+``grad_*``      2.000    1.114    5.014   1.290   pass
+``cor_*``       4.400    4.364    2.614   0.802   pass
+``rst_n``       2.400    1.403    4.614   3.927   pass
+``ring_in_*``   11.500   1.985    8.280   0.944   pass
+``ring_out_*``  10.000   9.673    9.780   1.444   pass
+``ring_rst_n``  3.000    2.302    16.780  14.924  pass
 ==============  =======  =======  ======  ======  =====================
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
-The scan groups pass in every mode. The check fails on ``grad_*`` in all three
-modes, at ``u_path1/grad_valid``, although both levels pass sign-off (see Open
-items).
+The scan groups pass in every mode, and so does every group in ``shift`` and
+``mbist``. Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
+word under a clock gate of its own, so a valid pin drives one gate enable and
+one register, and both groups are budgeted at 2.0 ns in place of 1.0's
+4.4 ns.
 
 Modes
 -----
@@ -409,13 +417,13 @@ of its clock's period (10 ns in ``shift``).
 =======================  ================================  ============  ==========
 Top scan ports           Chain                             Clock         Flops
 =======================  ================================  ============  ==========
-8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       425 to 426
+8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426
 8p+7                     partition p, chain 7              ``ring_clk``  81
 32 to 38                 the top's own                     ``clk``       524 to 525
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 009). Our scan shift check
+The lengths are those of the final layouts (run 011). Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
 length. The longest chain holds 525 flops (the limit is 600), so a load takes
@@ -435,8 +443,8 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 009
-and are recorded in run 010.
+failure. These results come from the benches of the sign-off runs of run 011,
+and run 010 describes the two runs.
 
 To run it and read the results over the ring:
 
@@ -458,27 +466,28 @@ Register ring, Registers, node 0 (top) and Registers, nodes 1 to 4 (paths).
 Sign-off
 --------
 
-Both levels pass sign-off in run 009. The top's run includes the check that
+Both levels pass sign-off in run 011. The top's run includes the check that
 the partition it places has passed, and its goals (sample interval, latency,
-update time, BIST length and die area).
+update time, BIST length, die area and power).
 
 =============================  ========================  ========================
 Figure                         ``lpc_path``              ``lpc_top``
 =============================  ========================  ========================
 Verdict                        PASS, 29 groups           PASS, 30 groups
 Mutants caught, all            26 of 30                  27 of 30
-Mutants caught, control        19 of 20                  18 of 20
+Mutants caught, control        19 of 20                  17 of 20
 Line coverage                  100%                      100%
-Branch coverage                98.7%                     98.5%
+Branch coverage                98.7%                     98.2%
 =============================  ========================  ========================
 
-The two levels hold 91,969 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 009 also passed on the final
-layouts: the floorplan check at both levels, the flat timing and SRAM pin
-checks (Clocks), the four-state reset check (Resets) and the scan shift check
-(Scan chains). The strict antenna check of the top's GDS, with the partitions
-in it, found no ratio above its limit and none within 1.1 times it. The port
-budget check failed on one group (Partition port budgets).
+The two levels hold 90,240 cells, buffers and ties aside, with each partition
+counted four times. Our own checks of run 011 also passed on the final
+layouts: the flat timing and SRAM pin checks (Clocks), the four-state reset
+check (Resets), the scan shift check (Scan chains) and the port budget check
+(Partition port budgets). The floorplan check passed at the partition, and at
+the top on every item but the starting utilization (Open items). The strict
+antenna check of the top's GDS, with the partitions in it, found no ratio
+above its limit and none within 1.1 times it.
 
 Hand-off views
 --------------
@@ -530,11 +539,9 @@ corner.
 Open items
 ----------
 
-- The top's side of ``grad_*`` is 0.05 ns over its budget (run 009). Each
-  ``grad_valid`` pin enables the whole 48-bit word that the top captures, and
-  repair drove its 49 loads through a chain of twelve ``sg13g2_buf_1`` and
-  ``sg13g2_inv_1`` stages rather than a tree. The whole path meets flat timing
-  with 1.46 ns to spare, so only the split between the levels is missed.
+- The top starts at 49.5% utilization on its outline, under the project's
+  52% +- 2, because release 1.1 holds release 1.0's outline for the abstracts
+  and its gated netlist has fewer cells (run 011). It changes no view.
 
 Not checked
 -----------
@@ -546,5 +553,5 @@ Not checked
   boxes too, checked in their own run.
 - The top's crossing check takes the released resets into the partitions as
   listed, and the partition's own run proves their synchronizers.
-- RTL-to-netlist comparison rests on random simulation for 315 of 10,167
-  compare points in the partition and 97 of 12,465 in the top.
+- RTL-to-netlist comparison rests on random simulation for 312 of 10,182
+  compare points in the partition and 97 of 12,465 in the top (run 011).
