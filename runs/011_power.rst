@@ -163,7 +163,7 @@ Unit                  Proof against 1.0            Shown by
 ``lpc_fir``           undecided in 1,129 s         bench
 ``lpc_cmac``          undecided in 739 s           bench
 ``lpc_align``         undecided in 790 s           bench
-``lpc_capture``       undecided in 700 s           bench
+``lpc_capture``       undecided in 1,200 s         bench
 ``lpc_mixer``         undecided in 1,190 s         bench
 ``lpc_xupdate``       undecided in 769 s           bench
 ``lpc_sequencer``     undecided in 148 s           bench
@@ -185,8 +185,10 @@ in every cycle, ``lpc_error`` at the reference history's ``A_DIN`` with no
 write enabled, and ``lpc_ctrl_tree`` at ``path_bist_addr`` with the BIST
 address changing while ``bist_run`` is low. Every undecided proof ended with
 no relation found between the registers. The proofs ran on commits 08ec52e to
-9351a98; ``lpc_fir`` and ``lpc_cmac`` ran on 08ec52e, whose units are the
-released ones, but before the proof's reset-release setting. The proof is
+f343d0c. ``lpc_fir`` and ``lpc_cmac`` ran on 08ec52e, whose units are the
+released ones, but before the proof's reset-release setting, and
+``lpc_capture`` ran on f343d0c with the wrapper that gives it the partition's
+parity, accept rule and error words on even cycles. The proof is
 seen to fail (exit 1, at ``history_addr[0]`` in frame 8) on a copy of
 ``lpc_align`` that reads the history one sample late.
 
@@ -199,7 +201,12 @@ Sign-off
 --------
 
 Both whole sign-off runs of f343d0c end in SIGNOFF PASS, the top's with the
-level check, and were recorded in ``runs/signoff.csv``. Against release 1.0:
+level check, and were recorded in ``runs/signoff.csv``. ``signoff run
+--release`` passes at both levels on the same layouts. ``make signoff
+THREADS=8`` in a fresh clone of 6bb1bec rebuilt both levels in 46 minutes with
+byte-identical DEFs, both sign-off runs passed again, and every own check
+passed but the top's floorplan check on starting utilization. ``make ci``
+passed in a fresh clone in 17 minutes on 4 threads. Against release 1.0:
 
 =========================  ============  ============  ============  ============
 Figure                     Partition 1.0 Partition 1.1 Top 1.0       Top 1.1
@@ -226,3 +233,8 @@ What is open:
   listed in ``signoff/pending``.
 - Ten of the seventeen changed units rest on the bench alone, since their
   proofs were undecided or met inputs that the wrappers do not exclude.
+- The top's clock skew rose from 0.359 to 0.682 ns over its 3,671 ``clk``
+  sinks (partition 0.175 to 0.213 ns), since the tree builder balances the
+  gated branches against the free ones only coarsely. Sign-off's clock check
+  holds the registers at ports within 0.139 ns of their mean, and setup and
+  hold pass, but nothing else bounds the skew.
