@@ -233,8 +233,12 @@ What is open:
   listed in ``signoff/pending``.
 - Ten of the seventeen changed units rest on the bench alone, since their
   proofs were undecided or met inputs that the wrappers do not exclude.
-- The top's clock skew rose from 0.359 to 0.682 ns over its 3,671 ``clk``
-  sinks (partition 0.175 to 0.213 ns), since the tree builder balances the
-  gated branches against the free ones only coarsely. Sign-off's clock check
-  holds the registers at ports within 0.139 ns of their mean, and setup and
-  hold pass, but nothing else bounds the skew.
+- The top's clock skew rose from 0.359 to 0.682 ns over its ``clk`` sinks at
+  the slow corner (partition 0.175 to 0.213 ns), and the mean arrival moved
+  0.25 ns later, since the tree builder balances the gated branches against
+  the free ones only coarsely. The latest sinks are the control tree's BIST
+  command stage 2 (up to 4.083 ns), which sits beside all four partitions
+  behind one gate. Without it the spread is 0.579 ns (``u_error`` from 3.402
+  ns to ``u_xupdate`` at 3.981 ns). Sign-off's clock check holds the
+  registers at ports within 0.139 ns of their mean, and setup and hold pass,
+  but nothing else bounds the skew.
