@@ -1,20 +1,8 @@
 # POWER ESTIMATE AFTER CLOCK TREE SYNTHESIS
-# make estimate-lpc_path prints the partition's workload power from its
-# clock-tree database, with sign-off's breakdown: total, clock network,
-# sequential, combinational and macro. Sign-off's own power check cannot run
-# there, since it extracts parasitics from routed wires and finds none. So:
-#   1. laypnr writes the database's netlist (and DEF);
-#   2. the locked bench's workload runs on that netlist in place of the
-#      partition's RTL, with the kit's cell models at zero delay, under a
-#      wrapper (flow/estimate_tb.sv) that writes SAIF; u_path0's nets give
-#      the activity, as in sign-off, over the whole run;
-#   3. laypnr groups the cells by the mode's SDC, as sign-off does, then
-#      reports power at the typical corner with only the SDC's port drivers
-#      and loads, each pin at its net's activity, and parasitics estimated
-#      from placement (the platform's layer RC).
-# ESTIMATE_DB names another database, e.g. an earlier release's. The target
-# fails on a missing database, a failed workload, activity on under 95% of
-# the pins, or a missing figure.
+# Sign-off's power check extracts parasitics from routed wires, so it cannot
+# judge a clock-tree database. This estimate takes the placement's parasitics
+# and the workload's activity on the database's netlist instead. It ranks
+# attempts only.
 ESTIMATE_DB      ?= build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)/4_cts.odb
 ESTIMATE_DIR     ?= build/estimate/lpc_path
 ESTIMATE_MODE    ?= func
