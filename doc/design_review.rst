@@ -337,3 +337,115 @@ pipelines flushed by the 13 reset edges; an asynchronous reset that can only
 delay a gated edge, never move an SRAM pin into its hold window; and a reset of
 one domain alone, which leaves the ring domain on its 1.0 clocks.
 
+
+Review of the spare cells and ECO 1
+-----------------------------------
+
+The plan's spare cells and ECO 1 (Spare cells and ECO 1 in the plan) were
+reviewed before the base with spares was built, against the requirements, the
+plan, the interface specification and the RTL patch. The cases were worked by
+hand, except E2, which was run on a two-flop netlist in the timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One island cannot hold the change. Each 23-bit range check needs two
+       four-input NORs and two four-input NANDs, and the address decode one
+       more of each, against one of each in an island, so one range check
+       would spread over four islands 80 um apart. A cell whose inputs are
+       all new nets has no place to be near.
+     - major
+     - Two four-input NANDs and NORs in every island, so one island holds a
+       range check. The FIR's sum and output registers count as status logic
+       for the islands' places. Cells are placed as one cluster, each at the
+       mean of its base nets and its neighbours in the change, before they
+       take spares.
+     - ECO stage's change log (run 013)
+   * - E2
+     - A spare flop with its clock tied is an unclocked register pin, which
+       sign-off's constraint check refuses (34 in the partition, 22 at the
+       top).
+     - major
+     - Spare flops join the free-running ``clk`` before the tree is built
+       and keep their other inputs tied. The ECO keeps that leaf.
+     - sign-off ``constrained`` on the base (run 012)
+   * - E3
+     - The ECO's start is a new layout, not the signed-off 1.1, and each
+       island's footprint is more than full once the spares are legalized
+       into logic at 52%.
+     - major
+     - The base with spares is signed off in full before the ECO. Detailed
+       placement legalizes the islands, and its displacement is recorded.
+     - sign-off of both bases (run 012)
+   * - E4
+     - Register-by-register equivalence: the new flop keeps its spare's
+       instance name, and unused spare flops are registers that nothing
+       reads.
+     - minor
+     - The flop's output net takes the RTL register's name. The project's
+       own equivalence proof of the placed netlist with spares passed as it
+       stands, since unread spares lie outside every compared cone.
+     - sign-off ``equiv`` on ECO 1 (run 013)
+   * - E5
+     - At the top, spread islands alternate between the north band and the
+       south strip, and the first pick and ties are undefined.
+     - minor
+     - Half the islands are placed beside the control logic first, the
+       spread starts from them, and ties go in grid order, so the result
+       repeats. The south strip holds the drive-input logic, where a spare
+       is of use.
+     - base layout (run 012)
+   * - E6
+     - The hold rule covered only the new flop's data. The scan splice and
+       the two changed response registers are new hold endpoints too.
+     - minor
+     - The ECO checks hold at every corner, with ``scan_en`` free, on every
+       pin it feeds anew, and puts a spare delay cell before any pin short
+       of 0.05 ns.
+     - ECO stage's change log, sign-off ``timing`` on ECO 1 (run 013)
+   * - E7
+     - The placed-design check wants every scan flop on a chain, and unused
+       spare flops are on none.
+     - minor
+     - Unused spares are counted apart. A used spare must be on a chain.
+     - ``make check-floorplan-LEVEL``, scan shift on ECO 1 (run 013)
+   * - E8
+     - The island counts did not add up (17 cells listed against 18), and
+       "logic cells" was undefined.
+     - minor
+     - Counts taken from the cell table and sign-off's ``logic_cells``.
+     - plan, Spare cells
+   * - E9
+     - An antenna fault on the ECO's long wires has no metal-only remedy, as
+       a diode would be a new cell.
+     - minor
+     - Each island holds a spare antenna diode. An antenna fault stops the
+       ECO stage.
+     - ECO stage, sign-off ``antenna`` (run 013)
+   * - E10
+     - The plan said the [frozen] table keeps the supply grid, but the Metal1
+       rails and Metal5 straps lie on layers that the ECO may change.
+     - minor
+     - Reworded. Sign-off's grid and drop checks judge those layers.
+     - plan, ECO 1
+   * - E11
+     - The specification did not say whether a STATUS write with bit 2 clear
+       ends with error.
+     - minor
+     - From 1.2 every STATUS write ends without error.
+     - bench ``registers`` and ``clip`` on the patched RTL (run 013)
+
+Cases that held: a saturated sample and a clearing write at one edge leave
+CLIP set; ``rst_n``, a reset in mid-traffic and the first cycle after it
+(``output_line`` resets, so no set follows a reset); BIST, which cannot set
+CLIP since the FIR's enable is low; the error mask, since for a STATUS write
+the error reaches no other output; the read term, which must be qualified by
+the request, the read and address 0x03, since bit 2 of other registers is not
+zero; and ties of 8 inputs each.

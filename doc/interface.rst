@@ -294,14 +294,26 @@ Addr     Name          Access  Fields
 0x01     ALIGN         RW sh   [7:0] D; [9:8] FD; [23:16] MU
 0x02     SETS          RW      [3:0] ACTIVE (reset 0); [11:8] UPDATE (reset 1); a write
                                while UPDATING ends with error and changes nothing
-0x03     STATUS        RO      [0] UPDATING (a tap of the update set has been written and
-                               the commit has not swapped); [1] BIST_DONE;
+0x03     STATUS        RO/W1C  [0] UPDATING (a tap of the update set has been written and
+                               the commit has not swapped); [1] BIST_DONE; [2] CLIP
+                               (sticky, write 1 to clear; from release 1.2);
                                [7] bank A, [6] bank B, [5] history, [4] capture failed
 0x04     COEF_ADDR     RW      [2:0] PAIR j (taps 2j and 2j+1); [11:8] SET
 0x05     COEF_EVEN     RW      tap 2j, I [31:16], Q [15:0]
 0x06     COEF_ODD      RW      tap 2j+1; a write stores COEF_EVEN and this value as one
                                memory word
 =======  ============  ======  ==========================================================
+
+CLIP tells which path clips. It is set at the edge that loads the output
+register with a corrected sample that goes out on ``cor_valid`` and whose I or Q
+was saturated, that is, whose rounded sum lay above 32,767 or below -32,768 and
+went out as 0x7FFF or 0x8000. A sum of exactly 32,767 or -32,768 is not
+saturated. CLIP stays set until a ring write to STATUS with bit 2 set clears
+it, and the other bits of such a write are ignored. A write with bit 2 clear
+changes nothing, and from release 1.2 no write to STATUS ends with error.
+``rst_n`` clears CLIP, and BIST leaves it as it was, since no corrected sample
+goes out while BIST runs. In releases 1.0 and 1.1 STATUS is read-only, bit 2
+reads 0 and every write to it ends with error.
 
 COEF_ADDR and the COEF_EVEN staging value are not reset. A read of COEF_EVEN or
 COEF_ODD returns the tap from memory. A write of COEF_EVEN only loads the staging
@@ -317,6 +329,8 @@ Where requests meet
 - Drive history at D = 0: the write of sample n comes before its read, so a[n] = x[n].
 - Commit against a slot's first read: see Commit.
 - Ring write to ``SETS`` during an update: refused with error, nothing changes.
+- Saturated output against a ring write that clears CLIP, at the same edge:
+  CLIP stays set (from release 1.2).
 - Ring write of the active set's taps: each output uses, for each memory word,
   either the old or the new word; the host should write only the update set.
 - Capture writer against correlator: the writer never enters a block that the

@@ -391,6 +391,83 @@ TopMetal1 straps (2.2 um at 75.6 um) run vertically and carry the supply down to
 the rails. Each partition's TopMetal1 straps (2.2 um at about 50.4 um) run the
 partition's height and meet the top's TopMetal2 straps wherever they cross.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a late functional
+change can be made in metal alone. Spares stand in islands. An island holds
+what one 8-bit range check or address decode with its set and clear terms
+needs (two four-input NANDs and NORs, a few two-input gates and a flop), so a
+small change of control or status logic fits in two or three neighbouring
+islands:
+
+==========================  =====  ==============================================
+Cell                        Count  Use
+==========================  =====  ==============================================
+``sg13g2_nand2_1``          2      two-input logic
+``sg13g2_nor2_1``           2      two-input logic
+``sg13g2_and2_1``           1      two-input logic
+``sg13g2_or2_1``            1      two-input logic
+``sg13g2_xor2_1``           1      compare, parity
+``sg13g2_inv_1``            2      polarity
+``sg13g2_nand4_1``          2      address decode, range check
+``sg13g2_nor4_1``           2      address decode, range check
+``sg13g2_mux2_1``           1      select, hold term
+``sg13g2_a21oi_1``          1      and-or-invert, set and clear terms
+``sg13g2_buf_2``            1      long wires, setup repair
+``sg13g2_dlygate4sd3_1``    1      hold repair
+``sg13g2_sdfrbpq_1``        2      scan flop with asynchronous reset
+``sg13g2_antennanp``        1      antenna diode for a metal-only repair
+``sg13g2_tielo``            6      ties, 8 inputs each
+==========================  =====  ==============================================
+
+The 20 spares of an island take 301 um2 and its ties 44 um2. A level gets one
+island for every 1,300 logic cells of its synthesized netlist, rounded up,
+which is about 1.5% of its cells. Logic cells are sign-off's figure
+(``logic_cells``): cells of the synthesized netlist other than buffers, ties
+and macros. Release 1.1's netlists have 19,430 in ``lpc_path`` and 12,520 in
+``lpc_top`` (run 011), so the partition gets 15 islands (300 spares, 1.54%)
+and the top 10 (200 spares, 1.60%). The count follows this rule alone. The
+starting utilization with the spares is given in the record of the release
+that adds them.
+
+Every input of a spare gate is tied low and every output is left open, so a
+spare gate draws only leakage. A spare flop has its data, scan input, scan
+enable and reset tied low, so it sits in reset, but its clock joins the
+free-running ``clk`` before the tree is built: a flop with a tied clock is an
+unclocked register pin, which sign-off's constraint check refuses. The tree
+builder then gives each spare flop a leaf beside it, and an ECO need not touch
+the clock. Spares are created after global placement, before detailed
+placement, which legalizes them with the logic around them. Spare gates and
+ties are marked so that no later step sizes or removes them; flops are left
+free for the tree builder. Spares are not on scan chains until an ECO uses
+them, and the placed-design check counts unused spares apart.
+
+Islands are placed by query of the core's rows. A candidate is a point on a
+grid of 40 um over the rows whose island footprint (40 x 15 um) is clear of
+every macro and its halo, every placement region of port and read registers,
+and every placement blockage. Half of the islands, rounded down, go beside the
+control and status logic, where late requests land: in the partition the path
+registers, the ring node and the FIR's sum and output registers, at the top
+the top registers, ring node 0, sequencer, control tree and BIST controller.
+Each takes the candidate with the most cells of those units within 100 um that
+lies at least 80 um from the islands already chosen. The rest are spread over
+the core, each taking the candidate farthest from those chosen, first in grid
+order on a tie, so the result repeats exactly.
+
+Spare flops in an ECO:
+
+- Clock. A used flop keeps the free-running ``clk`` leaf that the tree gave
+  it. A register that belongs on a gated clock would be joined to a leaf of
+  that gate's tree with fewer than 8 sinks, the cells' fanout limit.
+- Scan. A used flop joins the ``clk`` chain of the chained flop nearest to it:
+  it takes that flop's scan input and drives that flop's scan input from its
+  own output, so the chain grows by one and stays within 600 flops (the longest
+  holds 525). Neither neighbour is a synchronizer stage, and its scan enable
+  comes from a net of the scan enable's buffer tree with fewer than 8 loads.
+- Reset. Its reset comes from the nearest net of the reset tree of the unit's
+  own registers that drives fewer than 8 loads.
+
 Port budgets
 ------------
 
@@ -550,3 +627,65 @@ changes need a reason from a report, a review or a failing test.
 Release 1.1 changes the RTL for power alone, by the clock gating above, with the
 reason of each change from the power breakdown of release 1.0's whole sign-off
 runs (run 011). Every port behaves as in 1.0 in every cycle.
+
+ECO 1: path clip flag
+---------------------
+
+Release 1.2 adds the CLIP flag of each path's STATUS register (Redpoll-LPC
+interface, Registers, nodes 1 to 4) as a metal-only change of the base with
+spares. That base is a layout of its own, signed off in full at both levels
+before the ECO starts from its routed database. Its RTL and scripts then stay
+as they are, so make rebuilds it. The change is held in ``eco/``:
+
+- ``eco/eco1_rtl.patch`` and ``eco/eco1_bench.patch`` change the RTL, the
+  reference models and the testbench. make applies them to a copy of the tree
+  in ``build/eco1/source`` and synthesizes the patched RTL, whose netlist is
+  the reference for the ECO's equivalence check.
+- ``eco/eco1_logic.tcl`` gives the changed registers' logic as spare cells.
+  ``flow/eco_spares.tcl`` places each of its cells on a free spare of its kind
+  in the base's routed database, finds the nets that it joins by the base's
+  register names, joins the new flop's reset and scan chain as above, and
+  routes again only the nets whose pins changed. No cell is added, removed or
+  moved, and the fill stays.
+
+The logic is small. CLIP sets when ``u_fir.cor_valid`` loads a one and either
+sum register (``u_fir.sum_i``, ``u_fir.sum_q``, 23 bits) lies outside the
+16-bit range, that is, when its bits 22 to 15 are not all equal. Each range
+check takes two four-input NORs, two four-input NANDs and three two-input
+gates. A ring request to STATUS (``u_ring_node.req_addr`` 0x03) with
+``req_write`` and data bit 2 clears the flag unless a set comes at the same
+edge. The read of STATUS ORs the flag into bit 2 of the response word
+(``u_regs.ack_rdata``), which reads 0 there in the base, and the error
+response (``u_regs.ack_err``) is masked for a write to STATUS. In all this is
+29 gates (7 four-input NANDs, 5 four-input NORs, 14 two-input gates and 3
+inverters) and one flop, from four or five islands.
+
+Choice of spares. Each cell's place is first found from the base nets that it
+reads or drives (the driving register, or the register whose input it
+feeds), and from the new nets that it shares with other cells of the change,
+by repeated averaging. Cells then take the nearest free spare of their kind,
+scarce kinds first, and a second round repeats the choice from the spares
+taken, so the change stays one cluster and its wires short.
+
+Timing. The new paths start and end at registers of the same clock, with
+several nanoseconds of setup slack to spare. After the ECO's routing, hold is
+checked at every corner, in the flow's constraints with ``scan_en`` free, on
+every pin that the ECO feeds anew: the new flop's data and scan input, the
+scan input of the flop after it, and the two changed response registers. A
+pin short of 0.05 ns gets the nearest spare delay cell in front of it, and the
+changed nets are routed again. An antenna fault on the ECO's wires is an error
+of the ECO stage. The router may change Metal1 to Metal5 and Via1 to Via4.
+TopMetal1 and its via, the pins and the outline stay, and
+``signoff/lpc_path_eco1.toml`` holds them to the base by its [frozen] table.
+The Metal1 rails and Metal5 straps of the supply lie on layers that the ECO
+may change, so sign-off's grid and drop checks judge them again.
+
+Equivalence. The new flop keeps its spare's instance name, since a renamed
+instance counts as a cell removed and another added. Its output net takes the
+RTL register's name (``u_regs.clip``), by which the equivalence check pairs
+it. Unused spares drive nothing and stand outside every compared cone.
+
+The top's own netlist does not change. Its layout is the base's, with the
+ECO'd partition's GDS merged in, and it is signed off with the ECO'd
+partition's views (``signoff/lpc_top_eco1.toml``), whose [frozen] table keeps
+every layer of the top's own.
