@@ -232,6 +232,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/eco.mk
 include flow/estimate.mk
 
+# ECOS
+# Each change in eco/ brings its own make file, which adds its sign-off
+# configurations, hand-off targets and own checks to these lists.
+ECO_CONFIGS :=
+ECO_HANDOFF :=
+ECO_CHECKS  :=
+include $(sort $(wildcard eco/*.mk))
+
 # TIMING VIEWS
 # Each level's views are written from its final database and sign-off's
 # extraction at the view's corner, with the level's own constraints and no
@@ -264,7 +272,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 HANDOFF_MODES := func shift mbist
 
 .PHONY: handoff $(LEVELS:%=handoff-%)
-handoff: handoff-lpc_path handoff-lpc_top
+handoff: handoff-lpc_path handoff-lpc_top $(ECO_HANDOFF)
 
 $(LEVELS:%=handoff-%): handoff-%: views-% rc-%
 	$(call update,$(call eco_results,$*)/$*.lef,build/$*/final/$*.lef)
@@ -291,13 +299,14 @@ handoff-lpc_top: handoff-lpc_path
 build/lpc_top/routed_rc.sha build/lpc_top/rc.sha: handoff-lpc_path
 
 # SIGN-OFF
-# Every level and every own check runs, and the target fails at the end if
-# any of them failed.
+# Every level, every ECO and every own check runs, and the target fails at
+# the end if any of them failed.
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/lpc_path.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/lpc_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	for config in signoff/lpc_path.toml signoff/lpc_top.toml $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run $$config -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean: $(LEVELS:%=clean-%)

@@ -16,7 +16,7 @@ lpc_path_SIGNOFF_OUT ?= build/signoff/lpc_path
 lpc_top_SIGNOFF_OUT  ?= build/signoff/lpc_top
 SLOW_CORNER          := slow_1p08V_125C
 FAST_CORNER          := fast_1p32V_m40C
-PORT_BUDGETS         ?= signoff/lpc_path.toml
+PORT_BUDGETS         ?= signoff/common/lpc_path.toml
 signoff_netlist       = $($(1)_SIGNOFF_OUT)/layout/final.v
 signoff_spef          = $($(1)_SIGNOFF_OUT)/parasitics/$(2).spef
 
@@ -31,7 +31,8 @@ FAST_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 LEVEL_LEFS   = $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-check_results = build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)
+# An ECO's checks give each level's results and sign-off folders of their own.
+check_results = $(or $($(1)_CHECK_RESULTS),build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT))
 check_layout  = $(CHECK_DIR)/$(1)/layout
 partition_lef = $(call check_layout,lpc_path)/lpc_path.lef
 

@@ -216,6 +216,10 @@ def main():
     report.check("utilization at the start", ok,
                  f"{100 * utilization:.1f}% ({start_area:.0f} um2 of cells with scan flops over "
                  f"{free:.0f} um2 free of macros and halos; {target})")
+    spare_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
+                     for name, c in components.items() if name.startswith("spare_"))
+    print(f"INFO utilization at the start with spares {100 * (start_area + spare_area) / free:.1f}% "
+          f"({spare_area:.0f} um2 of spare cells and ties)")
     placed = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                  for c in components.values() if masters[c["master"]]["class"] == "CORE"
                  and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
@@ -415,7 +419,13 @@ def check_chains(layout, masters, config, report):
                 return ("cell", comp)
         return ("none", None)
 
-    flops = sorted(c for c in components if is_flop(c))
+    # An unused spare flop drives nothing and joins a chain only when an ECO
+    # uses it.
+    def unused_spare(comp):
+        return comp.startswith("spare_") and (comp, "Q") not in net_of
+
+    spares = sorted(c for c in components if is_flop(c) and unused_spare(c))
+    flops = sorted(c for c in components if is_flop(c) and not unused_spare(c))
     plain = [c for c in flops if not components[c]["master"].startswith("sg13g2_sdf")]
     report.check("every flop a scan flop", not plain,
                  f"{len(flops)} flops, {len(plain)} without scan" + (f" (first {plain[0]})" if plain else ""))
@@ -471,7 +481,8 @@ def check_chains(layout, masters, config, report):
             if front:
                 problems.append(f"chain {index} ends on {chain[-1]}, which samples a {kind}")
     report.check("scan chains stitched", not problems and len(visited) == len(flops),
-                 f"{len(lengths)} chains holding {len(visited)} of {len(flops)} flops" +
+                 f"{len(lengths)} chains holding {len(visited)} of {len(flops)} flops, "
+                 f"{len(spares)} unused spare flops apart" +
                  (f": {'; '.join(problems[:4])}" if problems else ""))
     longest = max(lengths.values()) if lengths else 0
     report.check(f"chains of at most {MAX_CHAIN} flops", 0 < longest <= MAX_CHAIN,

@@ -62,6 +62,13 @@ export PORT_REGISTERS_TCL = $(FLOW_DIR)/port_registers.tcl
 export PORT_REGISTERS_HALO = $(word 1,$(MACRO_PLACE_HALO))
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare islands, one for every 1,300 logic cells, half of them beside the
+# control and status logic (cells named with these prefixes)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_LOGIC_CELLS = 1300
+export SPARE_CONTROL_UNITS = u_regs. u_node0. u_sequencer. u_ctrl_tree. u_bist_ctrl.
+export SPARE_HALO = $(word 1,$(MACRO_PLACE_HALO))
+export SPARE_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
 # The top's logic belongs in the north band. A dense target keeps it there,
 # since logic that spills into the south strip sends its wires up the
