@@ -1,13 +1,13 @@
 # CONTINUOUS INTEGRATION
-# The function checks of both levels, the partition's flow through placement
-# with its checks, an equivalence proof of that placement's netlist, early
-# sign-off runs of both levels and the floorplan check.
+# The function checks of both levels and of ECO 1, the partition's flow
+# through placement with its checks, an equivalence proof of that placement's
+# netlist, early sign-off runs of both levels and the floorplan check.
 CI_DIR        := build/ci
 PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
-ci: ci-function-lpc_path ci-function-lpc_top ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
+ci: ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
 ci-function-lpc_path:
@@ -15,6 +15,10 @@ ci-function-lpc_path:
 
 ci-function-lpc_top:
 	$(SIGNOFF) run signoff/lpc_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_top -j $(THREADS)
+
+# ECO 1's patched RTL and bench, with the lock compared
+ci-function-eco1: eco1-source
+	$(SIGNOFF) run signoff/lpc_path_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-lpc_path_eco1 -j $(THREADS)
 
 # Through detailed placement: the supply check needs cells on rows.
 ci-flow: synth

@@ -1,0 +1,213 @@
+# ECO 1: PATH CLIP FLAG
+# A metal-only change of the routed base with spares. The RTL and bench
+# patches apply to a copy of the tree, the patched RTL is synthesized as the
+# reference for equivalence, and the gates of eco1_logic.tcl go onto the
+# base's spares. The top keeps its own layout and takes the changed
+# partition's views and GDS.
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_LOGIC   := eco/eco1_logic.tcl
+ECO1_SOURCE  := build/eco1/source
+ECO1_RTL     := $(RTL:%=$(ECO1_SOURCE)/%)
+ECO1_PATH    := build/lpc_path_eco1
+ECO1_TOP     := build/lpc_top_eco1
+
+ECO_CONFIGS += signoff/lpc_path_eco1.toml signoff/lpc_top_eco1.toml
+ECO_HANDOFF += handoff-lpc_path_eco1 handoff-lpc_top_eco1
+ECO_CHECKS  += checks-eco1
+
+# PATCHED COPY
+build/eco1/source.sha: FORCE
+	$(call stamp,$(ECO1_PATCHES) $(RTL) $(sort $(wildcard tb/* tests/cases/* model/*.py)),)
+
+$(ECO1_SOURCE)/patched: build/eco1/source.sha
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb tests model $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+	    patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_SOURCE)/patched
+
+# SYNTHESIS OF THE PATCHED PARTITION
+$(ECO1_PATH)/synth/inputs.sha: $(ECO1_SOURCE)/patched FORCE
+	$(call stamp,$(ECO1_RTL) constraints/lpc_path.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS),\
+	    $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
+
+$(ECO1_PATH)/synth/lpc_path.v: $(ECO1_PATH)/synth/inputs.sha
+	rm -rf $(ECO1_PATH)/synth/stages $@
+	SYNTH_TOP=lpc_path \
+	SYNTH_DIR=$(ECO1_PATH)/synth \
+	SYNTH_RTL="$(ECO1_RTL)" \
+	SYNTH_BLACKBOX="" \
+	SYNTH_SDC=constraints/lpc_path.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
+	$(SYNTH) > $(ECO1_PATH)/synth/synth.log 2>&1 || { tail -n 30 $(ECO1_PATH)/synth/synth.log; exit 1; }
+	@cat $(ECO1_PATH)/synth/reports/summary.txt
+
+.PHONY: synth-lpc_path_eco1
+synth-lpc_path_eco1: $(ECO1_PATH)/synth/lpc_path.v
+
+# ECO STAGE
+# From the base's final database, in a work folder of its own under the
+# partition's settings, then the flow's finish steps on its result.
+eco1_base    = $(call eco_results,lpc_path)/6_final.odb
+eco1_work    = $(ECO1_PATH)/eco
+eco1_results = $(eco1_work)/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
+eco1_orfs    = $(call orfs,lpc_path) WORK_HOME=$(eco1_work)
+
+$(eco1_work)/inputs.sha: layout-lpc_path FORCE
+	$(call stamp,$(eco1_base) $(ECO1_LOGIC) flow/eco_spares.tcl flow/via_resistance.tcl \
+	    constraints/lpc_path.sdc $(call level_flow_files,lpc_path) tools/tools.mk,)
+
+$(eco1_results)/5_route.odb: $(eco1_work)/inputs.sha
+	rm -rf $(foreach folder,results logs reports objects,$(eco1_work)/$(folder)/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT))
+	mkdir -p $(eco1_results)
+	ECO_DB=$(eco1_base) ECO_LOGIC=$(CURDIR)/$(ECO1_LOGIC) \
+	$(eco1_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+$(eco1_results)/6_final.gds: $(eco1_results)/5_route.odb
+	$(eco1_orfs) -o $(eco1_results)/5_route.odb -o $(eco1_results)/5_route.sdc finish
+
+.PHONY: eco1-lpc_path layout-lpc_path_eco1
+eco1-lpc_path: $(eco1_results)/6_final.gds
+	@cat $(eco1_work)/reports/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)/5_4_eco_changes.rpt
+
+layout-lpc_path_eco1: eco1-lpc_path
+	mkdir -p $(ECO1_PATH)/final
+	$(call update,$(eco1_results)/6_final.def,$(ECO1_PATH)/final/lpc_path.def)
+	$(call update,$(eco1_results)/6_final.gds,$(ECO1_PATH)/final/lpc_path.gds)
+	$(call update,$(eco1_results)/6_final.v,$(ECO1_PATH)/final/lpc_path.v)
+
+# PARTITION VIEWS
+# As the base's: sign-off's extraction, one session for each corner.
+$(ECO1_PATH)/rc.sha: layout-lpc_path_eco1 FORCE
+	$(call stamp,$(ECO1_PATH)/final/lpc_path.def signoff/lpc_path_eco1.toml signoff/common/lpc_path.toml \
+	    signoff/lpc_path.limits.toml,)
+
+build/signoff/lpc_path_eco1_rc/parasitics/slow_1p08V_125C.spef: $(ECO1_PATH)/rc.sha $(ECO1_PATH)/synth/lpc_path.v
+	$(SIGNOFF) run signoff/lpc_path_eco1.toml --only parasitics --out build/signoff/lpc_path_eco1_rc -j $(THREADS)
+
+$(eco1_results)/lpc_path_slow.lib: $(eco1_results)/6_final.gds \
+    build/signoff/lpc_path_eco1_rc/parasitics/slow_1p08V_125C.spef constraints/lpc_path.sdc
+	cp $(eco1_results)/6_final.odb $(eco1_results)/7_views.odb
+	cp constraints/lpc_path.sdc $(eco1_results)/7_views.sdc
+	for pair in $(VIEW_CORNERS); do \
+	    cp build/signoff/lpc_path_eco1_rc/parasitics/$${pair#*:}.spef $(eco1_results)/7_views.spef && \
+	    SDC_VIEWS=1 $(eco1_orfs) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$${pair%%:*} || exit 1; \
+	done
+
+.PHONY: handoff-lpc_path_eco1
+handoff-lpc_path_eco1: $(eco1_results)/lpc_path_slow.lib
+	$(call update,$(eco1_results)/lpc_path.lef,$(ECO1_PATH)/final/lpc_path.lef)
+	for corner in slow typ fast; do \
+	    $(call update,$(eco1_results)/lpc_path_$$corner.lib,$(ECO1_PATH)/final/lpc_path_$$corner.lib); \
+	done
+	for pair in $(VIEW_CORNERS); do \
+	    $(call update,build/signoff/lpc_path_eco1_rc/parasitics/$${pair#*:}.spef,$(ECO1_PATH)/final/lpc_path_$${pair%%:*}.spef); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    SIGNOFF_MODE=$$mode \
+	    HANDOFF_NETLIST=$(ECO1_PATH)/final/lpc_path.v \
+	    HANDOFF_TOP=lpc_path \
+	    HANDOFF_LIBS="$(SLOW_LIBS)" \
+	    HANDOFF_SDC=constraints/lpc_path.sdc \
+	    HANDOFF_SPEF=$(ECO1_PATH)/final/lpc_path_slow.spef \
+	    HANDOFF_OUT=$(ECO1_PATH)/final/lpc_path_$$mode.sdc \
+	    $(PNR) flow/write_sdc.tcl || exit 1; \
+	done
+
+# TOP
+# The base top's final layout in a work folder of its own, whose GDS is
+# merged again with the changed partition's, and whose views take the
+# changed partition's timing.
+eco1_top_base    = $(call eco_results,lpc_top)
+eco1_top_work    = $(ECO1_TOP)/eco
+eco1_top_results = $(eco1_top_work)/results/$(PLATFORM)/lpc_top/$(lpc_top_VARIANT)
+eco1_top_orfs    = $(call orfs,lpc_top) WORK_HOME=$(eco1_top_work) PARTITION_RESULTS=$(eco1_results)
+ECO1_TOP_FILES  := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+$(eco1_top_work)/inputs.sha: layout-lpc_top handoff-lpc_path_eco1 FORCE
+	$(call stamp,$(ECO1_TOP_FILES:%=$(eco1_top_base)/%) $(eco1_results)/6_final.gds \
+	    $(eco1_results)/lpc_path.lef $(call level_flow_files,lpc_top) tools/tools.mk,)
+
+$(eco1_top_results)/6_final.gds: $(eco1_top_work)/inputs.sha
+	rm -rf $(foreach folder,results logs reports objects,$(eco1_top_work)/$(folder)/$(PLATFORM)/lpc_top/$(lpc_top_VARIANT))
+	mkdir -p $(eco1_top_results)
+	cp $(ECO1_TOP_FILES:%=$(eco1_top_base)/%) $(eco1_top_results)/
+	$(eco1_top_orfs) do-gds
+
+.PHONY: layout-lpc_top_eco1
+layout-lpc_top_eco1: $(eco1_top_results)/6_final.gds
+	mkdir -p $(ECO1_TOP)/final
+	$(call update,$(eco1_top_results)/6_final.def,$(ECO1_TOP)/final/lpc_top.def)
+	$(call update,$(eco1_top_results)/6_final.gds,$(ECO1_TOP)/final/lpc_top.gds)
+	$(call update,$(eco1_top_results)/6_final.v,$(ECO1_TOP)/final/lpc_top.v)
+
+$(ECO1_TOP)/rc.sha: layout-lpc_top_eco1 handoff-lpc_path_eco1 FORCE
+	$(call stamp,$(ECO1_TOP)/final/lpc_top.def signoff/lpc_top_eco1.toml signoff/common/lpc_top.toml \
+	    signoff/lpc_top.limits.toml $(ECO1_PATH)/final/lpc_path.lef,)
+
+build/signoff/lpc_top_eco1_rc/parasitics/slow_1p08V_125C.spef: $(ECO1_TOP)/rc.sha
+	$(SIGNOFF) run signoff/lpc_top_eco1.toml --only parasitics --out build/signoff/lpc_top_eco1_rc -j $(THREADS)
+
+$(eco1_top_results)/lpc_top_slow.lib: $(eco1_top_results)/6_final.gds \
+    build/signoff/lpc_top_eco1_rc/parasitics/slow_1p08V_125C.spef constraints/lpc_top.sdc
+	cp $(eco1_top_results)/6_final.odb $(eco1_top_results)/7_views.odb
+	cp constraints/lpc_top.sdc $(eco1_top_results)/7_views.sdc
+	for pair in $(VIEW_CORNERS); do \
+	    cp build/signoff/lpc_top_eco1_rc/parasitics/$${pair#*:}.spef $(eco1_top_results)/7_views.spef && \
+	    SDC_VIEWS=1 $(eco1_top_orfs) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$${pair%%:*} || exit 1; \
+	done
+
+.PHONY: handoff-lpc_top_eco1
+handoff-lpc_top_eco1: $(eco1_top_results)/lpc_top_slow.lib
+	$(call update,$(eco1_top_results)/lpc_top.lef,$(ECO1_TOP)/final/lpc_top.lef)
+	for corner in slow typ fast; do \
+	    $(call update,$(eco1_top_results)/lpc_top_$$corner.lib,$(ECO1_TOP)/final/lpc_top_$$corner.lib); \
+	done
+	for pair in $(VIEW_CORNERS); do \
+	    $(call update,build/signoff/lpc_top_eco1_rc/parasitics/$${pair#*:}.spef,$(ECO1_TOP)/final/lpc_top_$${pair%%:*}.spef); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    SIGNOFF_MODE=$$mode \
+	    HANDOFF_NETLIST=$(ECO1_TOP)/final/lpc_top.v \
+	    HANDOFF_TOP=lpc_top \
+	    HANDOFF_LIBS="$(SLOW_LIBS) $(ECO1_PATH)/final/lpc_path_slow.lib" \
+	    HANDOFF_SDC=constraints/lpc_top.sdc \
+	    HANDOFF_SPEF=$(ECO1_TOP)/final/lpc_top_slow.spef \
+	    HANDOFF_OUT=$(ECO1_TOP)/final/lpc_top_$$mode.sdc \
+	    $(PNR) flow/write_sdc.tcl || exit 1; \
+	done
+
+# OWN CHECKS ON THE CHANGED LAYOUT
+# Scan shift, four-state reset on the patched RTL, SRAM pin slack, flat
+# timing and port budgets, read from the ECO's results and sign-off folders.
+.PHONY: checks-eco1
+checks-eco1: $(ECO1_SOURCE)/patched
+	$(MAKE) -k check-scan-lpc_path check-scan-lpc_top check-reset-x check-sram-lpc_path check-sram-lpc_top \
+	    check-flat check-budgets \
+	    CHECK_DIR=build/checks/eco1 \
+	    RTL="$(ECO1_RTL)" \
+	    lpc_path_CHECK_RESULTS=$(eco1_results) \
+	    lpc_top_CHECK_RESULTS=$(eco1_top_results) \
+	    lpc_path_SIGNOFF_OUT=build/signoff/lpc_path_eco1 \
+	    lpc_top_SIGNOFF_OUT=build/signoff/lpc_top_eco1
+
+# PICTURE
+# The rewired spares and the new wires, close up, drawn by a Python that
+# has KLayout's module
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: picture-lpc_path_eco1
+picture-lpc_path_eco1: layout-lpc_path_eco1
+	$(PICTURE_PYTHON) flow/eco_picture.py --def $(ECO1_PATH)/final/lpc_path.def \
+	    $(foreach lef,$(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef),--lef $(lef)) \
+	    --nets 'eco1_*' u_regs.clip --png runs/lpc_path_eco1.png --pixels 700
