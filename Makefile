@@ -135,7 +135,8 @@ equiv-$(1): build/$(1)/synth/$(1).v
 build/$(1)/flow/$$($(1)_VARIANT).sha: build/$(1)/synth/$(1).v $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
 	$$(call stamp,build/$(1)/synth/$(1).v constraints/$(1).sdc tools/tools.mk \
 	    $$(call level_flow_files,$(1)) \
-	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
+	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_antenna.lef \
+	        $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
 	    $$($(1)_VARIANT))
 
 build/$(1)/flow/$$($(1)_VARIANT).started: build/$(1)/flow/$$($(1)_VARIANT).sha
@@ -250,7 +251,7 @@ VIEW_CORNERS := fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C
 
 define view_rules
 .PHONY: views-$(1)
-views-$(1): $$(call eco_results,$(1))/$(1)_slow.lib
+views-$(1): $$(call eco_results,$(1))/$(1)_slow.lib $$(call eco_results,$(1))/$(1)_antenna.lef
 
 $$(call eco_results,$(1))/$(1)_slow.lib: $$(call eco_results,$(1))/6_final.gds \
     build/signoff/$(1)_rc/parasitics/slow_1p08V_125C.spef constraints/$(1).sdc
@@ -261,6 +262,13 @@ $$(call eco_results,$(1))/$(1)_slow.lib: $$(call eco_results,$(1))/6_final.gds \
 	    cp build/signoff/$(1)_rc/parasitics/$$$${pair#*:}.spef $$$$results/7_views.spef && \
 	    SDC_VIEWS=1 $$(call eco_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$$${pair%%:*} || exit 1; \
 	done
+
+# The abstract gives each input's gate area on the layer where the inside
+# wiring reaches the gate, and the level above then counts the gate only
+# from that layer up. Sign-off's antenna check counts it on every layer, so
+# the level above routes and repairs against a copy that does the same.
+$$(call eco_results,$(1))/$(1)_antenna.lef: $$(call eco_results,$(1))/$(1)_slow.lib
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $$(call eco_results,$(1))/$(1).lef > $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 

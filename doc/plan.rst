@@ -230,6 +230,16 @@ Rules for every new gate:
   them against the free branches. Registers at partition pins may be gated,
   so their arrival is measured against the mean by sign-off's clock check and
   the budget check, which counts a gate's enable as captured at the gate.
+- A gate stands beside its registers. Register copies that sit far apart,
+  such as the control tree's BIST command stage 2 beside each partition, get
+  a gate each. Before the tree is built every gate is moved to the centre of
+  its registers, since the placer draws it towards its enable logic too.
+- At the top the tree is balanced once more after routing. The builder
+  balances on wires estimated from placement, and in the north band and the
+  channels the router takes long clock nets round other wires, which spread
+  the top's registers over up to 1.3 ns where the builder saw 0.3 ns. The
+  top's own branches of ``clk`` are timed on the extracted wires and evened
+  out towards their mean arrival, with buffers sized, taken out or added.
 - Registers that only the ``ring_clk`` domain clocks, synchronizers, the reset
   tree and the held words of the ring crossings keep their 1.0 clocking.
 - Groups under 8 bits stay on the free clock, since a gate and its tree cost

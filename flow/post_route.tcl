@@ -36,6 +36,12 @@ set_propagated_clock [all_clocks]
 read_corner_parasitics 5_2_route_before
 report_routed before
 
+# CLOCK TREE BALANCE
+if {[info exists ::env(TREE_BALANCE_TCL)]} {
+    source $::env(TREE_BALANCE_TCL)
+    report_routed balanced
+}
+
 # REPAIR
 # Limits keep the same margins as at placement, and setup keeps 0.1 ns for
 # the routing of the changed nets.

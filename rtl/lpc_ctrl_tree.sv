@@ -210,28 +210,57 @@ module lpc_ctrl_tree #(
   end
 
   // The copies always hold the same values, so the top's copy stands for
-  // the stage's own run flag.
-  logic stage2_clk;
+  // the stage's own run flag. Each copy has a gate of its own, which the
+  // layout places beside it, since one gate for the copies at all four
+  // partitions put them behind a long branch of the clock tree.
+  logic stage2_enable;
 
-  lpc_clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (run_stage1 | run_stage2[PATHS] | ~top_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (stage2_clk)
-  );
+  assign stage2_enable = run_stage1 | run_stage2[PATHS] | ~top_rst_n;
 
-  always_ff @(posedge stage2_clk) begin
-    for (int copy = 0; copy < COPIES; copy++) begin
-      run_stage2[copy] <= run_stage1;
-      clear_stage2[copy] <= clear_stage1;
-      men_stage2[copy] <= men_stage1;
-      wen_stage2[copy] <= wen_stage1;
-      ren_stage2[copy] <= ren_stage1;
-      addr_stage2[copy] <= addr_stage1;
-      bg_stage2[copy] <= bg_stage1;
-      inv_stage2[copy] <= inv_stage1;
-      cmp_stage2[copy] <= cmp_stage1;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_stage2
+    logic stage2_clk;
+
+    lpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage2_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage2_clk)
+    );
+
+    // Registers of the copy's own block, since an array written under
+    // several gated clocks reads as a memory with several write clocks,
+    // which no formal model of the RTL takes.
+    logic       run;
+    logic       clear;
+    logic       men;
+    logic       wen;
+    logic       ren;
+    logic [7:0] addr;
+    logic [1:0] bg;
+    logic       inv;
+    logic       cmp;
+
+    always_ff @(posedge stage2_clk) begin
+      run <= run_stage1;
+      clear <= clear_stage1;
+      men <= men_stage1;
+      wen <= wen_stage1;
+      ren <= ren_stage1;
+      addr <= addr_stage1;
+      bg <= bg_stage1;
+      inv <= inv_stage1;
+      cmp <= cmp_stage1;
     end
+
+    assign run_stage2[copy] = run;
+    assign clear_stage2[copy] = clear;
+    assign men_stage2[copy] = men;
+    assign wen_stage2[copy] = wen;
+    assign ren_stage2[copy] = ren;
+    assign addr_stage2[copy] = addr;
+    assign bg_stage2[copy] = bg;
+    assign inv_stage2[copy] = inv;
+    assign cmp_stage2[copy] = cmp;
   end
 
   // BIST DONE

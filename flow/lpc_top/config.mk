@@ -17,7 +17,9 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/lpc_top.sdc
 PARTITION_RESULTS ?= build/lpc_path/flow/results/ihp-sg13g2/lpc_path/base
 PARTITION_VIEWS = $(if $(filter /%,$(PARTITION_RESULTS)),$(PARTITION_RESULTS),$(PROJECT_DIR)/$(PARTITION_RESULTS))
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/lpc_path.lef
+# The partition's abstract with its gates counted on every layer for the
+# antenna rule, as sign-off counts them
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/lpc_path_antenna.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lpc_path_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/lpc_path_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lpc_path_typ.lib
@@ -83,7 +85,9 @@ export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The tree balances the top's registers against each partition's clock pin
-# and the insertion delay that its views give.
+# and the insertion delay that its views give. Each clock gate is first
+# placed at the centre of its registers.
+export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
@@ -102,8 +106,12 @@ export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
+# Once routed, the top's own branches of clk are evened out on the
+# extracted wires, ahead of the routed repair.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export TREE_BALANCE_TCL = $(FLOW_DIR)/tree_balance.tcl
+export BALANCE_TREE_CLOCK = clk
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
