@@ -84,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--unchanged", action="store_true",
+                        help="fail unless every layer and component is as at the start")
     arguments = parser.parse_args()
 
     start_components, start = read_def(arguments.start)
@@ -102,6 +104,11 @@ def main():
     differing = sum((start_components - final_components).values()) + sum((final_components - start_components).values())
     print(f"components differing: {differing}")
     print(f"masks changed: {', '.join(changed) if changed else 'none'}")
+    if arguments.unchanged:
+        unchanged = not changed and not differing
+        print(f"mask_changes: {'PASS' if unchanged else 'FAIL'}, the layout is "
+              f"{'as at the start' if unchanged else 'changed'}")
+        sys.exit(0 if unchanged else 1)
 
 
 if __name__ == "__main__":

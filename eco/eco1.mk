@@ -104,8 +104,11 @@ $(eco1_results)/lpc_path_slow.lib: $(eco1_results)/6_final.gds \
 	    SDC_VIEWS=1 $(eco1_orfs) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$${pair%%:*} || exit 1; \
 	done
 
+$(eco1_results)/lpc_path_antenna.lef: $(eco1_results)/lpc_path_slow.lib
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $(eco1_results)/lpc_path.lef > $@
+
 .PHONY: handoff-lpc_path_eco1
-handoff-lpc_path_eco1: $(eco1_results)/lpc_path_slow.lib
+handoff-lpc_path_eco1: $(eco1_results)/lpc_path_slow.lib $(eco1_results)/lpc_path_antenna.lef
 	$(call update,$(eco1_results)/lpc_path.lef,$(ECO1_PATH)/final/lpc_path.lef)
 	for corner in slow typ fast; do \
 	    $(call update,$(eco1_results)/lpc_path_$$corner.lib,$(ECO1_PATH)/final/lpc_path_$$corner.lib); \
@@ -140,7 +143,7 @@ $(eco1_top_work)/inputs.sha: layout-lpc_top handoff-lpc_path_eco1 FORCE
 
 $(eco1_top_results)/6_final.gds: $(eco1_top_work)/inputs.sha
 	rm -rf $(foreach folder,results logs reports objects,$(eco1_top_work)/$(folder)/$(PLATFORM)/lpc_top/$(lpc_top_VARIANT))
-	mkdir -p $(eco1_top_results)
+	mkdir -p $(eco1_top_results) $(eco1_top_work)/logs/$(PLATFORM)/lpc_top/$(lpc_top_VARIANT)
 	cp $(ECO1_TOP_FILES:%=$(eco1_top_base)/%) $(eco1_top_results)/
 	$(eco1_top_orfs) do-gds
 
@@ -187,13 +190,26 @@ handoff-lpc_top_eco1: $(eco1_top_results)/lpc_top_slow.lib
 	    $(PNR) flow/write_sdc.tcl || exit 1; \
 	done
 
+# MASKS
+# The masks that the change touched in the partition, and the top's own
+# layout, which must be the base's on every layer.
+.PHONY: check-masks-eco1
+check-masks-eco1:
+	mkdir -p build/checks/eco1
+	python3 checks/mask_changes.py --start build/lpc_path/final/lpc_path.def \
+	    --final $(ECO1_PATH)/final/lpc_path.def | tee build/checks/eco1/masks_lpc_path.txt
+	python3 checks/mask_changes.py --start build/lpc_top/final/lpc_top.def \
+	    --final $(ECO1_TOP)/final/lpc_top.def --unchanged > build/checks/eco1/masks_lpc_top.txt; \
+	    status=$$?; cat build/checks/eco1/masks_lpc_top.txt; exit $$status
+
 # OWN CHECKS ON THE CHANGED LAYOUT
-# Scan shift, four-state reset on the patched RTL, SRAM pin slack, flat
-# timing and port budgets, read from the ECO's results and sign-off folders.
+# Masks, scan shift, four-state reset on the patched RTL, SRAM pin slack,
+# flat timing and port budgets, read from the ECO's results and sign-off
+# folders.
 .PHONY: checks-eco1
 checks-eco1: $(ECO1_SOURCE)/patched
-	$(MAKE) -k check-scan-lpc_path check-scan-lpc_top check-reset-x check-sram-lpc_path check-sram-lpc_top \
-	    check-flat check-budgets \
+	$(MAKE) -k check-masks-eco1 check-scan-lpc_path check-scan-lpc_top check-reset-x check-sram-lpc_path \
+	    check-sram-lpc_top check-flat check-budgets \
 	    CHECK_DIR=build/checks/eco1 \
 	    RTL="$(ECO1_RTL)" \
 	    lpc_path_CHECK_RESULTS=$(eco1_results) \
