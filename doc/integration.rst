@@ -10,9 +10,11 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Every figure measured on the
-layouts comes from the sign-off runs and our own checks of run 011, on the
-layouts of commit f343d0c.
+pin figures below were chosen in run 008. Release 1.2 is the base with spare
+cells and ECO 1 (Spare cells and ECO 1). Every figure measured on the layouts
+comes from the sign-off runs and our own checks of runs 012 and 013, on the
+layouts of commit c5b8eaf, and is that of the ECO'd layouts unless the base
+is named.
 
 Outline
 -------
@@ -205,26 +207,26 @@ tree builder balances the gated branches against the free ones. In ``mbist``
 each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated clock at the full
 rate.
 
-The clock trees from sign-off (run 011), each figure the worst over corners and
+The clock trees from sign-off (runs 012 and 013), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner:
 
 ============  ===============================  ==========
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
-``lpc_path``  1.980 ns from its ``clk`` pin    0.213 ns
-``lpc_top``   3.784 ns from its ``clk`` port   0.682 ns
+``lpc_path``  1.845 ns from its ``clk`` pin    0.227 ns
+``lpc_top``   4.325 ns from its ``clk`` port   0.158 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (run 011). Setup is at the slow corner and
+Worst slack over all three modes (runs 012 and 013). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack                                ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.630 ns     +0.113 ns    +0.113 ns
-Setup, ``shift``                     +18.35 ns     +27.62 ns    +27.69 ns
-Hold                                 +0.052 ns     +0.091 ns    +0.052 ns
-Setup at the SRAM pins (own check)   1.670 ns                   1.670 ns
+Setup, ``func`` and ``mbist``        +0.727 ns     +0.563 ns    +0.563 ns
+Setup, ``shift``                     +18.24 ns     +27.36 ns    +27.57 ns
+Hold                                 +0.042 ns     +0.053 ns    +0.042 ns
+Setup at the SRAM pins (own check)   1.656 ns                   1.656 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
@@ -300,23 +302,23 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-(run 011):
+(runs 012 and 013):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
-``lpc_path``  1.5%    its TopMetal1 supply pins       0.045% (0.54 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.359% (4.3 mV)
+``lpc_path``  1.5%    its TopMetal1 supply pins       0.040% (0.48 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.362% (4.3 mV)
                       strap
-Both          3%                                      0.404%
+Both          3%                                      0.402%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
-typical corner a partition draws 22.3 mW, and both levels together draw
-101.3 mW with each partition counted at that figure (run 011). Release 1.0 drew
-28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
+typical corner a partition draws 22.6 mW, and both levels together draw
+103.3 mW with each partition counted at that figure (runs 012 and 013).
+Release 1.1 drew 22.3 and 101.3 mW, and release 1.0 28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 Partition port budgets
@@ -351,30 +353,35 @@ straight from the top's ports through the bypass and are bounded to 36 ns.
 Sign-off holds each level to its own side of these budgets. Our budget check
 compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner and splits every path at the partition pin. Its worst figures
-over the four instances in ``func`` (run 011):
+over the four instances in ``func`` (run 012):
 
 ==============  =======  =======  ======  ======  =====================
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  =====================
-``drv_*``       2.000    1.105    5.014   1.987   pass
-``err_*``       2.000    1.145    5.014   1.248   pass
-``upd_*``       2.000    1.191    5.014   1.037   pass
-``blk_*``       2.000    0.944    5.014   0.972   pass
-``bist_*``      2.000    1.280    5.014   1.251   pass
-``fb_*``        4.600    4.221    2.414   1.145   pass
-``afb_*``       2.000    1.121    5.014   1.169   pass
-``grad_*``      2.000    1.114    5.014   1.290   pass
-``cor_*``       4.400    4.364    2.614   0.802   pass
-``rst_n``       2.400    1.403    4.614   3.927   pass
-``ring_in_*``   11.500   1.985    8.280   0.944   pass
-``ring_out_*``  10.000   9.673    9.780   1.444   pass
-``ring_rst_n``  3.000    2.302    16.780  14.924  pass
+``drv_*``       2.000    1.378    5.014   2.206   pass
+``err_*``       2.000    1.360    5.014   1.221   pass
+``upd_*``       2.000    1.324    5.014   1.258   pass
+``blk_*``       2.000    1.127    5.014   0.974   pass
+``bist_*``      2.000    1.235    5.014   1.219   pass
+``fb_*``        4.600    4.356    2.414   1.213   pass
+``afb_*``       2.000    1.244    5.014   1.409   pass
+``grad_*``      2.000    1.230    5.014   1.317   pass
+``cor_*``       4.400    5.650    2.614   1.100   outside over (open)
+``rst_n``       2.400    1.936    4.614   3.675   pass
+``ring_in_*``   11.500   2.131    8.280   1.012   pass
+``ring_out_*``  10.000   9.578    9.780   1.421   pass
+``ring_rst_n``  3.000    1.660    16.780  14.257  pass
 ==============  =======  =======  ======  ======  =====================
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
-The scan groups pass in every mode, and so does every group in ``shift`` and
-``mbist``. Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
+The scan groups pass in every mode, and every other group in ``shift`` and
+``mbist`` as in ``func``. The top's side of ``cor_*`` is over its budget in
+release 1.2. The top's clock balance moved its own registers 0.54 ns later and
+left the partitions' clock pins as built, so hold repair padded the
+partitions' ``cor_*`` outputs with up to three delay cells before the top's
+ports. Flat timing meets these paths, and the item stands open in
+``signoff/pending``. Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
 word under a clock gate of its own, so a valid pin drives one gate enable and
 one register, and both groups are budgeted at 2.0 ns in place of 1.0's
 4.4 ns.
@@ -417,13 +424,14 @@ of its clock's period (10 ns in ``shift``).
 =======================  ================================  ============  ==========
 Top scan ports           Chain                             Clock         Flops
 =======================  ================================  ============  ==========
-8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426
+8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426, chain 4 427
 8p+7                     partition p, chain 7              ``ring_clk``  81
 32 to 38                 the top's own                     ``clk``       524 to 525
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 011). Our scan shift check
+The lengths are those of the final layouts (run 013). ECO 1's flop joined
+partition chain 4. Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
 length. The longest chain holds 525 flops (the limit is 600), so a load takes
@@ -443,7 +451,7 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 011,
+failure. These results come from the benches of the sign-off runs of run 013,
 and run 010 describes the two runs.
 
 To run it and read the results over the ring:
@@ -466,34 +474,59 @@ Register ring, Registers, node 0 (top) and Registers, nodes 1 to 4 (paths).
 Sign-off
 --------
 
-Both levels pass sign-off in run 011. The top's run includes the check that
+The base and the ECO'd partition pass sign-off (runs 012 and 013). The ECO'd
+top passes every check but the frozen check, which cannot judge a top whose
+own layout is the base's (Open items). The top's run includes the check that
 the partition it places has passed, and its goals (sample interval, latency,
 update time, BIST length, die area and power).
 
 =============================  ========================  ========================
-Figure                         ``lpc_path``              ``lpc_top``
+Figure                         ``lpc_path_eco1``         ``lpc_top_eco1``
 =============================  ========================  ========================
-Verdict                        PASS, 29 groups           PASS, 30 groups
+Verdict                        PASS, 30 checks           OPEN, 30 checks pass
 Mutants caught, all            26 of 30                  27 of 30
-Mutants caught, control        19 of 20                  17 of 20
+Mutants caught, control        19 of 20                  16 of 20
 Line coverage                  100%                      100%
 Branch coverage                98.7%                     98.2%
 =============================  ========================  ========================
 
-The two levels hold 90,240 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 011 also passed on the final
-layouts: the flat timing and SRAM pin checks (Clocks), the four-state reset
-check (Resets), the scan shift check (Scan chains) and the port budget check
-(Partition port budgets). The floorplan check passed at the partition, and at
-the top on every item but the starting utilization (Open items). The strict
-antenna check of the top's GDS, with the partitions in it, found no ratio
-above its limit and none within 1.1 times it.
+The two levels hold 89,424 cells, buffers and ties aside, with each partition
+counted four times. Our own checks of runs 012 and 013 passed on the final
+layouts but two: the flat timing and SRAM pin checks (Clocks), the four-state
+reset check (Resets), the scan shift check (Scan chains) and the mask report
+(Spare cells and ECO 1) passed, the port budget check failed on ``cor_*``
+(Partition port budgets), and the floorplan check passed at the partition and
+at the top on every item but the starting utilization (Open items).
+The strict antenna check of the base top's GDS, with the partitions in it,
+found no ratio above its limit and none within 1.1 times it (run 012). It was
+not run on the ECO'd GDS, whose partition wiring sign-off's antenna check
+passed.
+
+Spare cells and ECO 1
+---------------------
+
+From release 1.2 both levels hold islands of spare cells for metal-only
+changes: 15 islands in each partition and 10 in the top, each of two scan
+flops with reset and 17 gates, an antenna diode and six ties (plan, Spare
+cells). Unused spares have their inputs tied low and their outputs open. The
+spare flops sit on free-running ``clk`` leaves in reset and on no scan chain,
+so they draw clock power (0.1 mW in a partition) and no test time.
+
+Release 1.2 is the base with ECO 1 applied: the CLIP flag of each path's
+STATUS register (Redpoll-LPC interface, Registers, nodes 1 to 4) built from
+spares in Metal1 to Metal5 and Via1 to Via4. The partition's cells, places,
+pins, outline, TopVia1 and TopMetal1 are those of the base, and the top's own
+layout is the base's on every layer. One spare flop joins partition scan chain
+4, which then holds 427 flops. A chip that has the base's masks below Metal1
+takes release 1.2 from the nine metal and via masks of the ECO'd partition
+alone.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from their netlists to GDS and writes the
-views of each level to ``build/LEVEL/final/``. Files are named after the level,
+``make handoff`` builds both levels from their netlists to GDS, applies ECO 1,
+and writes the views of each level to ``build/LEVEL_eco1/final/`` for release
+1.2 and to ``build/LEVEL/final/`` for its base. Files are named after the level,
 with the corner or mode added where there are several (``lpc_path_slow.lib``).
 
 .. list-table::
@@ -539,9 +572,16 @@ corner.
 Open items
 ----------
 
-- The top starts at 49.5% utilization on its outline, under the project's
-  52% +- 2, because release 1.1 holds release 1.0's outline for the abstracts
-  and its gated netlist has fewer cells (run 011). It changes no view.
+- The top starts at 49.5% utilization on its outline (50.0% with its
+  spares), under the project's 52% +- 2, because release 1.1 holds release
+  1.0's outline for the abstracts and its gated netlist has fewer cells (runs
+  011 and 012). It changes no view.
+- The top's side of ``cor_*`` uses 5.650 ns of its 4.4 ns budget (Partition
+  port budgets). The chip sees the top's own output delays met, and flat
+  timing meets the paths.
+- Sign-off's frozen check refuses the ECO'd top, since its start and final
+  layouts are one file's content. The mask report stands in for it and finds
+  the top's own layout as the base's on every layer (run 013).
 
 Not checked
 -----------
@@ -553,5 +593,5 @@ Not checked
   boxes too, checked in their own run.
 - The top's crossing check takes the released resets into the partitions as
   listed, and the partition's own run proves their synchronizers.
-- RTL-to-netlist comparison rests on random simulation for 312 of 10,182
-  compare points in the partition and 97 of 12,465 in the top (run 011).
+- RTL-to-netlist comparison rests on random simulation for 312 of 10,185
+  compare points in the partition and 97 of 12,465 in the top (run 013).

@@ -638,6 +638,13 @@ Release 1.1 changes the RTL for power alone, by the clock gating above, with the
 reason of each change from the power breakdown of release 1.0's whole sign-off
 runs (run 011). Every port behaves as in 1.0 in every cycle.
 
+Release 1.2 changes the RTL of the base in one unit, the control tree, whose
+BIST command stage 2 gets a clock gate for each copy, with the reason from the
+top's clock skew in run 011 (run 012). Its sequential proof against 1.1 was
+undecided within 1,200 s, and the unit rests on the locked bench on RTL and
+both levels' netlists. ECO 1's RTL change stands in ``eco/`` and leaves
+``rtl/`` as the base's.
+
 ECO 1: path clip flag
 ---------------------
 

@@ -233,6 +233,46 @@ are estimates.
      - 0
      - 397,023
      - 47.8%
+   * - 012
+     - ``lpc_path``
+     - whole sign-off, PASS
+     - +0.726
+     - 0
+     - +0.042
+     - 104
+     - 0
+     - 403,064
+     - 55.7%
+   * - 012
+     - ``lpc_top``
+     - whole sign-off, PASS
+     - +0.563
+     - 0
+     - +0.053
+     - 107
+     - 0
+     - 416,314
+     - 50.1%
+   * - 013
+     - ``lpc_path_eco1``
+     - ECO 1, whole sign-off, PASS
+     - +0.727
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 403,064
+     - 55.7%
+   * - 013
+     - ``lpc_top_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +0.563
+     - 0
+     - +0.053
+     - n/a
+     - 0
+     - 416,314
+     - 50.1%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -259,9 +299,14 @@ Records
 - 009: closure of both levels, whole sign-off runs and own checks
 - 010: BIST of the 18 macros, with injected faults
 - 011: power recovery by clock gating, release 1.1
+- 012: the base of release 1.2, spare cells and the top's clock tree
+- 013: ECO 1, the path's CLIP flag in metal, release 1.2
 
 .. image:: lpc_path.png
    :alt: The routed path partition
 
 .. image:: lpc_top.png
    :alt: The routed top
+
+.. image:: lpc_path_eco1.png
+   :alt: ECO 1 close up: the rewired spares and the new wires in the partition
