@@ -133,6 +133,14 @@ for held in ${REQ_CONSTANTS:-}; do
 done
 [ -n "$clocks" ] || verdict 4 "UNDECIDED (none of the clocks ${REQ_CLOCKS:-clk} is a port)"
 
+# A unit on two clocks has no tick that drives all its registers, and the
+# proof finds nothing to step on unless both clocks settle after the reset,
+# one tick each, which takes a reset of one tick.
+settle=""
+case $clocks in
+    *,*) settle="two_clocks"; reset_cycles=1 ;;
+esac
+
 # Inputs that the candidate has and the released RTL lacks, such as a scan_en
 # that new clock gates need, are held at their constant in a copy of the
 # netlist for the proof; any other difference of ports is left to eqcheck,
@@ -193,6 +201,7 @@ fi
     echo "clock: [$clocks]"
     echo "reset: {$resets}"
     echo "reset_cycles: $reset_cycles"
+    [ -z "$settle" ] || echo "settle_on: $settle"
     echo "race: $race"
     echo "control_rule: off"
     echo "constants: {$constants}"
