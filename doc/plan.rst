@@ -640,9 +640,9 @@ runs (run 011). Every port behaves as in 1.0 in every cycle.
 
 Release 1.2 changes the RTL of the base in one unit, the control tree, whose
 BIST command stage 2 gets a clock gate for each copy, with the reason from the
-top's clock skew in run 011 (run 012). Its sequential proof against 1.1 was
-undecided within 1,200 s, and the unit rests on the locked bench on RTL and
-both levels' netlists. ECO 1's RTL change stands in ``eco/`` and leaves
+top's clock skew in run 011 (run 012). A sequential proof shows it equal to
+1.1's at every port from reset (``make equiv-release-lpc_ctrl_tree
+RTL_RELEASE=f343d0c``). ECO 1's RTL change stands in ``eco/`` and leaves
 ``rtl/`` as the base's.
 
 ECO 1: path clip flag

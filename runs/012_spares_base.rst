@@ -54,8 +54,8 @@ ns at the slow corner where the builder had seen 0.3 ns.
 Three changes, each at that cause:
 
 - RTL: each stage-2 copy has its own ``lpc_clock_gate``, with the one enable
-  of 1.1, so each gate can stand beside its copy. The unit is held to 1.1 by
-  the locked bench on RTL and on both levels' netlists.
+  of 1.1, so each gate can stand beside its copy. The unit is proved equal
+  to 1.1's (below).
 - Before the tree is built, ``flow/gate_placement.tcl`` moves every clock gate
   to the centre of its registers (82 gates, 180 um on average, 1,570 um at
   most), so the branch below it stays local.
@@ -135,8 +135,10 @@ Own checks of the base (``make checks``):
   brings every partition pin up to the top's mean gave 4.126 ns in a trial
   build, which was not signed off; the item stands in ``signoff/pending``.
 
-The sequential proof of the control tree against 1.1 (``make
-equiv-release-lpc_ctrl_tree RTL_RELEASE=f343d0c``) was undecided within its
-1,200 s; the same proof caught a deliberate fault in the BIST clear of one
-copy. The unit rests on the locked bench, which passed on the RTL and on both
-levels' netlists from random and all-ones starts in the sign-off runs.
+The control tree is proved equal to 1.1's at every port from reset (``make
+equiv-release-lpc_ctrl_tree RTL_RELEASE=f343d0c``: EQUIVALENT, 112 outputs).
+The proof first stayed undecided for 1,200 s, because a unit on both clocks
+has no tick that drives all its registers; it now lets each clock settle once
+after a one-tick reset. It fails on a deliberate fault (one copy's clear taken
+from its inversion flag: NOT EQUIVALENT). The unit also passed the locked
+bench on the RTL and on both levels' netlists in the sign-off runs.
