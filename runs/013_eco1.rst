@@ -164,3 +164,16 @@ Own checks of the ECO'd layouts (``make checks-eco1``):
 
 The strict antenna deck was not run on the ECO'd top's GDS; sign-off's
 antenna check passed on the ECO'd partition.
+
+Release runs
+------------
+
+``signoff run --release`` on the main tree: ``lpc_path`` PASS (30 checks),
+``lpc_path_eco1`` PASS (31), ``lpc_top`` PASS (31), and ``lpc_top_eco1`` FAIL
+on the frozen item alone, since a release leaves nothing open. ``make signoff
+THREADS=8`` in a fresh clone of ``c5b8eaf`` took 80 minutes, rebuilt the four
+layouts with DEFs equal byte for byte to these, and gave the same verdicts
+(the clone stood outside the lock's folder, so its lock check was not
+applicable) and the same own-check results, with only the top's starting
+utilization and the ``cor_*`` budget failing. ``make ci`` passed in a fresh
+clone with an empty HOME in 18 minutes on 4 threads.
