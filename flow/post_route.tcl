@@ -37,8 +37,14 @@ read_corner_parasitics 5_2_route_before
 report_routed before
 
 # CLOCK TREE BALANCE
+# The port delays count from a register at the mean clock arrival, which
+# the balance moves, so the constraints are read again after it.
 if {[info exists ::env(TREE_BALANCE_TCL)]} {
+    set ::tree_routed 1
     source $::env(TREE_BALANCE_TCL)
+    set ::clock_tree_built 1
+    source $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
     report_routed balanced
 }
 

@@ -1,25 +1,24 @@
-# CLOCK TREE BALANCE ON THE ROUTED TREE
-# The tree builder balances on wires estimated from the placement. In the
-# top's crowded north band and its channels the router takes long clock nets
-# round other wires, and the top's registers came out spread over 0.7 to 1.3
-# ns once routed, where the builder had seen 0.3. Global routes alone still
-# left 0.3 ns unseen. The branches of BALANCE_TREE_CLOCK that reach only the
-# top's own registers are therefore timed on the extracted wires and evened
-# out towards the mean arrival: buffers of late branches are made stronger
-# or taken out, and buffers go in ahead of early branches. Every round of
-# edits is routed and extracted again before it is judged. Branches that
-# reach a partition or an SRAM stay as built.
+# CLOCK TREE BALANCE ON THE ROUTES
+# The tree builder balances on wires estimated from the placement. Once
+# routed, the long clock nets of the top's north band and channels left its
+# registers spread over 0.7 to 1.3 ns where the builder had seen 0.3, and
+# later than the partitions' registers, so that hold repair padded every
+# partition output. Every sink of BALANCE_TREE_CLOCK is therefore timed on
+# its routes: the top's registers, the SRAMs' clock pins and each
+# partition's clock pin plus the insertion delay of its view. Late branches
+# are brought down first; early ones then get buffers ahead of them. Each
+# round of edits is routed again before it is judged.
 #
-# The script runs after detailed routing, from the routed repair, whose
-# read_corner_parasitics it uses.
+# Sourced on the global routes and again on the extracted wires by the
+# routed repair, which sets tree_routed and gives read_corner_parasitics.
 set block [ord::get_db_block]
 set clock_name $::env(BALANCE_TREE_CLOCK)
 set gate_cell sg13g2_slgcp_1
-set tolerance 0.03
+set tolerance 0.03                 ;# ns either side of a target
 set passes 8
 
-proc late_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+proc late_arrival {pin {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     if {![regexp {\(\S+ \^\) [rf] ([0-9.\-]+):([0-9.\-]+)} $text -> early late]} {
         error "tree balance: no arrival at [get_full_name $pin]"
     }
@@ -29,6 +28,23 @@ proc late_arrival {pin} {
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# The insertion delay that a partition's view gives its clock pin: the
+# latest path of its tree, at the smallest input slew
+proc view_insertion {file clock} {
+    set channel [open $file]
+    set liberty [read $channel]
+    close $channel
+    set start [string first "pin(\"$clock\")" $liberty]
+    set arc [string first max_clock_tree_path $liberty $start]
+    if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("([0-9.]+)} $liberty -> insertion]} {
+        error "tree balance: no insertion delay for $clock in $file"
+    }
+    return $insertion
+}
+set ::tree_insertion [dict create \
+    slow [view_insertion $::env(BALANCE_VIEW) $clock_name] \
+    fast [view_insertion $::env(BALANCE_FAST_VIEW) $clock_name]]
 
 # The output of a cell that passes the clock on: a buffer, an inverter or
 # a clock gate through its clock pin
@@ -49,34 +65,61 @@ proc passed_on {iterm} {
     return ""
 }
 
+# SINKS
+# A register, an SRAM's clock pin or a partition's clock pin. A cell with
+# no output on a clock net (an antenna diode) is no sink. Any other load
+# holds the branch above it as built.
+proc sink_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $::env(BALANCE_PARTITION)} {
+        return partition
+    }
+    if {[$master isBlock]} {
+        return sram
+    }
+    if {[$master isSequential]} {
+        return register
+    }
+    if {![llength [lmap other [[$iterm getInst] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]]} {
+        return none
+    }
+    return fixed
+}
+
 # TREE
-# Every cell of the tree with its input pin, output pin and loads, the top's
-# registers below each, and whether a partition or an SRAM lies below.
+# Every cell of the tree with its input pin, output pin and depth, the
+# sinks below each, and whether a load that is no sink lies below.
 proc read_tree {net depth} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        lappend loads $iterm
         set output [passed_on $iterm]
         if {$output ne "" && [$output getNet] ne "NULL"} {
-            set name [[$iterm getInst] getName]
-            dict set ::tree_cells $name [list $iterm $output $depth]
+            lappend loads $iterm
+            dict set ::tree_cells [[$iterm getInst] getName] [list $iterm $output $depth]
             read_tree [$output getNet] [expr {$depth + 1}]
-        } elseif {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-            dict set ::tree_registers [iterm_name $iterm] $iterm
-        } else {
+            continue
+        }
+        set kind [sink_kind $iterm]
+        if {$kind eq "none"} {
+            continue
+        }
+        lappend loads $iterm
+        if {$kind eq "fixed"} {
             dict set ::tree_fixed [iterm_name $iterm] 1
+        } else {
+            dict set ::tree_sinks [iterm_name $iterm] $kind
         }
     }
     dict set ::tree_loads [$net getName] $loads
 }
 
-proc load_registers {iterm} {
+proc load_sinks {iterm} {
     set output [passed_on $iterm]
     if {$output eq ""} {
-        return [expr {[dict exists $::tree_registers [iterm_name $iterm]] ? [list [iterm_name $iterm]] : {}}]
+        return [expr {[dict exists $::tree_sinks [iterm_name $iterm]] ? [list [iterm_name $iterm]] : {}}]
     }
     return [dict get $::tree_below [[$iterm getInst] getName]]
 }
@@ -100,7 +143,7 @@ proc summarize_tree {} {
         set below {}
         set held 0
         foreach iterm [dict get $::tree_loads [[$output getNet] getName]] {
-            lappend below {*}[load_registers $iterm]
+            lappend below {*}[load_sinks $iterm]
             set held [expr {$held || [load_fixed $iterm]}]
         }
         dict set ::tree_below $name $below
@@ -108,28 +151,46 @@ proc summarize_tree {} {
     }
 }
 
+# A sink's arrival at the slow corner: a partition's registers take the
+# clock at the pin plus the insertion delay of its view.
+proc sink_arrival {name {scene slow}} {
+    set arrival [late_arrival [get_pins $name] $scene]
+    if {[dict get $::tree_sinks $name] eq "partition"} {
+        set arrival [expr {$arrival + [dict get $::tree_insertion $scene]}]
+    }
+    return $arrival
+}
+
 proc build_tree {} {
     set ::tree_cells {}
-    set ::tree_registers {}
+    set ::tree_sinks {}
     set ::tree_fixed {}
     set ::tree_loads {}
     set root [[[ord::get_db_block] findBTerm $::tree_clock] getNet]
     read_tree $root 0
     summarize_tree
     set ::tree_arrival {}
-    dict for {name iterm} $::tree_registers {
-        dict set ::tree_arrival $name [late_arrival [get_pins $name]]
+    foreach name [dict keys $::tree_sinks] {
+        dict set ::tree_arrival $name [sink_arrival $name]
     }
 }
 
+proc sinks_of {kind} {
+    dict keys [dict filter $::tree_sinks value $kind]
+}
+
 proc spread {label} {
-    set values [dict values $::tree_arrival]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    puts [format "tree balance %s: %s at %d registers from %.3f to %.3f ns (%.3f), mean %.3f" \
-        $label $::tree_clock [llength $values] $low $high [expr {$high - $low}] $mean]
-    return $mean
+    set line {}
+    foreach kind {register sram partition} {
+        set values [lmap name [sinks_of $kind] {dict get $::tree_arrival $name}]
+        if {![llength $values]} {
+            continue
+        }
+        lappend line [format "%d %s pins %.3f to %.3f ns, mean %.3f" [llength $values] $kind \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+    puts "tree balance $label: $::tree_clock at [join $line {; }]"
 }
 
 proc latest {names} {
@@ -140,34 +201,50 @@ proc earliest {names} {
     tcl::mathfunc::min {*}[lmap name $names {dict get $::tree_arrival $name}]
 }
 
+proc mean_of {names} {
+    expr {[tcl::mathop::+ {*}[lmap name $names {dict get $::tree_arrival $name}]] / [llength $names]}
+}
+
+proc tree_refresh {} {
+    if {$::tree_routed} {
+        detailed_route {*}$::all_args
+        read_corner_parasitics 5_2_route_balance
+    } else {
+        estimate_parasitics -global_routing
+    }
+}
+
 proc reroute {script} {
     global_route -start_incremental
     uplevel 1 $script
     detailed_placement
     global_route -end_incremental
-    detailed_route {*}$::all_args
-    read_corner_parasitics 5_2_route_balance
+    tree_refresh
 }
 
 set ::tree_clock $clock_name
 set ::tree_gate_cell $gate_cell
 set_propagated_clock [all_clocks]
 build_tree
-if {![dict size $::tree_registers]} {
+if {![llength [sinks_of register]]} {
     error "tree balance: $clock_name reaches no register"
 }
-set target [spread before]
+if {![llength [sinks_of partition]]} {
+    error "tree balance: $clock_name reaches no $::env(BALANCE_PARTITION)"
+}
+spread before
 
-# CELL SIZES
-# A buffer whose branch is late as a whole is made stronger, and one whose
-# branch is early as a whole weaker, as far as it brings the branch's mean
-# nearer the target with every register still within the tolerance of it
-# and no clock pin slower than the slowest that the builder left. A buffer
-# of a delay chain (one load on a short net) on a late branch comes out
-# where that keeps the branch at or after the target. Root first, so that
-# one change serves the widest branch.
+# LATE BRANCHES DOWN
+# Each 0.1 ns of insertion delay costs on-chip variation and clock power,
+# so late branches come down before early ones go up. A buffer whose
+# sinks are all late against the mean is made stronger, and one whose sinks
+# are all early weaker, as far as that brings their mean nearer the target
+# with every sink within the tolerance of it and no clock pin slower than
+# the slowest that the builder left. A buffer of a delay chain (one load on
+# a short net) above late sinks comes out where they stay at or after the
+# target. Root first, so that one change serves the widest branch.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set short_net 20
+set short_net 20                   ;# um, the longest net of a delay chain
 
 proc net_span {net} {
     set xs {}
@@ -183,12 +260,8 @@ proc net_span {net} {
 
 proc retime {names} {
     foreach name $names {
-        dict set ::tree_arrival $name [late_arrival [get_pins $name]]
+        dict set ::tree_arrival $name [sink_arrival $name]
     }
-}
-
-proc mean_of {names} {
-    expr {[tcl::mathop::+ {*}[lmap name $names {dict get $::tree_arrival $name}]] / [llength $names]}
 }
 
 proc slowest_edge {names} {
@@ -222,8 +295,8 @@ proc tune_sizes {target tolerance sizes short_net slew_limit} {
             && [net_span [$output getNet]] < $short_net} {
             set delay [expr {[late_arrival [get_pins $name/X]] - [late_arrival [get_pins $name/A]]}]
             if {[earliest $below] - $delay >= $target - $tolerance} {
-                foreach register $below {
-                    dict set ::tree_arrival $register [expr {[dict get $::tree_arrival $register] - $delay}]
+                foreach sink $below {
+                    dict set ::tree_arrival $sink [expr {[dict get $::tree_arrival $sink] - $delay}]
                 }
                 lappend removed $name
                 continue
@@ -255,24 +328,25 @@ proc tune_sizes {target tolerance sizes short_net slew_limit} {
     }
     detailed_placement
     global_route -end_incremental
-    detailed_route {*}$::all_args
-    read_corner_parasitics 5_2_route_balance
+    tree_refresh
     build_tree
     return [list $resized [llength $removed]]
 }
 
-set slew_limit [slowest_edge [dict keys $::tree_registers]]
+set target [mean_of [sinks_of register]]
+set slew_limit [slowest_edge [sinks_of register]]
 lassign [tune_sizes $target $tolerance $sizes $short_net $slew_limit] resized removed
 spread "after $resized buffers sized and $removed taken out"
 
-# EARLY BRANCHES
-# No branch comes earlier than sizing left it, so the early branches are
-# brought up to the latest register. Each pass puts one buffer ahead of the
-# loads of a net whose registers are all early by more than a buffer's
-# delay, highest first, and takes back a buffer that overshoots. A set of
-# loads that overshot once is left as it is.
-set target [expr {[latest [dict keys $::tree_registers]] - $tolerance}]
-set step 0.1
+# EARLY BRANCHES UP
+# The registers and SRAMs are brought up to the latest of them. Each pass
+# puts one buffer ahead of the loads of a net whose sinks are all early by
+# more than a buffer's delay, highest first, and takes back a buffer that
+# overshoots. A set of loads that overshot once is left as it is. Branches
+# to a partition are left to the next step.
+set padded [concat [sinks_of register] [sinks_of sram]]
+set target [expr {[latest $padded] - $tolerance}]
+set step 0.1                       ;# ns, a buffer's delay at the slow corner
 set inserted 0
 set refused {}
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -281,20 +355,26 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set nets [lsort -integer -index 1 [lmap {name entry} $::tree_cells {
         list [[[lindex $entry 1] getNet] getName] [lindex $entry 2]
     }]]
+    lappend nets [list [[[$block findBTerm $clock_name] getNet] getName] -1]
     global_route -start_incremental
     foreach pair $nets {
         set net [$block findNet [lindex $pair 0]]
-        set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        set master sg13g2_buf_8
+        if {[llength $drivers]} {
+            set master [[[[lindex $drivers 0] getInst] getMaster] getName]
+        }
         set chosen {}
-        set registers {}
+        set sinks {}
         foreach iterm [dict get $::tree_loads [$net getName]] {
-            set below [load_registers $iterm]
-            if {[load_fixed $iterm] || ![llength $below] || [dict exists $moved [lindex $below 0]]} {
+            set below [load_sinks $iterm]
+            if {[load_fixed $iterm] || ![llength $below] || [dict exists $moved [lindex $below 0]]
+                || [llength [lmap sink $below {expr {[dict get $::tree_sinks $sink] eq "partition" ? $sink : [continue]}}]]} {
                 continue
             }
             if {$target - [latest $below] >= $step} {
                 lappend chosen $iterm
-                lappend registers {*}$below
+                lappend sinks {*}$below
             }
         }
         set key [lsort [lmap iterm $chosen {iterm_name $iterm}]]
@@ -313,7 +393,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         }
         set x [ord::dbu_to_microns [expr {$sum_x / [llength $chosen]}]]
         set y [ord::dbu_to_microns [expr {$sum_y / [llength $chosen]}]]
-        set master [[$driver getMaster] getName]
         if {$only_cells && [llength $chosen] <= 2} {
             set master sg13g2_buf_1
         } elseif {![string match sg13g2_buf_* $master]} {
@@ -321,9 +400,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         }
         set buffer [insert_buffer -buffer_cell $master -load_pins $key \
             -location [list $x $y] -buffer_name clkbuf_balance -net_name clknet_balance]
-        lappend added [list [get_full_name $buffer] $registers $key]
-        foreach register $registers {
-            dict set moved $register 1
+        lappend added [list [get_full_name $buffer] $sinks $key]
+        foreach sink $sinks {
+            dict set moved $sink 1
         }
     }
     detailed_placement
@@ -331,14 +410,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     if {![llength $added]} {
         break
     }
-    detailed_route {*}$::all_args
-    read_corner_parasitics 5_2_route_balance
+    tree_refresh
     build_tree
 
     set undone {}
     foreach entry $added {
-        lassign $entry buffer registers key
-        if {[latest $registers] > $target + $tolerance} {
+        lassign $entry buffer sinks key
+        if {[latest $sinks] > $target + $tolerance} {
             lappend undone $buffer
             dict set refused $key 1
         }
@@ -352,3 +430,70 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     spread "pass $pass, $kept of [llength $added] buffers kept"
 }
 spread "after $inserted buffers inserted"
+
+# PARTITIONS
+# A partition's registers are matched to the mean of the top's registers at
+# the fast corner, where hold repair pads the paths between the two, and
+# come no later. Each pass puts a buffer ahead of a pin whose registers come
+# early, and takes it back if they then come late. Partitions 0.4 ns early
+# had their outputs padded beyond the cor_* budget, and 0.03 ns late their
+# inputs up to the fb_* budget.
+proc fast_mean {} {
+    set names [sinks_of register]
+    expr {[tcl::mathop::+ {*}[lmap name $names {late_arrival [get_pins $name] fast}]] / [llength $names]}
+}
+
+proc partition_report {label} {
+    set mean [fast_mean]
+    set offsets [lmap name [sinks_of partition] {expr {[sink_arrival $name fast] - $mean}}]
+    puts [format "tree balance %s: partitions' registers %+.3f to %+.3f ns against the top's mean %.3f at the fast corner" \
+        $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
+
+partition_report before
+set delayed 0
+set settled {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    set mean [fast_mean]
+    set added {}
+    global_route -start_incremental
+    foreach name [sinks_of partition] {
+        if {[dict exists $settled $name] || [sink_arrival $name fast] >= $mean - $tolerance} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        set drivers [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+        set master [[[[lindex $drivers 0] getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            set master sg13g2_buf_8
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $master -load_pins [list $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_partition -net_name clknet_partition]
+        lappend added [list [get_full_name $buffer] $name]
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {![llength $added]} {
+        break
+    }
+    tree_refresh
+    build_tree
+    set mean [fast_mean]
+    set undone {}
+    foreach entry $added {
+        lassign $entry buffer name
+        if {[sink_arrival $name fast] > $mean + $tolerance} {
+            lappend undone $buffer
+            dict set settled $name 1
+        }
+    }
+    if {[llength $undone]} {
+        reroute {remove_buffers {*}$undone}
+        build_tree
+    }
+    incr delayed [expr {[llength $added] - [llength $undone]}]
+}
+partition_report "after $delayed buffers ahead of the partitions"
+spread after

@@ -106,12 +106,20 @@ export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
-# Once routed, the top's own branches of clk are evened out on the
-# extracted wires, ahead of the routed repair.
+# Every sink of clk, the partitions' pins and the SRAMs' too, is evened out
+# on the global routes, ahead of that stage's repairs, and again on the
+# extracted wires, ahead of the routed repair. Hold is repaired after the
+# tree and on the extracted wires only: the global routes place the
+# partitions up to 0.1 ns off, and padding against that broke the port
+# budgets.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_antennas.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export TREE_BALANCE_TCL = $(FLOW_DIR)/tree_balance.tcl
 export BALANCE_TREE_CLOCK = clk
+export BALANCE_PARTITION = lpc_path
+export BALANCE_FAST_VIEW = $(PARTITION_VIEWS)/lpc_path_fast.lib
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
