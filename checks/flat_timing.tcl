@@ -127,6 +127,13 @@ report_checks -path_delay $side -fields {fanout cap slew} -digits 3
 set worst [worst_slack -$side]
 set total [total_negative_slack -$side]
 
+# CLOCK ARRIVALS
+# In functional mode, where both levels' trees are timed as built
+if {$mode eq "func"} {
+    source [file join [file dirname [info script]] clock_arrivals.tcl]
+    report_clock_arrivals $instances $side
+}
+
 # WORST PATHS
 puts "flat_timing $mode $corner: worst $check paths"
 set paths [find_timing_paths -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
