@@ -1,9 +1,5 @@
 # ECO 1: PATH CLIP FLAG
-# A metal-only change of the routed base with spares. The RTL and bench
-# patches apply to a copy of the tree, the patched RTL is synthesized as the
-# reference for equivalence, and the gates of eco1_logic.tcl go onto the
-# base's spares. The top keeps its own layout and takes the changed
-# partition's views and GDS.
+# The patches apply to a copy of the tree: rtl/ and tb/ stay as released.
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_LOGIC   := eco/eco1_logic.tcl
 ECO1_SOURCE  := build/eco1/source

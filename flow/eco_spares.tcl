@@ -1,7 +1,4 @@
 # METAL-ONLY ECO ON SPARE CELLS
-# The gates and flops of ECO_LOGIC go onto free spares of the routed base,
-# and only the nets whose pins change are routed again. No cell is added,
-# removed or moved, and the fill stays.
 set stage 5_4_eco
 set change_log $::env(REPORTS_DIR)/${stage}_changes.rpt
 set drc_report $::env(REPORTS_DIR)/${stage}_drc.rpt

@@ -1,8 +1,6 @@
 # SPARE CELLS
-# Islands of spare cells for metal-only changes, placed after global
-# placement so that detailed placement legalizes them with the logic. The
-# count follows the synthesized netlist's logic cells, the places follow the
-# rows, the keep-outs and the control logic (plan, Spare cells).
+# Created after global placement, so that detailed placement legalizes them
+# with the logic.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
