@@ -205,8 +205,10 @@ check-masks-eco1:
 .PHONY: checks-eco1
 checks-eco1: $(ECO1_SOURCE)/patched
 	$(MAKE) -k check-masks-eco1 check-scan-lpc_path check-scan-lpc_top check-reset-x check-sram-lpc_path \
-	    check-sram-lpc_top check-flat check-budgets \
+	    check-sram-lpc_top check-flat check-budgets check-antenna-lpc_top \
 	    CHECK_DIR=build/checks/eco1 \
+	    ANTENNA_TOP_GDS=$(ECO1_TOP)/final/lpc_top.gds \
+	    ANTENNA_PARTITION_GDS=$(ECO1_PATH)/final/lpc_path.gds \
 	    RTL="$(ECO1_RTL)" \
 	    lpc_path_CHECK_RESULTS=$(eco1_results) \
 	    lpc_top_CHECK_RESULTS=$(eco1_top_results) \
