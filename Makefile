@@ -227,6 +227,17 @@ endef
 lpc_path_PICTURE_RESOLUTION := 1.5
 lpc_top_PICTURE_RESOLUTION  := 3.0
 PICTURE_EXE ?= openroad
+# has KLayout's module
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# PICTURE OF THE TOP'S CLOCK TREE
+# Every net of the top's DEF that is marked as a clock, the tree's buffers
+# and gates, and the buffers that the balance after routing added, in red
+.PHONY: picture-lpc_top-clock
+picture-lpc_top-clock: layout-lpc_top
+	$(PICTURE_PYTHON) flow/clock_picture.py --def build/lpc_top/final/lpc_top.def \
+	    $(foreach lef,$(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) build/lpc_path/final/lpc_path.lef,--lef $(lef)) \
+	    --png runs/lpc_top_clock.png --pixels 1600
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
