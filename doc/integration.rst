@@ -10,11 +10,12 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Release 1.2 is the base with spare
-cells and ECO 1 (Spare cells and ECO 1). Every figure measured on the layouts
-comes from the sign-off runs and our own checks of runs 012 and 013, on the
-layouts of commit c5b8eaf, and is that of the ECO'd layouts unless the base
-is named.
+pin figures below were chosen in run 008. Release 1.2.1 is the base with spare
+cells and ECO 1 (Spare cells and ECO 1), with the top's clock tree balanced
+on every sink (run 014). Every figure measured on the layouts comes from the
+sign-off runs and our own checks of run 014, on the layouts of commit
+c055c8c, and is that of the ECO'd layouts unless the base is named. The
+partition's layouts, base and ECO'd, are those of release 1.2 byte for byte.
 
 Outline
 -------
@@ -199,41 +200,47 @@ bounds, because declaring the two clocks as asynchronous clock groups would
 remove them.
 
 Setup is timed with 0.22 ns of uncertainty and hold with 0.05 ns, with 5% OCV
-derates. The top's clock tree balances its own registers against each
-partition's clock pin plus the insertion delay in the partition's Liberty view.
+derates. The top's clock tree balances its own registers, its SRAMs' clock
+pins and each partition's clock pin plus the insertion delay in the
+partition's Liberty view, and places each partition's registers at the top's
+mean arrival at the fast corner, no later.
 Since release 1.1 every register group of 8 bits or more that loads once a
 sample or once a block is clocked through an ``sg13g2_slgcp_1`` gate, and the
 tree builder balances the gated branches against the free ones. In ``mbist``
 each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated clock at the full
 rate.
 
-The clock trees from sign-off (runs 012 and 013), each figure the worst over corners and
+The clock trees from sign-off (run 014), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner:
 
 ============  ===============================  ==========
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
 ``lpc_path``  1.845 ns from its ``clk`` pin    0.227 ns
-``lpc_top``   4.325 ns from its ``clk`` port   0.158 ns
+``lpc_top``   4.498 ns from its ``clk`` port   0.154 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (runs 012 and 013). Setup is at the slow corner and
+Worst slack over all three modes (run 014). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack                                ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.727 ns     +0.563 ns    +0.563 ns
-Setup, ``shift``                     +18.24 ns     +27.36 ns    +27.57 ns
-Hold                                 +0.042 ns     +0.053 ns    +0.042 ns
-Setup at the SRAM pins (own check)   1.656 ns                   1.656 ns
+Setup, ``func`` and ``mbist``        +0.727 ns     +0.553 ns    +0.553 ns
+Setup, ``shift``                     +18.24 ns     +27.40 ns    +27.49 ns
+Hold                                 +0.042 ns     +0.051 ns    +0.042 ns
+Setup at the SRAM pins (own check)   1.656 ns                   1.091 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
 their Liberty views. The flat figures are our own check, which times both
 levels at once on sign-off's extraction of each. The SRAM figure is the worst
 slack at a macro's pins in ``func`` against the 0.35 ns that the check
-requires.
+requires; at the top it fell from 1.656 ns in release 1.2, since the top's
+SRAMs are now clocked with its registers rather than about 1 ns before them.
+At the partitions' pins the top's registers clock 0.098 ns after the
+partitions' registers at the slow corner and 0.027 ns before them at the
+fast corner (flat timing, means over the port registers).
 
 Resets
 ------
@@ -302,23 +309,25 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-(runs 012 and 013):
+(run 014):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
 ``lpc_path``  1.5%    its TopMetal1 supply pins       0.040% (0.48 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.362% (4.3 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.391% (4.7 mV)
                       strap
-Both          3%                                      0.402%
+Both          3%                                      0.431%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
 typical corner a partition draws 22.6 mW, and both levels together draw
-103.3 mW with each partition counted at that figure (runs 012 and 013).
-Release 1.1 drew 22.3 and 101.3 mW, and release 1.0 28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
+104.5 mW with each partition counted at that figure (run 014). Release 1.2
+drew 22.6 and 103.4 mW, release 1.1 22.3 and 101.3 mW, and release 1.0 28.8
+and 139.6 mW; the 1.1 mW over 1.2 is the top's clock network, whose balance
+now brings its SRAMs and partitions up to its registers. Activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 Partition port budgets
@@ -353,35 +362,36 @@ straight from the top's ports through the bypass and are bounded to 36 ns.
 Sign-off holds each level to its own side of these budgets. Our budget check
 compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner and splits every path at the partition pin. Its worst figures
-over the four instances in ``func`` (run 012):
+over the four instances in ``func``, on the base (run 014; the ECO'd layouts
+lie within 0.007 ns of these):
 
 ==============  =======  =======  ======  ======  =====================
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  =====================
-``drv_*``       2.000    1.378    5.014   2.206   pass
-``err_*``       2.000    1.360    5.014   1.221   pass
-``upd_*``       2.000    1.324    5.014   1.258   pass
-``blk_*``       2.000    1.127    5.014   0.974   pass
-``bist_*``      2.000    1.235    5.014   1.219   pass
-``fb_*``        4.600    4.356    2.414   1.213   pass
-``afb_*``       2.000    1.244    5.014   1.409   pass
-``grad_*``      2.000    1.230    5.014   1.317   pass
-``cor_*``       4.400    5.650    2.614   1.100   outside over (open)
-``rst_n``       2.400    1.936    4.614   3.675   pass
-``ring_in_*``   11.500   2.131    8.280   1.012   pass
-``ring_out_*``  10.000   9.578    9.780   1.421   pass
-``ring_rst_n``  3.000    1.660    16.780  14.257  pass
+``drv_*``       2.000    1.212    5.014   2.223   pass
+``err_*``       2.000    1.314    5.014   1.243   pass
+``upd_*``       2.000    1.160    5.014   1.281   pass
+``blk_*``       2.000    1.015    5.014   0.962   pass
+``bist_*``      2.000    1.084    5.014   1.228   pass
+``fb_*``        4.600    4.341    2.414   1.206   pass
+``afb_*``       2.000    0.851    5.014   1.432   pass
+``grad_*``      2.000    0.932    5.014   1.314   pass
+``cor_*``       4.400    4.125    2.614   0.827   pass
+``rst_n``       2.400    1.856    4.614   3.686   pass
+``ring_in_*``   11.500   2.024    8.280   1.004   pass
+``ring_out_*``  10.000   9.589    9.780   1.453   pass
+``ring_rst_n``  3.000    1.606    16.780  14.257  pass
 ==============  =======  =======  ======  ======  =====================
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
 The scan groups pass in every mode, and every other group in ``shift`` and
-``mbist`` as in ``func``. The top's side of ``cor_*`` is over its budget in
-release 1.2. The top's clock balance moved its own registers 0.54 ns later and
-left the partitions' clock pins as built, so hold repair padded the
-partitions' ``cor_*`` outputs with up to three delay cells before the top's
-ports. Flat timing meets these paths, and the item stands open in
-``signoff/pending``. Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
+``mbist`` as in ``func``. In release 1.2 the top's side of ``cor_*`` used
+5.650 ns: its clock balance had moved the top's registers later and left the
+partitions' clock pins as built, so hold repair padded the partitions'
+outputs. Since release 1.2.1 the balance takes the partitions' clock pins too,
+and the tightest group is ``fb_*``, at 4.341 of its 4.6 ns.
+Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
 word under a clock gate of its own, so a valid pin drives one gate enable and
 one register, and both groups are budgeted at 2.0 ns in place of 1.0's
 4.4 ns.
@@ -430,7 +440,7 @@ Top scan ports           Chain                             Clock         Flops
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 013). ECO 1's flop joined
+The lengths are those of the final layouts (run 014). ECO 1's flop joined
 partition chain 4. Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
@@ -451,7 +461,7 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 013,
+failure. These results come from the benches of the sign-off runs of run 014,
 and run 010 describes the two runs.
 
 To run it and read the results over the ring:
@@ -474,16 +484,17 @@ Register ring, Registers, node 0 (top) and Registers, nodes 1 to 4 (paths).
 Sign-off
 --------
 
-The base and the ECO'd partition pass sign-off (runs 012 and 013). The ECO'd
-top passes every check but the frozen check, which cannot judge a top whose
-own layout is the base's (Open items). The top's run includes the check that
+The base and the ECO'd partition pass sign-off (run 014). The ECO'd top
+passes every check but the frozen check, which cannot read the base top's
+routed database and refuses the DEF written from it, equal to the final
+layout's, since the top's own layout is the base's (Open items). The top's run includes the check that
 the partition it places has passed, and its goals (sample interval, latency,
 update time, BIST length, die area and power).
 
 =============================  ========================  ========================
 Figure                         ``lpc_path_eco1``         ``lpc_top_eco1``
 =============================  ========================  ========================
-Verdict                        PASS, 30 checks           OPEN, 30 checks pass
+Verdict                        PASS, 31 checks           OPEN, 31 checks pass
 Mutants caught, all            26 of 30                  27 of 30
 Mutants caught, control        19 of 20                  16 of 20
 Line coverage                  100%                      100%
@@ -491,16 +502,14 @@ Branch coverage                98.7%                     98.2%
 =============================  ========================  ========================
 
 The two levels hold 89,424 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of runs 012 and 013 passed on the final
-layouts but two: the flat timing and SRAM pin checks (Clocks), the four-state
-reset check (Resets), the scan shift check (Scan chains) and the mask report
-(Spare cells and ECO 1) passed, the port budget check failed on ``cor_*``
-(Partition port budgets), and the floorplan check passed at the partition and
-at the top on every item but the starting utilization (Open items).
-The strict antenna check of the base top's GDS, with the partitions in it,
-found no ratio above its limit and none within 1.1 times it (run 012). It was
-not run on the ECO'd GDS, whose partition wiring sign-off's antenna check
-passed.
+counted four times. Our own checks of run 014 passed on the final layouts but
+one: the flat timing and SRAM pin checks (Clocks), the four-state reset check
+(Resets), the scan shift check (Scan chains), the port budget check (Partition
+port budgets) and the mask report (Spare cells and ECO 1) passed, and the
+floorplan check passed at the partition and at the top on every item but the
+starting utilization (Open items). The strict antenna check passed on the base and the ECO'd
+top's GDS, with the partitions in them: no ratio above its limit and none
+within 1.1 times it (run 014).
 
 Spare cells and ECO 1
 ---------------------
@@ -512,21 +521,23 @@ cells). Unused spares have their inputs tied low and their outputs open. The
 spare flops sit on free-running ``clk`` leaves in reset and on no scan chain,
 so they draw clock power (0.1 mW in a partition) and no test time.
 
-Release 1.2 is the base with ECO 1 applied: the CLIP flag of each path's
+Releases 1.2 and 1.2.1 are the base with ECO 1 applied: the CLIP flag of each path's
 STATUS register (Redpoll-LPC interface, Registers, nodes 1 to 4) built from
 spares in Metal1 to Metal5 and Via1 to Via4. The partition's cells, places,
 pins, outline, TopVia1 and TopMetal1 are those of the base, and the top's own
 layout is the base's on every layer. One spare flop joins partition scan chain
 4, which then holds 427 flops. A chip that has the base's masks below Metal1
-takes release 1.2 from the nine metal and via masks of the ECO'd partition
-alone.
+takes ECO 1 from the nine metal and via masks of the ECO'd partition alone.
+The partition of release 1.2.1, base and ECO'd, is that of release 1.2 byte
+for byte; the top's own layout differs from 1.2's on every layer, since its
+clock tree and the repairs after it were built again (run 014).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their netlists to GDS, applies ECO 1,
 and writes the views of each level to ``build/LEVEL_eco1/final/`` for release
-1.2 and to ``build/LEVEL/final/`` for its base. Files are named after the level,
+1.2.1 and to ``build/LEVEL/final/`` for its base. Files are named after the level,
 with the corner or mode added where there are several (``lpc_path_slow.lib``).
 
 .. list-table::
@@ -576,12 +587,11 @@ Open items
   spares), under the project's 52% +- 2, because release 1.1 holds release
   1.0's outline for the abstracts and its gated netlist has fewer cells (runs
   011 and 012). It changes no view.
-- The top's side of ``cor_*`` uses 5.650 ns of its 4.4 ns budget (Partition
-  port budgets). The chip sees the top's own output delays met, and flat
-  timing meets the paths.
-- Sign-off's frozen check refuses the ECO'd top, since its start and final
-  layouts are one file's content. The mask report stands in for it and finds
-  the top's own layout as the base's on every layer (run 013).
+- Sign-off's frozen check cannot judge the ECO'd top: it cannot read the
+  base top's routed database, which the router writes in a newer format, and
+  refuses the DEF written from it, whose content is the final layout's. The
+  mask report stands in for it and finds the top's own layout as the base's
+  on every layer (run 014).
 
 Not checked
 -----------
@@ -594,4 +604,4 @@ Not checked
 - The top's crossing check takes the released resets into the partitions as
   listed, and the partition's own run proves their synchronizers.
 - RTL-to-netlist comparison rests on random simulation for 312 of 10,185
-  compare points in the partition and 97 of 12,465 in the top (run 013).
+  compare points in the partition and 97 of 12,465 in the top (run 014).

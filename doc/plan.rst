@@ -234,12 +234,22 @@ Rules for every new gate:
   such as the control tree's BIST command stage 2 beside each partition, get
   a gate each. Before the tree is built every gate is moved to the centre of
   its registers, since the placer draws it towards its enable logic too.
-- At the top the tree is balanced once more after routing. The builder
-  balances on wires estimated from placement, and in the north band and the
-  channels the router takes long clock nets round other wires, which spread
-  the top's registers over up to 1.3 ns where the builder saw 0.3 ns. The
-  top's own branches of ``clk`` are timed on the extracted wires and evened
-  out towards their mean arrival, with buffers sized, taken out or added.
+- At the top the tree is balanced again on the global routes and once more
+  on the extracted wires. The builder balances on wires estimated from
+  placement, and in the north band and the channels the router takes long
+  clock nets round other wires, which spread the top's registers over up to
+  1.3 ns where the builder saw 0.3 ns. Every sink of ``clk`` is timed: the
+  top's registers, the SRAMs' clock pins and each partition's clock pin
+  plus the insertion delay of its view. Late branches come down first, by
+  stronger buffers and by taking out delay buffers, since each 0.1 ns of
+  insertion delay costs on-chip variation and clock power; early registers
+  and SRAM pins are then brought up to the latest of them, and each
+  partition pin to the top's mean at the fast corner, where hold is
+  repaired, and no later. A partition clocked early against the top's
+  registers has its outputs padded by hold repair, and one clocked late its
+  inputs, both against their port budgets. Hold is therefore repaired after
+  the tree and on the extracted wires, and not on the global routes, whose
+  clock arrivals are up to 0.1 ns off.
 - Registers that only the ``ring_clk`` domain clocks, synchronizers, the reset
   tree and the held words of the ring crossings keep their 1.0 clocking.
 - Groups under 8 bits stay on the free clock, since a gate and its tree cost

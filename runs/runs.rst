@@ -273,6 +273,46 @@ are estimates.
      - 0
      - 416,314
      - 50.1%
+   * - 014
+     - ``lpc_path``
+     - whole sign-off, PASS (layout of 012)
+     - +0.726
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 403,064
+     - 55.7%
+   * - 014
+     - ``lpc_top``
+     - every clock sink balanced, whole sign-off, PASS
+     - +0.553
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 414,948
+     - 49.9%
+   * - 014
+     - ``lpc_path_eco1``
+     - ECO 1, whole sign-off, PASS (layout of 013)
+     - +0.727
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 403,064
+     - 55.7%
+   * - 014
+     - ``lpc_top_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +0.553
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 414,948
+     - 49.9%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -301,12 +341,16 @@ Records
 - 011: power recovery by clock gating, release 1.1
 - 012: the base of release 1.2, spare cells and the top's clock tree
 - 013: ECO 1, the path's CLIP flag in metal, release 1.2
+- 014: every clock sink in the top's balance, release 1.2.1
 
 .. image:: lpc_path.png
    :alt: The routed path partition
 
 .. image:: lpc_top.png
    :alt: The routed top
+
+.. image:: lpc_top_clock.png
+   :alt: The top's clock tree: wires of every clock net, the tree's cells in black, the balance's buffers in red
 
 .. image:: lpc_path_eco1.png
    :alt: ECO 1 close up: the rewired spares and the new wires in the partition
