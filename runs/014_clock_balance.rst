@@ -264,8 +264,10 @@ diode (``partition_diode_132``) and the driving flop's output, but in 1.2 the
 router joined them to the pin only through a 69 um run on Metal4, so the
 flow gave them no credit on Metal2 and Metal3 and had no row near the pin
 for another diode. Sign-off's antenna check and the strict deck, which read
-the partition's real wiring in the flat GDS, passed; the two counts differ
-by the Metal2 piece inside the partition and by when the diffusion joins.
+the partition's real wiring in the flat GDS, passed. As read from the
+abstract and the route, the two counts differ by the Metal2 piece inside the
+partition and by the layer on which the diffusion joins; the decks' own
+figures for this net were not extracted.
 In this build the router joins the pin to the flop's output on Metal2, so
 the diffusion is on the net from Metal2 up, and the flow's final antenna
 check finds no fault (0 nets, 0 pins). That came from the new route, not
