@@ -10,12 +10,31 @@ if {$mode ni {flow func shift mbist}} {
     error "lpc_path.sdc: unknown mode '$mode'"
 }
 
+# GRADE
+# One layout serves two grades: 161.28 MHz (clk 6.2004 ns), at which it is
+# built, and 138.24 MHz (clk 7.2338 ns). A sign-off configuration names its
+# grade's period in CLK_PERIOD; synthesis and the layout flow take the
+# faster grade. The budgets of the clk groups keep their share of the
+# period at either grade (plan, Budgets at 161.28 MHz); the ring_clk
+# groups and the resets keep their nanoseconds.
+set grade_period 6.2004
+if {[info exists ::env(CLK_PERIOD)]} {
+    set grade_period $::env(CLK_PERIOD)
+}
+# Budgets of the clk groups at 138.24 MHz, times 6.2004 / 7.2338 to the ps
+# at 161.28 MHz: the top's interface registers (io), cor_* and fb_*.
+switch -- $grade_period {
+    6.2004 { array set budget {io 1.714 cor 3.771 fb 3.943} }
+    7.2338 { array set budget {io 2.0 cor 4.4 fb 4.6} }
+    default { error "lpc_path.sdc: no grade has a clk period of '$grade_period' ns" }
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set clk_period 40.0
     set ring_period 40.0
 } else {
-    set clk_period 7.2338
+    set clk_period $grade_period
     set ring_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -73,18 +92,18 @@ set on_ring [at_mean_arrival ring_clk]
 
 # CLK: TOP INTERFACE REGISTERS
 set from_top [get_ports {drv_* err_* upd_* blk_* bist_*}]
-set_input_delay {*}$on_clk -max 2.0 $from_top
+set_input_delay {*}$on_clk -max $budget(io) $from_top
 set_input_delay {*}$on_clk -min 0.0 $from_top
 
 set to_top [get_ports {afb_* grad_*}]
-set_output_delay {*}$on_clk -max 2.0 $to_top
+set_output_delay {*}$on_clk -max $budget(io) $to_top
 set_output_delay {*}$on_clk -min 0.0 $to_top
 
 # CLK: TOP PINS
-set_output_delay {*}$on_clk -max 4.4 [get_ports cor_*]
+set_output_delay {*}$on_clk -max $budget(cor) [get_ports cor_*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports cor_*]
 
-set_input_delay {*}$on_clk -max 4.6 [get_ports fb_*]
+set_input_delay {*}$on_clk -max $budget(fb) [get_ports fb_*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports fb_*]
 
 # CLK: SCAN CHAINS 0 TO 6

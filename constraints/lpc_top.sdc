@@ -10,12 +10,28 @@ if {$mode ni {flow func shift mbist}} {
     error "lpc_top.sdc: unknown mode '$mode'"
 }
 
+# GRADE
+# One layout serves two grades: 161.28 MHz (clk 6.2004 ns), at which it is
+# built, and 138.24 MHz (clk 7.2338 ns). A sign-off configuration names its
+# grade's period in CLK_PERIOD; synthesis and the layout flow take the
+# faster grade. The external budgets of the clk groups are the
+# specification's for each grade; the ring budgets are the same in both.
+set grade_period 6.2004
+if {[info exists ::env(CLK_PERIOD)]} {
+    set grade_period $::env(CLK_PERIOD)
+}
+switch -- $grade_period {
+    6.2004 { array set budget {drv 2.25 fb 3.1 cor 2.85} }
+    7.2338 { array set budget {drv 2.6 fb 3.6 cor 3.3} }
+    default { error "lpc_top.sdc: no grade has a clk period of '$grade_period' ns" }
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set clk_period 40.0
     set ring_period 40.0
 } else {
-    set clk_period 7.2338
+    set clk_period $grade_period
     set ring_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -97,13 +113,13 @@ set on_clk [at_mean_arrival clk]
 set on_ring [at_mean_arrival ring_clk]
 
 # CLK: DRIVE AND FEEDBACK
-set_input_delay {*}$on_clk -max 2.6 [get_ports drv_*]
+set_input_delay {*}$on_clk -max $budget(drv) [get_ports drv_*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports drv_*]
-set_input_delay {*}$on_clk -max 3.6 [get_ports fb*]
+set_input_delay {*}$on_clk -max $budget(fb) [get_ports fb*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports fb*]
 
 # CLK: CORRECTED OUTPUTS
-set_output_delay {*}$on_clk -max 3.3 [get_ports cor*]
+set_output_delay {*}$on_clk -max $budget(cor) [get_ports cor*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports cor*]
 
 # RING_CLK: REGISTER RING
