@@ -449,3 +449,65 @@ CLIP since the FIR's enable is low; the error mask, since for a STATUS write
 the error reaches no other output; the read term, which must be qualified by
 the request, the read and address 0x03, since bit 2 of other registers is not
 zero; and ties of 8 inputs each.
+
+Review of the 161.28 MHz grade
+------------------------------
+
+The plan's 161.28 MHz grade (The 161.28 MHz grade in the plan) was reviewed
+by reading, against the requirements and the records of release 1.2.1, for
+faults in operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The power goals of 24.5 and 118.6 mW sat in the configuration part
+       that both grades share, so they bound the 161.28 MHz configurations
+       too, where about 26.4 and 121.9 mW are expected. The design files set
+       7.2338 ns, so a 161.28 MHz configuration reusing them would have
+       measured power at 138.24 MHz.
+     - blocker
+     - Period, port budgets and power goals are set for each grade, never in
+       the shared part. The constraints take the grade's period from
+       ``CLK_PERIOD``.
+     - Sign-off of all eight configurations, each with its own
+       ``period_ns`` and ``power_mw`` (run 015)
+   * - S2
+     - Scaling every partition budget by 6.2004 / 7.2338 takes
+       ``ring_out_*`` from 10.0 to 8.57 ns, below the top's own 9.0 ns ring
+       budget, while 9.589 ns was measured outside.
+     - major
+     - Only the ``clk`` groups scale. The ``ring_clk`` groups and the resets
+       keep their nanoseconds.
+     - ``make check-budgets`` in every group and mode at both grades
+       (run 015)
+   * - S3
+     - The channels between partitions are the partitions' halos, about
+       20 um wide with no rows, so a tree builder cannot drop a branch down
+       one, and the west margin route of 1.2.1 cannot reach 3.5 ns of
+       insertion.
+     - major
+     - The channel drop is built by hand and the tree builder is kept off
+       it.
+     - Clock-tree picture and insertion delay at the top's port registers,
+       before and after (run 015)
+   * - S4
+     - Retiming the FIR's sum-to-output stage breaks ECO 1, whose logic reads
+       ``u_fir.sum_i``, ``u_fir.sum_q`` and the D pin of ``u_fir.cor_valid``,
+       and whose RTL patch edits that stage.
+     - major
+     - That stage stays as it is, or ECO 1 is rebased and proved again.
+     - ECO 1 on the new base: frozen, equivalence and the ``clip`` runs at
+       both grades (run 015)
+
+Lesser points settled: the partitions' clock pins are matched at the fast
+corner with the rebuilt partition's own insertion delay; a stage added to the
+control tree's reset or apply signals gets its twin on the top's side; the
+ECO'd tops keep the frozen check's tool item; the partition's cell growth is
+measured at the first synthesis against its 54% ceiling.
