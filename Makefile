@@ -335,4 +335,5 @@ FORCE:
 include checks/checks.mk
 include checks/release_equiv.mk
 include checks/antenna.mk
+include checks/delay_cells.mk
 include ci.mk

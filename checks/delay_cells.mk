@@ -1,0 +1,16 @@
+# HOLD CELLS ON SRAM INPUTS AND PARTITION PINS
+# Hold repair works in nanoseconds, so a faster grade must not add delay
+# cells where the macros and the partitions take their inputs. The ceilings
+# are release 1.2.1's counts by this script on its final netlists.
+DELAY_CELLS_LEFS := $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+lpc_path_DELAY_CELLS_MAX ?= sram_inputs=100
+lpc_top_DELAY_CELLS_MAX  ?= sram_inputs=215 partition_pins=518
+
+.PHONY: check-delay-cells $(CHECK_LEVELS:%=check-delay-cells-%)
+check-delay-cells: $(CHECK_LEVELS:%=check-delay-cells-%)
+
+$(CHECK_LEVELS:%=check-delay-cells-%): check-delay-cells-%:
+	python3 checks/delay_cells.py --netlist build/$*/final/$*.v --top $* \
+	    $(foreach lef,$(DELAY_CELLS_LEFS) $(if $(filter lpc_top,$*),build/lpc_path/final/lpc_path.lef),--lef $(lef)) \
+	    $(if $(filter lpc_top,$*),--partition lpc_path) \
+	    $(foreach limit,$($*_DELAY_CELLS_MAX),--max $(limit))
