@@ -72,6 +72,13 @@ export PLACE_DENSITY = 0.62
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# Each SRAM's clock gate is tapped higher up the tree, so that the macros
+# clock about 0.8 ns ahead of the registers' mean at the slow corner:
+# their clock-to-output leaves the read registers too little of 6.2 ns
+# otherwise, and the early clock takes hold cells off the macros' inputs.
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/sram_clock.tcl
+export SRAM_CLOCK_EARLY = 0.8
+
 # Timing repair waits for the port budgets, which count from the built tree.
 # SRAM inputs need up to 1.06 ns of hold at the slow corner, so hold repair
 # keeps a margin.
