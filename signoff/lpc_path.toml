@@ -1,4 +1,4 @@
-include = ["signoff/lpc_path.limits.toml", "signoff/common/lpc_path.toml"]
+include = ["signoff/lpc_path.limits.toml", "signoff/grade_138/lpc_path.toml", "signoff/common/lpc_path.toml"]
 design = "designs/lpc_path.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/lpc_top.limits.toml", "signoff/common/lpc_top.toml"]
+include = ["signoff/lpc_top.limits.toml", "signoff/grade_138/lpc_top.toml", "signoff/common/lpc_top.toml"]
 design = "design.json"
 
 [vars]

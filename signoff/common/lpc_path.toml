@@ -5,18 +5,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low, and the clock gates that synthesis adds take scan_en at their test pins"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/lpc_path.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lpc_path.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/lpc_path.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/lpc_sram_model.sv"]
@@ -26,75 +14,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/lpc_sram_model.sv"]
 
 # PORT BUDGETS
-# The partition's budgets, derived from the top's in the plan (Port budgets).
-
-# The top's drive tree registers at the partition's south pins
-[[timing.port]]
-name = "drv_*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's interface registers above the north pins
-[[timing.port]]
-name = "err_*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's interface registers above the north pins
-[[timing.port]]
-name = "upd_*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The control tree's last stage
-[[timing.port]]
-name = "blk_*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The control tree's last stage
-[[timing.port]]
-name = "bist_*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's 3.6 ns feedback budget, port buffer and wire
-[[timing.port]]
-name = "fb_*"
-input_ns = [0.0, 4.6]
-driver = "sg13g2_buf_4"
-load_ff = 30
+# Those of the ring, the resets and the scan ports, the same at both grades.
+# The clk groups' budgets scale with the period and are the grade's own.
 
 # The previous ring node, with the wire between partitions
 [[timing.port]]
 name = "ring_in_*"
 input_ns = [0.0, 11.5]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's gated capture words above the north pins
-[[timing.port]]
-name = "afb_*"
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's gated capture words above the north pins
-[[timing.port]]
-name = "grad_*"
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-# The top's 3.3 ns output budget, wire and port buffer
-[[timing.port]]
-name = "cor_*"
-output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
@@ -177,9 +103,3 @@ reason = "read data and error held on the clk side, sampled under the synchroniz
 # The extra rules run at a release only for blocks of over 10,000 cells.
 [decks]
 extra_rules = false
-
-# POWER
-# Release 1.1 draws at most 85% of release 1.0's 28.8 mW on the workload.
-[[goal]]
-figure = "power_mw"
-max = 24.5

@@ -5,18 +5,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low, and the clock gates that synthesis adds take scan_en at their test pins"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/lpc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lpc_top.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/lpc_top.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/lpc_sram_model.sv"]
@@ -32,28 +20,7 @@ lef = "$partition/lpc_path.lef"
 gds = "$partition/lpc_path.gds"
 lib = { slow = "$partition/lpc_path_slow.lib", typical = "$partition/lpc_path_typ.lib", fast = "$partition/lpc_path_fast.lib" }
 
-# Scan shift keeps the functional port budgets at the shift period
-[[timing.port]]
-name = "drv_*"
-modes = ["shift"]
-input_ns = [0.0, 2.6]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "fb*"
-modes = ["shift"]
-input_ns = [0.0, 3.6]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "cor*"
-modes = ["shift"]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
+# Scan shift keeps the ring's functional port budgets at the shift period
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]
@@ -142,13 +109,6 @@ reason = "read data and error held on the clk side, sampled under the synchroniz
 # The extra rules run at a release only for blocks of over 10,000 cells.
 [decks]
 extra_rules = false
-
-# POWER
-# Release 1.1 draws at most 85% of release 1.0's 139.6 mW on the workload,
-# the partitions' own runs included.
-[[goal]]
-figure = "power_mw"
-max = 118.6
 
 # The top is fed at both ends of every TopMetal2 strap, at the west and east
 # die edges, where the chip's supply rings meet it (plan, Power).
