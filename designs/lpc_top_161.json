@@ -1,0 +1,104 @@
+{
+  "top": "lpc_top",
+  "files": [
+    "rtl/lpc_sync.sv",
+    "rtl/lpc_reset_sync.sv",
+    "rtl/lpc_clock_gate.sv",
+    "rtl/lpc_sram_64x64.sv",
+    "rtl/lpc_sram_256x32.sv",
+    "rtl/lpc_mem.sv",
+    "rtl/lpc_ring_node.sv",
+    "rtl/lpc_cmac.sv",
+    "rtl/lpc_fir.sv",
+    "rtl/lpc_coef_update.sv",
+    "rtl/lpc_align.sv",
+    "rtl/lpc_capture.sv",
+    "rtl/lpc_path_regs.sv",
+    "rtl/lpc_path.sv",
+    "rtl/lpc_bist_ctrl.sv",
+    "rtl/lpc_drive_in.sv",
+    "rtl/lpc_ctrl_tree.sv",
+    "rtl/lpc_mixer.sv",
+    "rtl/lpc_error.sv",
+    "rtl/lpc_sequencer.sv",
+    "rtl/lpc_xupdate.sv",
+    "rtl/lpc_top_regs.sv",
+    "rtl/lpc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.2004,
+      "target_ns": 6.2004
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lpc_tb",
+    "files": [
+      "tb/lpc_ref_pkg.sv",
+      "tb/lpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=sets",
+      "+test=pause",
+      "+test=slow",
+      "+test=discard",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=ring_slow +clk_ns=110"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "lpc_path"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lpc_top/config.mk",
+    "sdc": [
+      "constraints/lpc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Scalable and Flexible Data Synchronization Scheme for Embedded HW-SW Shared-Memory Systems"
+    ]
+  }
+}
