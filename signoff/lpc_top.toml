@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 final = "build/lpc_top/final"
 partition = "build/lpc_path/final"
+partition_run = "lpc_path"
 
 [files]
 synth = "build/lpc_top/synth/lpc_top.v"

@@ -4,6 +4,7 @@ design = "designs/lpc_top_161_eco1.json"
 [vars]
 final = "build/lpc_top_eco1/final"
 partition = "build/lpc_path_eco1/final"
+partition_run = "lpc_path_161_eco1"
 
 [files]
 synth = "build/lpc_top/synth/lpc_top.v"

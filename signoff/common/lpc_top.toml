@@ -14,11 +14,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/lpc_sram_model.sv"]
 
 # HARDENED PARTITION
+# Both grades judge the same partition GDS, so the partition's run is named
+# outright: otherwise the latest run on that GDS is taken, which may be the
+# other grade's, with its budgets and its power at the other period.
 [[macro]]
 name = "lpc_path"
 lef = "$partition/lpc_path.lef"
 gds = "$partition/lpc_path.gds"
 lib = { slow = "$partition/lpc_path_slow.lib", typical = "$partition/lpc_path_typ.lib", fast = "$partition/lpc_path_fast.lib" }
+report = "build/signoff/$partition_run/report.json"
 
 # Scan shift keeps the ring's functional port budgets at the shift period
 [[timing.port]]
