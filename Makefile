@@ -23,6 +23,16 @@ THREADS      ?= 4
 lpc_path_VARIANT ?= base
 lpc_top_VARIANT  ?= base
 
+# CLOCK GRADES
+# One layout serves both grades and is built at the faster one's clk period,
+# the constraints' default. Sign-off, the own checks and the hand-off give
+# each grade's period to the constraints in CLK_PERIOD. A grade's sign-off
+# configurations carry its name (lpc_path_161), except the released grade's.
+GRADE_PERIODS := 138:7.2338 161:6.2004
+GRADES        := $(foreach pair,$(GRADE_PERIODS),$(firstword $(subst :, ,$(pair))))
+grade_period   = $(lastword $(subst :, ,$(filter $(1):%,$(GRADE_PERIODS))))
+grade_config   = $(1)$(if $(filter-out 138,$(2)),_$(2))
+
 # SOURCES
 RTL_ALL := $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 RTL     := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
@@ -286,9 +296,27 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # HAND-OFF
 # Each level's hand-off folder holds the views that sign-off reads and the
 # ones that chip integration needs: GDS, DEF, LEF, Liberty and SPEF for each
-# corner, the final netlist, and the constraints of each mode written out
-# flat.
+# corner, the final netlist, and the constraints of each mode at each grade
+# written out flat.
 HANDOFF_MODES := func shift mbist
+
+# FOLDER/LEVEL_GRADE_MODE.sdc from the level's final netlist and slow
+# extraction in FOLDER, with the libraries given
+define handoff_sdcs
+for pair in $(GRADE_PERIODS); do \
+    for mode in $(HANDOFF_MODES); do \
+        CLK_PERIOD=$${pair#*:} \
+        SIGNOFF_MODE=$$mode \
+        HANDOFF_NETLIST=$(1)/$(2).v \
+        HANDOFF_TOP=$(2) \
+        HANDOFF_LIBS="$(3)" \
+        HANDOFF_SDC=constraints/$(2).sdc \
+        HANDOFF_SPEF=$(1)/$(2)_slow.spef \
+        HANDOFF_OUT=$(1)/$(2)_$${pair%%:*}_$$mode.sdc \
+        $(PNR) flow/write_sdc.tcl || exit 1; \
+    done; \
+done
+endef
 
 .PHONY: handoff $(LEVELS:%=handoff-%)
 handoff: handoff-lpc_path handoff-lpc_top $(ECO_HANDOFF)
@@ -301,16 +329,7 @@ $(LEVELS:%=handoff-%): handoff-%: views-% rc-%
 	$(call update,build/signoff/$*_rc/parasitics/slow_1p08V_125C.spef,build/$*/final/$*_slow.spef)
 	$(call update,build/signoff/$*_rc/parasitics/typ_1p20V_25C.spef,build/$*/final/$*_typ.spef)
 	$(call update,build/signoff/$*_rc/parasitics/fast_1p32V_m40C.spef,build/$*/final/$*_fast.spef)
-	for mode in $(HANDOFF_MODES); do \
-	    SIGNOFF_MODE=$$mode \
-	    HANDOFF_NETLIST=build/$*/final/$*.v \
-	    HANDOFF_TOP=$* \
-	    HANDOFF_LIBS="$(SLOW_LIBS) $(if $(filter lpc_top,$*),build/lpc_path/final/lpc_path_slow.lib)" \
-	    HANDOFF_SDC=constraints/$*.sdc \
-	    HANDOFF_SPEF=build/$*/final/$*_slow.spef \
-	    HANDOFF_OUT=build/$*/final/$*_$$mode.sdc \
-	    $(PNR) flow/write_sdc.tcl || exit 1; \
-	done
+	$(call handoff_sdcs,build/$*/final,$*,$(SLOW_LIBS) $(if $(filter lpc_top,$*),build/lpc_path/final/lpc_path_slow.lib))
 
 # The top is placed on the partition's final views, and sign-off reads
 # them from its hand-off folder.
@@ -318,11 +337,14 @@ handoff-lpc_top: handoff-lpc_path
 build/lpc_top/routed_rc.sha build/lpc_top/rc.sha: handoff-lpc_path
 
 # SIGN-OFF
-# Every level, every ECO and every own check runs, and the target fails at
-# the end if any of them failed.
+# Every level at every grade, every ECO and every own check runs, and the
+# target fails at the end if any of them failed. Each top configuration
+# names the run of its partition, so a grade's partition runs before its top.
+SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),signoff/$(call grade_config,$(level),$(grade)).toml))
+
 signoff: handoff
 	status=0; \
-	for config in signoff/lpc_path.toml signoff/lpc_top.toml $(ECO_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIGS); do \
 	    $(SIGNOFF) run $$config -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \

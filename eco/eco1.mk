@@ -7,7 +7,7 @@ ECO1_RTL     := $(RTL:%=$(ECO1_SOURCE)/%)
 ECO1_PATH    := build/lpc_path_eco1
 ECO1_TOP     := build/lpc_top_eco1
 
-ECO_CONFIGS += signoff/lpc_path_eco1.toml signoff/lpc_top_eco1.toml
+ECO_CONFIGS += $(foreach level,lpc_path lpc_top,$(foreach grade,$(GRADES),signoff/$(call grade_config,$(level),$(grade))_eco1.toml))
 ECO_HANDOFF += handoff-lpc_path_eco1 handoff-lpc_top_eco1
 ECO_CHECKS  += checks-eco1
 
@@ -112,16 +112,7 @@ handoff-lpc_path_eco1: $(eco1_results)/lpc_path_slow.lib $(eco1_results)/lpc_pat
 	for pair in $(VIEW_CORNERS); do \
 	    $(call update,build/signoff/lpc_path_eco1_rc/parasitics/$${pair#*:}.spef,$(ECO1_PATH)/final/lpc_path_$${pair%%:*}.spef); \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	    SIGNOFF_MODE=$$mode \
-	    HANDOFF_NETLIST=$(ECO1_PATH)/final/lpc_path.v \
-	    HANDOFF_TOP=lpc_path \
-	    HANDOFF_LIBS="$(SLOW_LIBS)" \
-	    HANDOFF_SDC=constraints/lpc_path.sdc \
-	    HANDOFF_SPEF=$(ECO1_PATH)/final/lpc_path_slow.spef \
-	    HANDOFF_OUT=$(ECO1_PATH)/final/lpc_path_$$mode.sdc \
-	    $(PNR) flow/write_sdc.tcl || exit 1; \
-	done
+	$(call handoff_sdcs,$(ECO1_PATH)/final,lpc_path,$(SLOW_LIBS))
 
 # TOP
 # The base top's final layout in a work folder of its own, whose GDS is
@@ -175,16 +166,7 @@ handoff-lpc_top_eco1: $(eco1_top_results)/lpc_top_slow.lib
 	for pair in $(VIEW_CORNERS); do \
 	    $(call update,build/signoff/lpc_top_eco1_rc/parasitics/$${pair#*:}.spef,$(ECO1_TOP)/final/lpc_top_$${pair%%:*}.spef); \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	    SIGNOFF_MODE=$$mode \
-	    HANDOFF_NETLIST=$(ECO1_TOP)/final/lpc_top.v \
-	    HANDOFF_TOP=lpc_top \
-	    HANDOFF_LIBS="$(SLOW_LIBS) $(ECO1_PATH)/final/lpc_path_slow.lib" \
-	    HANDOFF_SDC=constraints/lpc_top.sdc \
-	    HANDOFF_SPEF=$(ECO1_TOP)/final/lpc_top_slow.spef \
-	    HANDOFF_OUT=$(ECO1_TOP)/final/lpc_top_$$mode.sdc \
-	    $(PNR) flow/write_sdc.tcl || exit 1; \
-	done
+	$(call handoff_sdcs,$(ECO1_TOP)/final,lpc_top,$(SLOW_LIBS) $(ECO1_PATH)/final/lpc_path_slow.lib)
 
 # MASKS
 # The masks that the change touched in the partition, and the top's own
