@@ -1,13 +1,16 @@
 # CONTINUOUS INTEGRATION
-# The function checks of both levels and of ECO 1, the partition's flow
-# through placement with its checks, an equivalence proof of that placement's
-# netlist, early sign-off runs of both levels and the floorplan check.
+# The function checks of both levels and of ECO 1, the bench of both levels
+# at the 161.28 MHz grade, the partition's flow through placement with its
+# checks, an equivalence proof of that placement's netlist, early sign-off
+# runs of both levels and the floorplan check.
 CI_DIR        := build/ci
 PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
-ci: ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
+.PHONY: ci-bench-lpc_path_161 ci-bench-lpc_top_161
+ci: ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-bench-lpc_path_161 ci-bench-lpc_top_161 \
+    ci-flow ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
 ci-function-lpc_path:
@@ -15,6 +18,11 @@ ci-function-lpc_path:
 
 ci-function-lpc_top:
 	$(SIGNOFF) run signoff/lpc_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_top -j $(THREADS)
+
+# The bench at the faster grade's period, with the lock compared. Coverage
+# and mutants repeat the same runs, so they stay at the released grade.
+ci-bench-lpc_path_161 ci-bench-lpc_top_161: ci-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/bench-$* -j $(THREADS)
 
 # ECO 1's patched RTL and bench, with the lock compared
 ci-function-eco1: eco1-source
