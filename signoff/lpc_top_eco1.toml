@@ -1,9 +1,10 @@
-include = ["signoff/lpc_top.limits.toml", "signoff/common/lpc_top.toml"]
+include = ["signoff/lpc_top.limits.toml", "signoff/grade_138/lpc_top.toml", "signoff/common/lpc_top.toml"]
 design = "designs/lpc_top_eco1.json"
 
 [vars]
 final = "build/lpc_top_eco1/final"
 partition = "build/lpc_path_eco1/final"
+partition_run = "lpc_path_eco1"
 
 [files]
 synth = "build/lpc_top/synth/lpc_top.v"
