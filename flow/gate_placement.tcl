@@ -83,3 +83,8 @@ puts [format "gate placement: %d clock gates moved to their registers, %.0f um o
 
 detailed_placement
 check_placement -verbose
+
+# CLOCK TRUNK
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+    source $::env(CLOCK_TRUNK_TCL)
+}

@@ -276,7 +276,9 @@ proc tune_sizes {target tolerance sizes short_net slew_limit} {
         set name [lindex $pair 0]
         lassign [dict get $::tree_cells $name] input output
         set master [[[$input getInst] getMaster] getName]
-        set below [dict get $::tree_below $name]
+        set below [lmap sink [dict get $::tree_below $name] {
+            expr {[dict get $::tree_sinks $sink] eq "sram" ? [continue] : $sink}
+        }]
         if {[lsearch $sizes $master] < 0 || [dict get $::tree_held $name] || ![llength $below]} {
             continue
         }
@@ -338,14 +340,76 @@ set slew_limit [slowest_edge [sinks_of register]]
 lassign [tune_sizes $target $tolerance $sizes $short_net $slew_limit] resized removed
 spread "after $resized buffers sized and $removed taken out"
 
+# SRAM CLOCK SCHEDULE
+# The SRAMs are clocked SRAM_CLOCK_ADVANCE ahead of the registers, for
+# their read paths. A branch that feeds SRAM pins alone and comes later
+# than that is moved up the tree, to the nearest net above it that is
+# early enough, and is padded in the next step.
+set ::register_target [expr {[latest [sinks_of register]] - $tolerance}]
+set ::sram_target [expr {$::register_target - $::env(SRAM_CLOCK_ADVANCE)}]
+
+proc sink_target {name} {
+    expr {[dict get $::tree_sinks $name] eq "sram" ? $::sram_target : $::register_target}
+}
+
+proc headroom {names} {
+    tcl::mathfunc::min {*}[lmap name $names {expr {[sink_target $name] - [dict get $::tree_arrival $name]}}]
+}
+
+proc sram_only {names} {
+    expr {[llength $names] && ![llength [lmap name $names {
+        expr {[dict get $::tree_sinks $name] eq "sram" ? [continue] : $name}
+    }]]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+set moved_up 0
+global_route -start_incremental
+foreach {name entry} $::tree_cells {
+    lassign $entry input output
+    set below [dict get $::tree_below $name]
+    set driver [net_driver [$input getNet]]
+    if {![sram_only $below] || ($driver ne "" && [sram_only [dict get $::tree_below $driver]])} {
+        continue
+    }
+    set late [expr {-[headroom $below]}]
+    if {$late <= $tolerance} {
+        continue
+    }
+    set needed [expr {[late_arrival [get_pins [iterm_name $input]]] - $late}]
+    set net [$input getNet]
+    while {$driver ne ""} {
+        set upper [lindex [dict get $::tree_cells $driver] 0]
+        set net [$upper getNet]
+        if {[late_arrival [get_pins [iterm_name $upper]]] <= $needed} {
+            break
+        }
+        set driver [net_driver $net]
+    }
+    $input disconnect
+    $input connect $net
+    incr moved_up
+}
+detailed_placement
+global_route -end_incremental
+tree_refresh
+build_tree
+spread [format "after %d SRAM branches moved up, SRAMs at %.3f ns" $moved_up $::sram_target]
+
 # EARLY BRANCHES UP
-# The registers and SRAMs are brought up to the latest of them. Each pass
-# puts one buffer ahead of the loads of a net whose sinks are all early by
-# more than a buffer's delay, highest first, and takes back a buffer that
-# overshoots. A set of loads that overshot once is left as it is. Branches
-# to a partition are left to the next step.
-set padded [concat [sinks_of register] [sinks_of sram]]
-set target [expr {[latest $padded] - $tolerance}]
+# The registers are brought up to the latest of them and the SRAMs to
+# their schedule. Each pass puts one buffer ahead of the loads of a net
+# whose sinks are all early by more than a buffer's delay, highest first,
+# and takes back a buffer that overshoots. A set of loads that overshot once
+# is left as it is. Branches to a partition are left to the next step.
 set step 0.1                       ;# ns, a buffer's delay at the slow corner
 set inserted 0
 set refused {}
@@ -372,7 +436,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
                 || [llength [lmap sink $below {expr {[dict get $::tree_sinks $sink] eq "partition" ? $sink : [continue]}}]]} {
                 continue
             }
-            if {$target - [latest $below] >= $step} {
+            if {[headroom $below] >= $step} {
                 lappend chosen $iterm
                 lappend sinks {*}$below
             }
@@ -416,7 +480,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set undone {}
     foreach entry $added {
         lassign $entry buffer sinks key
-        if {[latest $sinks] > $target + $tolerance} {
+        if {-[headroom $sinks] > $tolerance} {
             lappend undone $buffer
             dict set refused $key 1
         }

@@ -91,6 +91,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# clk comes in at the middle of the north edge. Its trunk forks there into
+# two branches along the north band, with two taps each, and a drop down
+# the channel between u_path1 and u_path2 to a tap in the south strip; the
+# tree builder works below the taps only.
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CLOCK = clk
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_NORTH_TAPS = 4
+
 # The tree builder balances every clock pin of a partition with the largest
 # insertion delay of its view, that of clk, which left the top's ring_clk
 # registers 1 ns late. After the tree, delay buffers come out of their
@@ -120,6 +129,12 @@ export TREE_BALANCE_TCL = $(FLOW_DIR)/tree_balance.tcl
 export BALANCE_TREE_CLOCK = clk
 export BALANCE_PARTITION = lpc_path
 export BALANCE_FAST_VIEW = $(PARTITION_VIEWS)/lpc_path_fast.lib
+# The SRAMs' clock pins are balanced this far ahead of the registers. A
+# read takes up to 5.26 ns from the macro's clock at the slow corner, 5.52
+# with the 5% derate, which with the register's setup, the 0.22 ns
+# uncertainty and the 0.35 ns that the SRAM pin check keeps leaves no room
+# in the 6.2004 ns period for a read register clocked with its macro.
+export SRAM_CLOCK_ADVANCE = 0.5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
