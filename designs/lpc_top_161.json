@@ -67,7 +67,7 @@
       "+test=sets",
       "+test=pause",
       "+test=slow",
-      "+test=discard",
+      "+test=discard +clk_ns=6.2016",
       "+test=registers",
       "+test=bist",
       "+test=bist_fault",
