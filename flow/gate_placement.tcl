@@ -85,6 +85,6 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK TRUNK
-if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
     source $::env(CLOCK_TRUNK_TCL)
 }
