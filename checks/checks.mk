@@ -2,8 +2,9 @@
 # The scan and reset checks read a copy of the flow's latest results for a
 # level, taken into build/checks/LEVEL/layout: the routed layout once the flow
 # has finished, the placed one before. The timing checks read what sign-off
-# read, each level's final netlist and extraction in its sign-off folder.
-# The flow's and sign-off's folders are only read.
+# read, each level's final netlist and extraction in its sign-off folder, and
+# run once for each grade, on that grade's sign-off runs and budgets. The
+# flow's and sign-off's folders are only read.
 OPENROAD      ?= openroad
 STA           ?= sta
 CHECK_THREADS ?= 3
@@ -12,13 +13,23 @@ CHECK_LEVELS  := lpc_path lpc_top
 FLAT_MODES    := func shift mbist
 
 # SIGN-OFF OUTPUTS
-lpc_path_SIGNOFF_OUT ?= build/signoff/lpc_path
-lpc_top_SIGNOFF_OUT  ?= build/signoff/lpc_top
-SLOW_CORNER          := slow_1p08V_125C
-FAST_CORNER          := fast_1p32V_m40C
-PORT_BUDGETS         ?= signoff/common/lpc_path.toml
-signoff_netlist       = $($(1)_SIGNOFF_OUT)/layout/final.v
-signoff_spef          = $($(1)_SIGNOFF_OUT)/parasitics/$(2).spef
+# Of LEVEL at GRADE, from the configuration of that grade. An ECO's checks
+# set CONFIG_SUFFIX to read its configurations' runs (lpc_path_161_eco1).
+CONFIG_SUFFIX  ?=
+SLOW_CORNER    := slow_1p08V_125C
+FAST_CORNER    := fast_1p32V_m40C
+check_config    = $(call grade_config,$(1),$(2))$(CONFIG_SUFFIX)
+signoff_out     = build/signoff/$(call check_config,$(1),$(2))
+signoff_netlist = $(call signoff_out,$(1),$(2))/layout/final.v
+signoff_spef    = $(call signoff_out,$(1),$(2))/parasitics/$(3).spef
+
+# The partition's configuration at the grade, whose port budgets bind as in
+# its sign-off run.
+port_budgets    = signoff/$(call check_config,lpc_path,$(1)).toml
+
+# Names of the form check-sram-LEVEL-GRADE
+stem_level      = $(firstword $(subst -, ,$(1)))
+stem_grade      = $(lastword $(subst -, ,$(1)))
 
 # Sign-off annotates every loaded net, so the timing checks allow no driver
 # of one to go without parasitics.
@@ -36,7 +47,7 @@ check_results = $(or $($(1)_CHECK_RESULTS),build/$(1)/flow/results/$(PLATFORM)/$
 check_layout  = $(CHECK_DIR)/$(1)/layout
 partition_lef = $(call check_layout,lpc_path)/lpc_path.lef
 
-.PHONY: checks check-reset-x check-flat check-budgets
+.PHONY: checks check-reset-x check-flat check-budgets $(GRADES:%=check-flat-%) $(GRADES:%=check-budgets-%)
 checks: $(CHECK_LEVELS:%=check-floorplan-%) $(CHECK_LEVELS:%=check-scan-%) check-reset-x \
     $(CHECK_LEVELS:%=check-sram-%) check-flat check-budgets check-antenna-lpc_top
 
@@ -104,53 +115,65 @@ check-reset-x:
 # Setup against the margin at the slow corner, hold at the fast one. The
 # partition is timed alone against its port budgets, and the top flat, with
 # the partition's netlist and extraction in every instance.
-.PHONY: $(CHECK_LEVELS:%=check-sram-%)
-check-sram-lpc_top: flat_partition = lpc_path
+CHECK_SRAM := $(foreach level,$(CHECK_LEVELS),$(GRADES:%=check-sram-$(level)-%))
+.PHONY: $(CHECK_LEVELS:%=check-sram-%) $(CHECK_SRAM)
+check-sram-lpc_path: $(GRADES:%=check-sram-lpc_path-%)
+check-sram-lpc_top: $(GRADES:%=check-sram-lpc_top-%)
 
-$(CHECK_LEVELS:%=check-sram-%): check-sram-%:
-	mkdir -p $(CHECK_DIR)/$*
+$(CHECK_SRAM): sram_level = $(call stem_level,$*)
+$(CHECK_SRAM): sram_grade = $(call stem_grade,$*)
+$(filter check-sram-lpc_top-%,$(CHECK_SRAM)): flat_partition = lpc_path
+
+$(CHECK_SRAM): check-sram-%:
+	mkdir -p $(CHECK_DIR)/$(sram_level)
+	@echo "$(sram_level) at clk $(call grade_period,$(sram_grade)) ns: $(call signoff_out,$(sram_level),$(sram_grade))"
 	failed=0; \
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; extraction=$(SLOW_CORNER); \
 	    if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; extraction=$(FAST_CORNER); fi; \
-	    log=$(CHECK_DIR)/$*/sram-$$corner.log; \
+	    log=$(CHECK_DIR)/$(sram_level)/sram-$(sram_grade)-$$corner.log; \
+	    CLK_PERIOD=$(call grade_period,$(sram_grade)) \
 	    CHECK_CORNER=$$corner \
 	    CHECK_LIBS="$$libs" \
-	    CHECK_TOP=$* \
-	    CHECK_TOP_NETLIST=$(call signoff_netlist,$*) \
-	    CHECK_TOP_SPEF=$(call signoff_spef,$*,$$extraction) \
+	    CHECK_TOP=$(sram_level) \
+	    CHECK_TOP_NETLIST=$(call signoff_netlist,$(sram_level),$(sram_grade)) \
+	    CHECK_TOP_SPEF=$(call signoff_spef,$(sram_level),$(sram_grade),$$extraction) \
 	    CHECK_PARTITION=$(flat_partition) \
-	    CHECK_PARTITION_NETLIST=$(if $(flat_partition),$(call signoff_netlist,$(flat_partition))) \
-	    CHECK_PARTITION_SPEF=$(if $(flat_partition),$(call signoff_spef,$(flat_partition),$$extraction)) \
-	    CHECK_SDC=constraints/$*.sdc \
+	    CHECK_PARTITION_NETLIST=$(if $(flat_partition),$(call signoff_netlist,$(flat_partition),$(sram_grade))) \
+	    CHECK_PARTITION_SPEF=$(if $(flat_partition),$(call signoff_spef,$(flat_partition),$(sram_grade),$$extraction)) \
+	    CHECK_SDC=constraints/$(sram_level).sdc \
 	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/sram_slack.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^SRAM pin slack/,/^$$/p' $$log; \
 	    grep "^sram_slack" $$log; \
-	    grep -Eq "^sram_slack $* $$corner: (PASS|FAIL)" $$log \
-	        || { echo "sram_slack $* $$corner: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
+	    grep -Eq "^sram_slack $(sram_level) $$corner: (PASS|FAIL)" $$log \
+	        || { echo "sram_slack $(sram_level) $$corner: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
 	done; \
 	exit $$failed
 
 # FLAT TIMING
 # One session for each mode and corner, as sign-off times them.
-check-flat:
-	mkdir -p $(CHECK_DIR)/flat
+check-flat: $(GRADES:%=check-flat-%)
+
+$(GRADES:%=check-flat-%): check-flat-%:
+	mkdir -p $(CHECK_DIR)/flat/$*
+	@echo "lpc_top at clk $(call grade_period,$*) ns: $(call signoff_out,lpc_top,$*), $(call signoff_out,lpc_path,$*)"
 	failed=0; \
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; extraction=$(SLOW_CORNER); \
 	    if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; extraction=$(FAST_CORNER); fi; \
 	    for mode in $(FLAT_MODES); do \
-	        log=$(CHECK_DIR)/flat/$$mode-$$corner.log; \
+	        log=$(CHECK_DIR)/flat/$*/$$mode-$$corner.log; \
+	        CLK_PERIOD=$(call grade_period,$*) \
 	        SIGNOFF_MODE=$$mode \
 	        CHECK_CORNER=$$corner \
 	        CHECK_LIBS="$$libs" \
 	        CHECK_TOP=lpc_top \
 	        CHECK_PARTITION=lpc_path \
-	        CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top) \
-	        CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path) \
-	        CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$$extraction) \
-	        CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$$extraction) \
+	        CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top,$*) \
+	        CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path,$*) \
+	        CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$*,$$extraction) \
+	        CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$*,$$extraction) \
 	        CHECK_SDC=constraints/lpc_top.sdc \
 	        CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	        $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
@@ -163,22 +186,27 @@ check-flat:
 
 # PORT BUDGETS
 # Both sides of every partition port, timed flat at the slow corner in each
-# mode, against the budgets of the partition's sign-off configuration.
-check-budgets:
-	mkdir -p $(CHECK_DIR)/budgets
+# mode, against the budgets of the partition's sign-off configuration at the
+# grade. PORT_BUDGETS names another configuration to read them from.
+check-budgets: $(GRADES:%=check-budgets-%)
+
+$(GRADES:%=check-budgets-%): check-budgets-%:
+	mkdir -p $(CHECK_DIR)/budgets/$*
+	@echo "lpc_top at clk $(call grade_period,$*) ns: $(call signoff_out,lpc_top,$*), $(call signoff_out,lpc_path,$*)"
 	failed=0; \
 	for mode in $(FLAT_MODES); do \
-	    log=$(CHECK_DIR)/budgets/$$mode.log; \
+	    log=$(CHECK_DIR)/budgets/$*/$$mode.log; \
+	    CLK_PERIOD=$(call grade_period,$*) \
 	    SIGNOFF_MODE=$$mode \
 	    CHECK_LIBS="$(SLOW_LIBS)" \
 	    CHECK_TOP=lpc_top \
 	    CHECK_PARTITION=lpc_path \
-	    CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top) \
-	    CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path) \
-	    CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$(SLOW_CORNER)) \
-	    CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$(SLOW_CORNER)) \
+	    CHECK_TOP_NETLIST=$(call signoff_netlist,lpc_top,$*) \
+	    CHECK_PARTITION_NETLIST=$(call signoff_netlist,lpc_path,$*) \
+	    CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$*,$(SLOW_CORNER)) \
+	    CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$*,$(SLOW_CORNER)) \
 	    CHECK_SDC=constraints/lpc_top.sdc \
-	    CHECK_BUDGETS=$(PORT_BUDGETS) \
+	    CHECK_BUDGETS=$(or $(PORT_BUDGETS),$(call port_budgets,$*)) \
 	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/port_budgets.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^Port budgets/,/^$$/p' $$log; \
@@ -193,12 +221,14 @@ check-budgets:
 # from the instance power, activity, final netlist and report of its whole
 # sign-off run. POWER_SOURCE reads a copy laid out as the release copies
 # (power/instances.tsv, activity.tcl, LEVEL.v, report.json) instead, such
-# as a copy kept from an earlier release. Not part of checks.
+# as a copy kept from an earlier release. POWER_GRADE picks the grade's run.
+# Not part of checks.
 POWER_SOURCE ?=
 POWER_TOP    ?= 0
+POWER_GRADE  ?= 138
 power_inputs  = $(if $(POWER_SOURCE),--instances $(POWER_SOURCE)/power/instances.tsv \
     --activity $(POWER_SOURCE)/activity.tcl --netlist $(POWER_SOURCE)/$(1).v \
-    --report $(POWER_SOURCE)/report.json,--signoff $($(1)_SIGNOFF_OUT))
+    --report $(POWER_SOURCE)/report.json,--signoff $(call signoff_out,$(1),$(POWER_GRADE)))
 
 .PHONY: $(CHECK_LEVELS:%=power-breakdown-%)
 $(CHECK_LEVELS:%=power-breakdown-%): power-breakdown-%:

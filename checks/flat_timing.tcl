@@ -102,6 +102,10 @@ set text [captured {
 set strays [regexp -all -line {not found} $text]
 
 # CONSTRAINTS
+# The constraints take the grade's clk period from CLK_PERIOD, and would
+# fall back to the faster grade's without it.
+set grade_period [required CLK_PERIOD]
+
 # Read after the parasitics, as sign-off does, so that the mean clock
 # arrival that the SDC asks for is taken on the extracted wires.
 set ::clock_tree_built 1
@@ -118,7 +122,7 @@ set unannotated [llength $bare]
 set allowed [required CHECK_UNANNOTATED_LIMIT]
 
 # REPORTS
-puts "\nFlat timing of $top with [join $instances {, }] in $mode mode at the $corner corner"
+puts "\nFlat timing of $top with [join $instances {, }] in $mode mode at the $corner corner, clk $grade_period ns"
 puts "Parasitics: [file normalize $top_spef], [file normalize $partition_spef] in each instance"
 puts "$unannotated drivers without parasitics (at most $allowed), $strays SPEF names\
     and $unmatched constraint lines that match nothing\n"

@@ -54,36 +54,74 @@ proc unannotated_drivers {} {
     return $bare
 }
 
-# The [[timing.port]] tables of a sign-off configuration, in their order.
-# Only single-line keys are read, which is all that these tables hold.
-proc read_budgets {file} {
-    set channel [open $file]
-    set lines [split [read $channel] \n]
+# The files of a sign-off configuration in the order in which sign-off adds
+# up their tables: included files that hold limits first, then the others,
+# then the configuration itself. A file is read once.
+proc config_files {file {seen {}}} {
+    set channel [open [existing $file]]
+    set text [read $channel]
     close $channel
-    set entries {}
-    set entry {}
-    set in_port 0
-    foreach line $lines {
-        set line [string trim [regsub {\s#.*$|^#.*$} $line ""]]
-        if {[string match {\[*} $line]} {
-            if {$in_port} {
-                lappend entries $entry
-            }
-            set in_port [expr {$line eq {[[timing.port]]}}]
-            set entry {}
-        } elseif {$in_port && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
-            dict set entry $key [string map {[ "" ] "" , " " \" ""} $value]
+    set includes {}
+    if {[regexp -line {^include\s*=\s*(.*)$} $text -> value]} {
+        if {[string first "\$" $value] >= 0 || ([string match {\[*} $value] && ![string match {*\]} $value])} {
+            error "port_budgets: $file: only an include of plain paths on one line is read"
+        }
+        set includes [lmap name [regexp -all -inline {"[^"]*"} $value] {string trim $name \"}]
+    }
+    set limits {}
+    set others {}
+    lappend seen [file normalize $file]
+    foreach include $includes {
+        if {[file normalize $include] in $seen} {
+            continue
+        }
+        set part [config_files $include $seen]
+        lappend seen {*}[lmap name $part {file normalize $name}]
+        if {[lsearch -glob $part *.limits.toml] >= 0} {
+            lappend limits {*}$part
+        } else {
+            lappend others {*}$part
         }
     }
-    if {$in_port} {
-        lappend entries $entry
+    return [concat $limits $others [list $file]]
+}
+
+# The tables of one kind, such as timing.port, in the files' order. Only
+# single-line keys are read, which is all that these tables hold.
+proc read_tables {files kind} {
+    set entries {}
+    foreach file $files {
+        set channel [open $file]
+        set lines [split [read $channel] \n]
+        close $channel
+        set entry {}
+        set inside 0
+        foreach line $lines {
+            set line [string trim [regsub {\s#.*$|^#.*$} $line ""]]
+            if {[string match {\[*} $line]} {
+                if {$inside} {
+                    lappend entries $entry
+                }
+                set inside [expr {$line eq "\[\[$kind\]\]"}]
+                set entry {}
+            } elseif {$inside && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+                dict set entry $key [string map {[ "" ] "" , " " \" ""} $value]
+            }
+        }
+        if {$inside} {
+            lappend entries $entry
+        }
     }
     return $entries
 }
 
-# The first entry that matches a port in this mode binds it, as in sign-off.
-proc entry_of {port} {
-    foreach entry $::entries {
+# The first entry that matches a port or clock in this mode binds it, as in
+# sign-off.
+proc entry_of {port {entries {}}} {
+    if {![llength $entries]} {
+        set entries $::entries
+    }
+    foreach entry $entries {
         if {[dict exists $entry modes] && $::mode ni [dict get $entry modes]} {
             continue
         }
@@ -122,11 +160,16 @@ set mode [required SIGNOFF_MODE]
 if {$mode ni {func shift mbist}} {
     error "port_budgets: unknown mode $mode"
 }
-set budgets_file [existing [required CHECK_BUDGETS]]
-set entries [read_budgets $budgets_file]
+set budgets_config [existing [required CHECK_BUDGETS]]
+set budgets_files [config_files $budgets_config]
+set entries [read_tables $budgets_files timing.port]
 if {![llength $entries]} {
-    error "port_budgets: no port budget in $budgets_file"
+    error "port_budgets: no port budget in $budgets_config or its included files"
 }
+
+# The constraints take the grade's clk period from CLK_PERIOD, and would
+# fall back to the faster grade's without it.
+set grade_period [required CLK_PERIOD]
 
 # LIBRARIES
 # clk and ring_clk have no common period, which every crossing path reports.
@@ -186,6 +229,20 @@ foreach clock [all_clocks] {
 }
 foreach {- value name} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) \{?([^\s{}]+)\}?$} $text] {
     dict set uncertainties $name $value
+}
+
+# The budgets hold only for the periods that their configuration gives, so
+# a configuration of the other grade is refused.
+set clock_entries [read_tables $budgets_files timing.clock]
+set wrong_grade {}
+dict for {clock period} $periods {
+    set entry [entry_of $clock $clock_entries]
+    if {![dict exists $entry period_ns]} {
+        error "port_budgets: $budgets_config gives no period for $clock in $mode mode"
+    }
+    if {abs($period - [dict get $entry period_ns]) > 1e-4} {
+        lappend wrong_grade "$clock is timed at $period ns, but $budgets_config gives [dict get $entry period_ns] ns"
+    }
 }
 
 # MEAN CLOCK ARRIVAL
@@ -281,7 +338,7 @@ foreach instance $instances {
 
 # REPORT
 puts "\nPort budgets of $partition in [join $instances {, }] in $mode mode at the slow corner"
-puts "Budgets: [file normalize $budgets_file]"
+puts "Budgets: [join $budgets_files {, }], at clk $grade_period ns"
 puts "$unannotated drivers without parasitics (at most $allowed), $strays SPEF names that match nothing"
 puts "Worst over the instances, in ns. The partition's share is the period less the setup uncertainty and the budget."
 set format "%-12s %-4s %-9s %7s %8s  %-30s %7s %8s  %-30s %s"
@@ -321,12 +378,12 @@ foreach group [concat $groups -] {
             set clock [lindex $key 2]
             lassign [dict get $worst $key outside] outside outside_at
             lassign [dict get $worst $key inside] inside inside_at
-            lassign [dict get $limits $key] period margin budget
-            set share [expr {$period - $margin - $budget}]
+            lassign [dict get $limits $key] period margin outside_budget
+            set share [expr {$period - $margin - $outside_budget}]
             set over {}
-            if {$outside > $budget} {
+            if {$outside > $outside_budget} {
                 lappend over outside
-                lappend failures "$group $direction on $clock: outside uses [format %.3f $outside] ns of [format %.3f $budget] at $outside_at"
+                lappend failures "$group $direction on $clock: outside uses [format %.3f $outside] ns of [format %.3f $outside_budget] at $outside_at"
             }
             if {$inside > $share} {
                 lappend over inside
@@ -334,7 +391,7 @@ foreach group [concat $groups -] {
             }
             incr judged
             set verdict [expr {[llength $over] ? "[join $over { and }] over" : "ok"}]
-            puts [format $format $group $label $clock [format %.3f $budget] [format %.3f $outside] $outside_at \
+            puts [format $format $group $label $clock [format %.3f $outside_budget] [format %.3f $outside] $outside_at \
                 [format %.3f $share] [format %.3f $inside] $inside_at $verdict]
         }
     }
@@ -342,6 +399,7 @@ foreach group [concat $groups -] {
 puts ""
 
 # VERDICT
+lappend failures {*}$wrong_grade
 if {$unannotated > $allowed} {
     lappend failures "$unannotated drivers without parasitics, such as [lindex $bare 0]"
 }

@@ -129,6 +129,10 @@ set text [captured {
 set strays [regexp -all -line {not found} $text]
 
 # CONSTRAINTS
+# The constraints take the grade's clk period from CLK_PERIOD, and would
+# fall back to the faster grade's without it.
+set grade_period [required CLK_PERIOD]
+
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc [existing [required CHECK_SDC]]
@@ -152,10 +156,10 @@ if {![llength $macros]} {
 }
 
 if {[llength $instances]} {
-    puts "\nSRAM pin slack of $block with $partition in [join $instances {, }] in func mode at the $corner corner"
+    puts "\nSRAM pin slack of $block with $partition in [join $instances {, }] in func mode at the $corner corner, clk $grade_period ns"
     puts "Parasitics: [file normalize $spef], [file normalize $partition_spef] in each instance"
 } else {
-    puts "\nSRAM pin slack of $block in func mode at the $corner corner"
+    puts "\nSRAM pin slack of $block in func mode at the $corner corner, clk $grade_period ns"
     puts "Parasitics: [file normalize $spef]"
 }
 puts "$unannotated drivers without parasitics (at most $allowed), $strays SPEF names that match nothing"

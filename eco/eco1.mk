@@ -181,9 +181,9 @@ check-masks-eco1:
 	    status=$$?; cat build/checks/eco1/masks_lpc_top.txt; exit $$status
 
 # OWN CHECKS ON THE CHANGED LAYOUT
-# Masks, scan shift, four-state reset on the patched RTL, SRAM pin slack,
-# flat timing and port budgets, read from the ECO's results and sign-off
-# folders.
+# Masks, scan shift, four-state reset on the patched RTL, and at each grade
+# SRAM pin slack, flat timing and port budgets, read from the ECO's results
+# and its configurations' sign-off folders.
 .PHONY: checks-eco1
 checks-eco1: $(ECO1_SOURCE)/patched
 	$(MAKE) -k check-masks-eco1 check-scan-lpc_path check-scan-lpc_top check-reset-x check-sram-lpc_path \
@@ -194,8 +194,7 @@ checks-eco1: $(ECO1_SOURCE)/patched
 	    RTL="$(ECO1_RTL)" \
 	    lpc_path_CHECK_RESULTS=$(eco1_results) \
 	    lpc_top_CHECK_RESULTS=$(eco1_top_results) \
-	    lpc_path_SIGNOFF_OUT=build/signoff/lpc_path_eco1 \
-	    lpc_top_SIGNOFF_OUT=build/signoff/lpc_top_eco1
+	    CONFIG_SUFFIX=_eco1
 
 # PICTURE
 # The rewired spares and the new wires, close up, drawn by a Python that
