@@ -91,15 +91,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
-# clk comes in at the middle of the north edge. Its trunk forks there into
-# two branches along the north band, with two taps each, and a drop down
-# the channel between u_path1 and u_path2 to a tap in the south strip; the
-# tree builder works below the taps only.
-export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
-export CLOCK_TRUNK_CLOCK = clk
-export CLOCK_TRUNK_CELL = sg13g2_buf_16
-export CLOCK_TRUNK_NORTH_TAPS = 4
-
 # The tree builder balances every clock pin of a partition with the largest
 # insertion delay of its view, that of clk, which left the top's ring_clk
 # registers 1 ns late. After the tree, delay buffers come out of their
