@@ -49,7 +49,7 @@ partition_lef = $(call check_layout,lpc_path)/lpc_path.lef
 
 .PHONY: checks check-reset-x check-flat check-budgets $(GRADES:%=check-flat-%) $(GRADES:%=check-budgets-%)
 checks: $(CHECK_LEVELS:%=check-floorplan-%) $(CHECK_LEVELS:%=check-scan-%) check-reset-x \
-    $(CHECK_LEVELS:%=check-sram-%) check-flat check-budgets check-antenna-lpc_top
+    $(CHECK_LEVELS:%=check-sram-%) check-flat check-budgets check-antenna-lpc_top check-delay-cells
 
 # FLOORPLAN
 # Utilization, keep-outs, pin sides, macro orientation, chains and routing
