@@ -335,6 +335,126 @@ proc tune_sizes {target tolerance sizes short_net slew_limit} {
     return [list $resized [llength $removed]]
 }
 
+# TAP DELAYS
+# On the extracted wires the taps no longer arrive together. The tree below
+# one tap stays where the global routes put it while the others come out up
+# to 0.2 ns earlier, and most buffers later put on their early branches
+# overshoot. Each tap is therefore matched to the latest one before the
+# other steps, by its 90th percentile register. A tap early by a buffer's
+# delay gets a buffer ahead of it, and the taps and those buffers are then
+# sized against the extraction, which leaves every wire as routed.
+# The partition step below still moves cells in the north band and leaves
+# one tap up to 0.1 ns late. Matching the taps after it instead left the
+# partitions 0.28 ns early, and hold repair padded their outputs.
+proc tap_registers {tap} {
+    lmap sink [dict get $::tree_below $tap] {expr {[dict get $::tree_sinks $sink] eq "register" ? $sink : [continue]}}
+}
+
+proc tap_late {names} {
+    set values [lsort -real [lmap name $names {dict get $::tree_arrival $name}]]
+    lindex $values [expr {[llength $values] * 9 / 10}]
+}
+
+proc tap_sample {names} {
+    set every [expr {max(1, [llength $names] / 120)}]
+    set sample {}
+    for {set index 0} {$index < [llength $names]} {incr index $every} {
+        lappend sample [lindex $names $index]
+    }
+    return $sample
+}
+
+proc tap_loads {cell} {
+    set net [[[[ord::get_db_block] findInst $cell] findITerm X] getNet]
+    lmap other [$net getITerms] {expr {[$other isInputSignal] ? [iterm_name $other] : [continue]}}
+}
+
+if {$::tree_routed} {
+    set taps [lsort [lmap name [dict keys $::tree_cells] {expr {[string match clktap_* $name] ? $name : [continue]}}]]
+    set tap_step 0.1                   ;# ns, a buffer's delay at the slow corner
+    set tap_limit [slowest_edge [sinks_of register]]
+    set tap_target [tcl::mathfunc::max {*}[lmap tap $taps {tap_late [tap_registers $tap]}]]
+
+    set ahead {}
+    global_route -start_incremental
+    foreach tap $taps {
+        if {$tap_target - [tap_late [tap_registers $tap]] < $tap_step} {
+            continue
+        }
+        lassign [[$block findInst $tap] getLocation] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $tap/A] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_tap -net_name clknet_tap]
+        dict set ahead $tap [get_full_name $buffer]
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {[dict size $ahead]} {
+        tree_refresh
+        build_tree
+    }
+    spread [format "after %d buffers ahead of the taps" [dict size $ahead]]
+
+    set reference [lmap tap $taps {expr {[dict exists $ahead $tap] ? [continue] : $tap}}]
+    set tap_target [tcl::mathfunc::max {*}[lmap tap $reference {tap_late [tap_registers $tap]}]]
+    set tap_sizes {}
+    global_route -start_incremental
+    foreach tap $taps {
+        set names [tap_registers $tap]
+        if {abs($tap_target - [tap_late $names]) < $tolerance} {
+            continue
+        }
+        set sample [tap_sample $names]
+        set cells [list $tap]
+        set choices [list {sg13g2_buf_16 sg13g2_buf_8}]
+        if {[dict exists $ahead $tap]} {
+            lappend cells [dict get $ahead $tap]
+            lappend choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        }
+        set loads [concat {*}[lmap cell $cells {tap_loads $cell}]]
+        set original [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]
+        set shift [expr {$tap_target - [tap_late $names]}]
+        set before [tap_late $sample]
+        set limit [expr {max($tap_limit, [slowest_edge $loads])}]
+        set best $original
+        set best_gap Inf
+        foreach tap_size [lindex $choices 0] {
+            foreach ahead_size [expr {[llength $cells] > 1 ? [lindex $choices 1] : [list {}]}] {
+                replace_cell $tap $tap_size
+                if {$ahead_size ne ""} {
+                    replace_cell [lindex $cells 1] $ahead_size
+                }
+                retime $sample
+                set moved [expr {[tap_late $sample] - $before}]
+                if {[slowest_edge $loads] > $limit} {
+                    continue
+                }
+                set gap [expr {abs($shift - $moved)}]
+                if {$gap < $best_gap} {
+                    set best [concat $tap_size $ahead_size]
+                    set best_gap $gap
+                }
+            }
+        }
+        foreach cell $cells size $best {
+            replace_cell $cell $size
+        }
+        retime $names
+        lappend tap_sizes "$tap $best"
+    }
+    detailed_placement
+    global_route -end_incremental
+    tree_refresh
+    build_tree
+    puts [format "tree balance taps: matched to %.3f ns, %s" $tap_target [join $tap_sizes ", "]]
+    foreach tap $taps {
+        set names [tap_registers $tap]
+        puts [format "tree balance tap %s: %d registers, 90%% at %.3f ns, %.3f to %.3f ns" \
+            $tap [llength $names] [tap_late $names] [earliest $names] [latest $names]]
+    }
+    spread "after the taps"
+}
+
 set target [mean_of [sinks_of register]]
 set slew_limit [slowest_edge [sinks_of register]]
 lassign [tune_sizes $target $tolerance $sizes $short_net $slew_limit] resized removed
@@ -560,4 +680,5 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     incr delayed [expr {[llength $added] - [llength $undone]}]
 }
 partition_report "after $delayed buffers ahead of the partitions"
+
 spread after
