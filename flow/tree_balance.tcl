@@ -369,8 +369,9 @@ proc tap_loads {cell} {
     lmap other [$net getITerms] {expr {[$other isInputSignal] ? [iterm_name $other] : [continue]}}
 }
 
-if {$::tree_routed} {
-    set taps [lsort [lmap name [dict keys $::tree_cells] {expr {[string match clktap_* $name] ? $name : [continue]}}]]
+# Only a tree with a trunk has taps.
+set taps [lsort [lmap name [dict keys $::tree_cells] {expr {[string match clktap_* $name] ? $name : [continue]}}]]
+if {$::tree_routed && [llength $taps]} {
     set tap_step 0.1                   ;# ns, a buffer's delay at the slow corner
     set tap_limit [slowest_edge [sinks_of register]]
     set tap_target [tcl::mathfunc::max {*}[lmap tap $taps {tap_late [tap_registers $tap]}]]
