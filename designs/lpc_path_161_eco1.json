@@ -68,7 +68,7 @@
       "+test=pause",
       "+test=slow",
       "+test=discard +clk_ns=6.2016",
-      "+test=registers,clip",
+      "+test=registers,clip +clk_ns=6.2016",
       "+test=bist",
       "+test=bist_fault",
       "+test=reset_clk",
