@@ -497,6 +497,63 @@ foreach flop $eco_flops {
     lappend hold_pins [$inst getName]/SCD [$next getName]/SCD
 }
 
+# FANOUT
+# A base net that the ECO's gates load past the cells' limit hands the new
+# loads, and its farthest old ones as far as needed, to the free spare
+# buffer nearest its driver.
+set fanout_splits {}
+foreach spec [lsort -unique [lmap {spec net} $resolved {expr {[llength $spec] > 1 ? $spec : [continue]}}]] {
+    set net [dict get $resolved $spec]
+    if {[load_count $net] <= $fanout_limit} {
+        continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+        error "eco: [$net getName] has [load_count $net] loads and no driving cell"
+    }
+    set best ""
+    set best_distance inf
+    foreach spare [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
+        if {[[$spare findITerm X] getNet] ne "NULL"} {
+            continue
+        }
+        set d [distance [center $spare] [center $driver]]
+        if {$d < $best_distance} {
+            set best $spare
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "eco: [$net getName] has [load_count $net] loads and no spare buffer is left"
+    }
+    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $best]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set new [expr {[lsearch -exact [dict values $chosen] [$iterm getInst]] >= 0}]
+            lappend loads [list $iterm [expr {$new ? inf : [distance [center [$iterm getInst]] [center $driver]]}]]
+        }
+    }
+    set split [new_net eco1_fanout_[llength $fanout_splits]]
+    set moved 0
+    foreach load [lsort -real -decreasing -index 1 $loads] {
+        lassign $load iterm d
+        if {$d != inf && [load_count $net] + 1 <= $fanout_limit} {
+            continue
+        }
+        release [$iterm getInst]
+        $iterm disconnect
+        $iterm connect $split
+        incr moved
+    }
+    join_pin $best A $net
+    join_pin $best X $split
+    if {[load_count $net] > $fanout_limit || [load_count $split] > $fanout_limit} {
+        error "eco: [$net getName] cannot be split within $fanout_limit loads"
+    }
+    lappend fanout_splits "[$net getName]: $moved loads behind [$best getName]"
+}
+
 proc keep_released {} {
     foreach object [lsort -unique $::released] {
         $object setDoNotTouch 1
@@ -636,6 +693,11 @@ dict for {name inst} $chosen {
     lassign [center $inst] x y
     puts $file [format "  %-28s %-6s %-18s (%.1f, %.1f) um" $name [dict get $cells $name kind] [$inst getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts $file ""
+puts $file "FANOUT"
+foreach line $fanout_splits {
+    puts $file "  $line"
 }
 puts $file ""
 puts $file "SCAN"
