@@ -14,3 +14,21 @@ $(CHECK_LEVELS:%=check-delay-cells-%): check-delay-cells-%:
 	    $(foreach lef,$(DELAY_CELLS_LEFS) $(if $(filter lpc_top,$*),build/lpc_path/final/lpc_path.lef),--lef $(lef)) \
 	    $(if $(filter lpc_top,$*),--partition lpc_path) \
 	    $(foreach limit,$($*_DELAY_CELLS_MAX),--max $(limit))
+
+# CAUSES OF THE WORST PATHS
+# The 200 worst clk paths of a level's stage (PATHS_STAGE, the tree's by
+# default) with placement parasitics, sorted by cause. Not part of checks.
+PATHS_STAGE ?= 4_cts
+PATHS_COUNT ?= 200
+
+.PHONY: $(CHECK_LEVELS:%=path-causes-%)
+$(CHECK_LEVELS:%=path-causes-%): path-causes-%:
+	mkdir -p $(CHECK_DIR)/$*
+	PATHS_DB=$(call check_results,$*)/$(PATHS_STAGE).odb \
+	PATHS_SDC=$(call check_results,$*)/$(PATHS_STAGE).sdc \
+	PATHS_LIBS="$(SLOW_LIBS) $(if $(filter lpc_top,$*),$(PARTITION_RESULTS)/lpc_path_slow.lib)" \
+	PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_JSON=$(CHECK_DIR)/$*/paths_$(PATHS_STAGE).json \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -threads $(CHECK_THREADS) checks/path_causes.tcl
+	python3 checks/path_causes.py $(CHECK_DIR)/$*/paths_$(PATHS_STAGE).json | tee $(CHECK_DIR)/$*/path_causes_$(PATHS_STAGE).txt
