@@ -146,12 +146,15 @@ progress swaps the sets at once.
 Clocks, resets and modes
 ------------------------
 
-============  ============  =========  =========  =========
-Clock         Port          func       shift      mbist
-============  ============  =========  =========  =========
-Sample clock  ``clk``       7.2338 ns  40 ns      7.2338 ns
-Ring clock    ``ring_clk``  20 ns      40 ns      20 ns
-============  ============  =========  =========  =========
+============  ============  =====================  =========  =====================
+Clock         Port          func                   shift      mbist
+============  ============  =====================  =========  =====================
+Sample clock  ``clk``       6.2004 or 7.2338 ns    40 ns      6.2004 or 7.2338 ns
+Ring clock    ``ring_clk``  20 ns                  40 ns      20 ns
+============  ============  =====================  =========  =====================
+
+The sample clock has two grades, 161.28 MHz for a 7 MHz channel and
+138.24 MHz for a 6 MHz channel, served by one layout (The 161.28 MHz grade).
 
 The two clocks are asynchronous. Every crossing is a request and acknowledge
 handshake through synchronizer wrappers, with address, data and read data held in
@@ -716,3 +719,78 @@ The top's own netlist does not change. Its layout is the base's, with the
 ECO'd partition's GDS merged in, and it is signed off with the ECO'd
 partition's views (``signoff/lpc_top_eco1.toml``), whose [frozen] table keeps
 every layer of the top's own.
+
+The 161.28 MHz grade
+--------------------
+
+The 7 MHz channel runs at 8.064 MHz, its drive at 20.16 MS/s and ``clk`` at
+161.28 MHz (6.2004 ns). Everything counted in cycles stays as it is: 8 cycles
+a sample, 18 edges of latency, an update within 8,192 cycles and BIST within
+20,000. We build one layout at 6.2004 ns and sign it off against the limits of
+both grades, so the same masks serve both channels.
+
+============================  ==============  ================
+Configuration                 Layout          Grade
+============================  ==============  ================
+``lpc_path``, ``lpc_top``     base            138.24 MHz
+``lpc_path_eco1``,            ECO 1           138.24 MHz
+``lpc_top_eco1``
+``lpc_path_161``,             base            161.28 MHz
+``lpc_top_161``
+``lpc_path_161_eco1``,        ECO 1           161.28 MHz
+``lpc_top_161_eco1``
+============================  ==============  ================
+
+Both levels' constraints take the period from ``CLK_PERIOD`` (6.2004 ns for
+synthesis and the flow). Each configuration sets it in its modes and brings
+its grade's port budgets and power goal from ``signoff/grade_138`` or
+``signoff/grade_161``; the part that both grades share holds none of them.
+Each configuration also has its own design file, so that the bench and the
+power run at its period. The bench's discard case runs at 6.202 ns in the
+161.28 MHz configurations: on the bench's 1 ps grid 6.2004 ns becomes
+6.200 ns, at which its 20 ns ring clock meets the sample grid only in 0.8 ns
+steps and never in the case's 0.5 ns window.
+
+Budgets at 161.28 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The neighbouring block is rebuilt for the same grade, so each external
+budget keeps its share of the period, rounded to the tighter side. The
+partition's budgets of the ``clk`` groups scale by 6.2004 / 7.2338, each side
+keeping its share. The ``ring_clk`` groups and the resets keep their
+nanoseconds, since their clocks do not change.
+
+=====================================  ==========  ==========
+Budget                                 138.24 MHz  161.28 MHz
+=====================================  ==========  ==========
+Top ``drv_*`` in                       2.6 ns      2.25 ns
+Top ``fb*`` in                         3.6 ns      3.1 ns
+Top ``cor*`` out                       3.3 ns      2.85 ns
+Partition, top interface registers     2.0 ns      1.714 ns
+Partition ``fb_*``                     4.6 ns      3.943 ns
+Partition ``cor_*``                    4.4 ns      3.771 ns
+``ring_in_*``, ``ring_out_*``, resets  unchanged   unchanged
+=====================================  ==========  ==========
+
+SRAM clocks
+~~~~~~~~~~~
+
+A macro's clock-to-output is 5.13 to 5.26 ns at the slow corner, 5.52 ns with
+the 5% derate, so a read register clocked with its macro has no room at
+6.2004 ns. The macros are therefore clocked ahead of their read registers,
+which stay beside the macro pins. In the partition each macro's clock gate
+is tapped higher up the tree, at the nearest node of the same polarity that
+is about 0.8 ns early (``SRAM_CLOCK_EARLY``). At the top the balance brings
+the macros' clock pins to 0.5 ns ahead of the registers
+(``SRAM_CLOCK_ADVANCE``). The early clock also takes hold cells off the
+macros' inputs.
+
+Clock tree and RTL
+~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.2.1's tree and balance. A trunk built from the
+``clk`` pin, along the north band and down the channel between partitions 1
+and 2 to the south strip, stands as the flow variant ``trunk``; its state is
+in run 015. No RTL path was cut: at the tree stage the worst logic-bound
+paths kept +0.33 ns in the partition and +0.27 ns at the top, so the FIR's
+output stage, which ECO 1 taps, stays as released.
