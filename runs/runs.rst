@@ -313,11 +313,91 @@ are estimates.
      - 0
      - 414,948
      - 49.9%
+   * - 015
+     - ``lpc_path_161``
+     - 161.28 MHz, SRAMs clocked 0.8 ns early, whole sign-off, PASS
+     - +0.361
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 402,540
+     - 55.6%
+   * - 015
+     - ``lpc_top_161``
+     - 161.28 MHz, 1.2.1 tree, SRAMs 0.5 ns early, whole sign-off, PASS
+     - +0.088
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 410,030
+     - 49.3%
+   * - 015
+     - ``lpc_path_161_eco1``
+     - ECO 1 on the new base, whole sign-off, PASS
+     - +0.359
+     - 0
+     - +0.056
+     - n/a
+     - 0
+     - 402,540
+     - 55.6%
+   * - 015
+     - ``lpc_top_161_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +0.088
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 410,030
+     - 49.3%
+   * - 015
+     - ``lpc_path``
+     - 138.24 MHz, same layout, whole sign-off, PASS
+     - +1.337
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 402,540
+     - 55.6%
+   * - 015
+     - ``lpc_top``
+     - 138.24 MHz, same layout, whole sign-off, PASS
+     - +1.122
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 410,030
+     - 49.3%
+   * - 015
+     - ``lpc_path_eco1``
+     - 138.24 MHz, same layout, whole sign-off, PASS
+     - +1.337
+     - 0
+     - +0.056
+     - n/a
+     - 0
+     - 402,540
+     - 55.6%
+   * - 015
+     - ``lpc_top_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +1.122
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 410,030
+     - 49.3%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
 
-From run 005 on, WNS, TNS and hold are sign-off's, over every mode, and the DRC
+From run 005 on, WNS, TNS and hold are sign-off's (from run 015 at each row's grade), over every mode, and the DRC
 count is that of sign-off's routing check. From run 008 on, the outlines are
 those of the plan's Floorplan section, and utilization by this table's measure
 (over the core less macros and partitions, without halos) differs from the
@@ -342,6 +422,7 @@ Records
 - 012: the base of release 1.2, spare cells and the top's clock tree
 - 013: ECO 1, the path's CLIP flag in metal, release 1.2
 - 014: every clock sink in the top's balance, release 1.2.1
+- 015: the 161.28 MHz grade on one layout, SRAM clock schedule and the top's trunk trials, release 1.3
 
 .. image:: lpc_path.png
    :alt: The routed path partition
