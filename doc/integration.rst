@@ -1,8 +1,9 @@
 Redpoll-LPC integration notes
 =============================
 
-Redpoll-LPC corrects one 17.28 MS/s drive stream for the four amplifiers of a
-combined-amplifier broadcast exciter, in IHP SG13G2 at 138.24 MHz. The chip
+Redpoll-LPC corrects one drive stream for the four amplifiers of a
+combined-amplifier broadcast exciter, in IHP SG13G2, in two grades on one
+layout: 20.16 MS/s at 161.28 MHz and 17.28 MS/s at 138.24 MHz. The chip
 places one ``lpc_top``. It contains four placements of the hardened path
 partition ``lpc_path`` (``u_path0`` to ``u_path3``), two 256x32 SRAMs of its
 own and the logic that the paths share. What is seen at the ports and registers
@@ -10,12 +11,12 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Release 1.2.1 is the base with spare
-cells and ECO 1 (Spare cells and ECO 1), with the top's clock tree balanced
-on every sink (run 014). Every figure measured on the layouts comes from the
-sign-off runs and our own checks of run 014, on the layouts of commit
-c055c8c, and is that of the ECO'd layouts unless the base is named. The
-partition's layouts, base and ECO'd, are those of release 1.2 byte for byte.
+pin figures below were chosen in run 008. Release 1.3 is the base with spare
+cells and ECO 1 (Spare cells and ECO 1), built at 161.28 MHz and signed off
+at both grades (run 015). Every figure measured on the layouts comes from the
+sign-off runs and our own checks of run 015, on the layouts of commit
+3d0ee7a, and is that of the base unless ECO 1 is named; the ECO'd layouts
+lie within 0.002 ns and 0.01 mW of it.
 
 Outline
 -------
@@ -183,14 +184,21 @@ section Path partition ports.
 Clocks
 ------
 
-=============  =========  =========  =========  ===================================
-Clock          func       shift      mbist      Source
-=============  =========  =========  =========  ===================================
-``clk``        7.2338 ns  40 ns      7.2338 ns  the chip's sample clock, shared
-                                                with the modulator and converter
-                                                interface
-``ring_clk``   20 ns      40 ns      20 ns      the chip's register ring
-=============  =========  =========  =========  ===================================
+=============  ================  =========  ================  ===========================
+Clock          func              shift      mbist             Source
+=============  ================  =========  ================  ===========================
+``clk``        6.2004 ns or      40 ns      as in ``func``    the chip's sample clock,
+               7.2338 ns                                      shared with the modulator
+                                                              and converter interface
+``ring_clk``   20 ns             40 ns      20 ns             the chip's register ring
+=============  ================  =========  ================  ===========================
+
+One layout serves two grades: ``clk`` at 161.28 MHz (6.2004 ns) for a 7 MHz
+channel and at 138.24 MHz (7.2338 ns) for a 6 MHz channel. The layout is
+built at 6.2004 ns and signed off at both. The constraints of both levels
+take the period from the variable ``CLK_PERIOD`` (6.2004 or 7.2338, with
+6.2004 when it is unset), which also selects the grade's port budgets, and
+the hand-off writes each mode's constraints for each grade.
 
 The two clocks are asynchronous, and neither is divided or generated inside
 the block. Every crossing is a word held stable under a synchronized request.
@@ -208,39 +216,50 @@ Since release 1.1 every register group of 8 bits or more that loads once a
 sample or once a block is clocked through an ``sg13g2_slgcp_1`` gate, and the
 tree builder balances the gated branches against the free ones. In ``mbist``
 each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated clock at the full
-rate.
+rate. Since release 1.3 every SRAM is clocked ahead of its read registers,
+about 0.8 ns in the partition and 0.5 ns in the top, since the macros'
+clock-to-output leaves a read register clocked with its macro no room at
+6.2004 ns.
 
-The clock trees from sign-off (run 014), each figure the worst over corners and
-modes, which for the latency is ``clk`` at the slow corner:
+The clock trees from sign-off (run 015), each figure the worst over corners and
+modes, which for the latency is ``clk`` at the slow corner. The trees are the
+same at both grades.
 
 ============  ===============================  ==========
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
-``lpc_path``  1.845 ns from its ``clk`` pin    0.227 ns
-``lpc_top``   4.498 ns from its ``clk`` port   0.154 ns
+``lpc_path``  1.964 ns from its ``clk`` pin    0.294 ns
+``lpc_top``   4.388 ns from its ``clk`` port   0.196 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (run 014). Setup is at the slow corner and
+Worst slack over all three modes (run 015). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
-Slack                                ``lpc_path``  ``lpc_top``  Flat
+Slack at 161.28 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.727 ns     +0.553 ns    +0.553 ns
-Setup, ``shift``                     +18.24 ns     +27.40 ns    +27.49 ns
-Hold                                 +0.042 ns     +0.051 ns    +0.042 ns
-Setup at the SRAM pins (own check)   1.656 ns                   1.091 ns
+Setup, ``func`` and ``mbist``        +0.361 ns     +0.088 ns    +0.088 ns
+Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.45 ns
+Hold                                 +0.055 ns     +0.057 ns    -0.026 ns
+Setup at the SRAM pins (own check)   0.840 ns                   0.493 ns
+===================================  ============  ===========  ===========
+
+===================================  ============  ===========  ===========
+Slack at 138.24 MHz                  ``lpc_path``  ``lpc_top``  Flat
+===================================  ============  ===========  ===========
+Setup, ``func`` and ``mbist``        +1.337 ns     +1.122 ns    +1.122 ns
+Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.45 ns
+Hold                                 +0.055 ns     +0.057 ns    -0.026 ns
+Setup at the SRAM pins (own check)   1.874 ns                   1.526 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
 their Liberty views. The flat figures are our own check, which times both
 levels at once on sign-off's extraction of each. The SRAM figure is the worst
 slack at a macro's pins in ``func`` against the 0.35 ns that the check
-requires; at the top it fell from 1.656 ns in release 1.2, since the top's
-SRAMs are now clocked with its registers rather than about 1 ns before them.
-At the partitions' pins the top's registers clock 0.098 ns after the
-partitions' registers at the slow corner and 0.027 ns before them at the
-fast corner (flat timing, means over the port registers).
+requires. Timed flat, three ``ring_in_*`` paths into ``u_node0`` miss hold at
+the fast corner by up to 0.026 ns, while the top alone passes them (Open
+items).
 
 Resets
 ------
@@ -309,25 +328,25 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-(run 014):
+at 161.28 MHz (run 015; 0.054% and 0.426% at 138.24 MHz):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
-``lpc_path``  1.5%    its TopMetal1 supply pins       0.040% (0.48 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.391% (4.7 mV)
+``lpc_path``  1.5%    its TopMetal1 supply pins       0.062% (0.75 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.486% (5.8 mV)
                       strap
-Both          3%                                      0.431%
+Both          3%                                      0.548%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
-typical corner a partition draws 22.6 mW, and both levels together draw
-104.5 mW with each partition counted at that figure (run 014). Release 1.2
-drew 22.6 and 103.4 mW, release 1.1 22.3 and 101.3 mW, and release 1.0 28.8
-and 139.6 mW; the 1.1 mW over 1.2 is the top's clock network, whose balance
-now brings its SRAMs and partitions up to its registers. Activity comes from a simulation without cell delays, so
+typical corner a partition draws 25.4 mW at 161.28 MHz and 22.6 mW at
+138.24 MHz, and both levels together draw 117.2 and 104.5 mW with each
+partition counted at its figure (run 015), against goals of 28.5 and
+138.0 mW and of 24.5 and 118.6 mW. Release 1.2.1 drew 22.6 and 104.5 mW at
+138.24 MHz, and release 1.0 28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 Partition port budgets
@@ -359,42 +378,62 @@ The reset budgets hold in ``func`` and ``mbist``. In ``shift`` both resets come
 straight from the top's ports through the bypass and are bounded to 36 ns.
 ``test_mode`` reaches nothing inside the partition.
 
+At 161.28 MHz the budgets of the ``clk`` groups scale by 6.2004 / 7.2338,
+each side keeping its share: 1.714 ns for the groups at 2.0 ns, 3.943 ns for
+``fb_*`` and 3.771 ns for ``cor_*``. The ``ring_clk`` groups and the resets
+keep their nanoseconds. The top's own budgets are those of the specification
+for each grade: ``drv_*`` 2.25 and 2.6 ns, ``fb*`` 3.1 and 3.6 ns, ``cor*``
+2.85 and 3.3 ns, ``ring_in_*`` and ``ring_out_*`` 9.0 ns at both.
+
 Sign-off holds each level to its own side of these budgets. Our budget check
 compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner and splits every path at the partition pin. Its worst figures
-over the four instances in ``func``, on the base (run 014; the ECO'd layouts
-lie within 0.007 ns of these):
+over the four instances in ``func``, on the base (run 015), at 161.28 MHz:
 
-==============  =======  =======  ======  ======  =====================
+==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
-==============  =======  =======  ======  ======  =====================
-``drv_*``       2.000    1.212    5.014   2.223   pass
-``err_*``       2.000    1.314    5.014   1.243   pass
-``upd_*``       2.000    1.160    5.014   1.281   pass
-``blk_*``       2.000    1.015    5.014   0.962   pass
-``bist_*``      2.000    1.084    5.014   1.228   pass
-``fb_*``        4.600    4.341    2.414   1.206   pass
-``afb_*``       2.000    0.851    5.014   1.432   pass
-``grad_*``      2.000    0.932    5.014   1.314   pass
-``cor_*``       4.400    4.125    2.614   0.827   pass
-``rst_n``       2.400    1.856    4.614   3.686   pass
-``ring_in_*``   11.500   2.024    8.280   1.004   pass
-``ring_out_*``  10.000   9.589    9.780   1.453   pass
-``ring_rst_n``  3.000    1.606    16.780  14.257  pass
-==============  =======  =======  ======  ======  =====================
+==============  =======  =======  ======  ======  ======
+``drv_*``         1.714    0.963   4.266   2.046  pass
+``err_*``         1.714    1.124   4.266   1.245  pass
+``upd_*``         1.714    1.138   4.266   1.233  pass
+``blk_*``         1.714    0.998   4.266   1.000  pass
+``bist_*``        1.714    1.079   4.266   1.221  pass
+``fb_*``          3.943    4.090   2.037   1.104  over
+``afb_*``         1.714    0.840   4.266   1.364  pass
+``grad_*``        1.714    0.840   4.266   1.249  pass
+``cor_*``         3.771    3.729   2.209   0.931  pass
+``ring_in_*``    11.500    2.032   8.280   0.928  pass
+``ring_out_*``   10.000    9.509   9.780   1.405  pass
+``rst_n``         2.400    2.184   3.580   3.326  pass
+``ring_rst_n``    3.000    1.872  16.780  14.949  pass
+==============  =======  =======  ======  ======  ======
+
+and at 138.24 MHz:
+
+==============  =======  =======  ======  ======  ======
+Ports           Budget   Outside  Share   Inside  Result
+==============  =======  =======  ======  ======  ======
+``drv_*``         2.000    0.963   5.014   2.046  pass
+``err_*``         2.000    1.124   5.014   1.245  pass
+``upd_*``         2.000    1.138   5.014   1.233  pass
+``blk_*``         2.000    0.998   5.014   1.000  pass
+``bist_*``        2.000    1.079   5.014   1.221  pass
+``fb_*``          4.600    4.590   2.414   1.104  pass
+``afb_*``         2.000    0.840   5.014   1.364  pass
+``grad_*``        2.000    0.840   5.014   1.249  pass
+``cor_*``         4.400    4.179   2.614   0.931  pass
+``ring_in_*``    11.500    2.032   8.280   0.928  pass
+``ring_out_*``   10.000    9.509   9.780   1.405  pass
+``rst_n``         2.400    2.184   4.614   3.326  pass
+``ring_rst_n``    3.000    1.872  16.780  13.915  pass
+==============  =======  =======  ======  ======  ======
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
 The scan groups pass in every mode, and every other group in ``shift`` and
-``mbist`` as in ``func``. In release 1.2 the top's side of ``cor_*`` used
-5.650 ns: its clock balance had moved the top's registers later and left the
-partitions' clock pins as built, so hold repair padded the partitions'
-outputs. Since release 1.2.1 the balance takes the partitions' clock pins too,
-and the tightest group is ``fb_*``, at 4.341 of its 4.6 ns.
-Since release 1.1 the top captures each ``afb_*`` and ``grad_*``
-word under a clock gate of its own, so a valid pin drives one gate enable and
-one register, and both groups are budgeted at 2.0 ns in place of 1.0's
-4.4 ns.
+``mbist`` as in ``func``. At 161.28 MHz the top's side of ``fb_*`` is over
+its share (Open items): the hold cells between the top's ``fb*`` ports and
+the partitions' pins take their nanoseconds at either grade.
 
 Modes
 -----
@@ -402,9 +441,10 @@ Modes
 ========  =============  ===========  ==============  ==========  ============
 Mode      ``test_mode``  ``scan_en``  ``mbist_mode``  ``clk``     ``ring_clk``
 ========  =============  ===========  ==============  ==========  ============
-func      0              0            0               138.24 MHz  50 MHz
+func      0              0            0               161.28 or   50 MHz
+                                                      138.24 MHz
 shift     1              1            0               25 MHz      25 MHz
-mbist     0              0            1               138.24 MHz  50 MHz
+mbist     0              0            1               as func     50 MHz
 ========  =============  ===========  ==============  ==========  ============
 
 The three test controls are static pins, and they must not change in
@@ -434,14 +474,14 @@ of its clock's period (10 ns in ``shift``).
 =======================  ================================  ============  ==========
 Top scan ports           Chain                             Clock         Flops
 =======================  ================================  ============  ==========
-8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426, chain 4 427
+8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426, chain 3 427
 8p+7                     partition p, chain 7              ``ring_clk``  81
 32 to 38                 the top's own                     ``clk``       524 to 525
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 014). ECO 1's flop joined
-partition chain 4. Our scan shift check
+The lengths are those of the final layouts (run 015). ECO 1's flop joined
+partition chain 3. Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
 length. The longest chain holds 525 flops (the limit is 600), so a load takes
@@ -461,7 +501,7 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 014,
+failure. These results come from the benches of the sign-off runs of run 015,
 and run 010 describes the two runs.
 
 To run it and read the results over the ring:
@@ -484,32 +524,35 @@ Register ring, Registers, node 0 (top) and Registers, nodes 1 to 4 (paths).
 Sign-off
 --------
 
-The base and the ECO'd partition pass sign-off (run 014). The ECO'd top
-passes every check but the frozen check, which cannot read the base top's
-routed database and refuses the DEF written from it, equal to the final
-layout's, since the top's own layout is the base's (Open items). The top's run includes the check that
-the partition it places has passed, and its goals (sample interval, latency,
-update time, BIST length, die area and power).
+Eight configurations are signed off on the one layout of each level: the base
+and ECO 1, at each grade (run 015). The partitions, base and ECO'd, and the
+base top pass at both grades. The ECO'd tops pass every check but the frozen
+check, which cannot read the base top's routed database and refuses the DEF
+written from it, equal to the final layout's, since the top's own layout is
+the base's (Open items). The top's run includes the check that the partition
+it places has passed at the same grade, and its goals (sample interval,
+latency, update time, BIST length, die area and power).
 
 =============================  ========================  ========================
-Figure                         ``lpc_path_eco1``         ``lpc_top_eco1``
+Figure                         ``lpc_path_161_eco1``     ``lpc_top_eco1``
 =============================  ========================  ========================
-Verdict                        PASS, 31 checks           OPEN, 31 checks pass
-Mutants caught, all            26 of 30                  27 of 30
+Verdict                        PASS, 30 checks           OPEN, 30 checks pass
+Mutants caught, all            26 of 30                  26 of 30
 Mutants caught, control        19 of 20                  16 of 20
 Line coverage                  100%                      100%
 Branch coverage                98.7%                     98.2%
 =============================  ========================  ========================
 
-The two levels hold 89,424 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 014 passed on the final layouts but
-one: the flat timing and SRAM pin checks (Clocks), the four-state reset check
-(Resets), the scan shift check (Scan chains), the port budget check (Partition
-port budgets) and the mask report (Spare cells and ECO 1) passed, and the
-floorplan check passed at the partition and at the top on every item but the
-starting utilization (Open items). The strict antenna check passed on the base and the ECO'd
-top's GDS, with the partitions in them: no ratio above its limit and none
-within 1.1 times it (run 014).
+The two levels hold 92,008 cells, buffers and ties aside, with each partition
+counted four times. Our own checks of run 015 passed on the final layouts but
+four: flat hold on three ``ring_in_*`` paths, the ``fb_*`` budget at
+161.28 MHz, the hold cells on partition pins and the top's starting
+utilization (Open items). The SRAM pin checks (Clocks), the four-state reset
+check (Resets), the scan shift check (Scan chains), the other budgets
+(Partition port budgets), the mask report (Spare cells and ECO 1) and the
+floorplan check at the partition passed. The strict antenna check passed on
+the base top's GDS, with the partitions in it: no ratio above its limit and
+none within 1.1 times it.
 
 Spare cells and ECO 1
 ---------------------
@@ -526,18 +569,19 @@ STATUS register (Redpoll-LPC interface, Registers, nodes 1 to 4) built from
 spares in Metal1 to Metal5 and Via1 to Via4. The partition's cells, places,
 pins, outline, TopVia1 and TopMetal1 are those of the base, and the top's own
 layout is the base's on every layer. One spare flop joins partition scan chain
-4, which then holds 427 flops. A chip that has the base's masks below Metal1
+3, which then holds 427 flops, and one spare buffer takes four loads of
+``u_ring_node.req_write`` that ECO 1's gates would have put over the fanout
+limit. A chip that has the base's masks below Metal1
 takes ECO 1 from the nine metal and via masks of the ECO'd partition alone.
-The partition of release 1.2.1, base and ECO'd, is that of release 1.2 byte
-for byte; the top's own layout differs from 1.2's on every layer, since its
-clock tree and the repairs after it were built again (run 014).
+Release 1.3 applies ECO 1 again, with the same patches, to the base built at
+161.28 MHz (run 015).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their netlists to GDS, applies ECO 1,
-and writes the views of each level to ``build/LEVEL_eco1/final/`` for release
-1.2.1 and to ``build/LEVEL/final/`` for its base. Files are named after the level,
+and writes the views of each level to ``build/LEVEL_eco1/final/`` for the
+release and to ``build/LEVEL/final/`` for its base. Files are named after the level,
 with the corner or mode added where there are several (``lpc_path_slow.lib``).
 
 .. list-table::
@@ -566,8 +610,9 @@ with the corner or mode added where there are several (``lpc_path_slow.lib``).
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - With the Liberty of the same corner
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
-     - One file for each mode
+     - ``LEVEL_161_MODE.sdc``, ``LEVEL_138_MODE.sdc`` for the modes
+       ``func``, ``shift`` and ``mbist``
+     - One file for each mode and grade
 
 The SPEF files are sign-off's own extraction, and each Liberty view is written
 from the extraction of its corner. The views carry no port drivers, because a
@@ -583,15 +628,27 @@ corner.
 Open items
 ----------
 
-- The top starts at 49.5% utilization on its outline (50.0% with its
-  spares), under the project's 52% +- 2, because release 1.1 holds release
-  1.0's outline for the abstracts and its gated netlist has fewer cells (runs
-  011 and 012). It changes no view.
-- Sign-off's frozen check cannot judge the ECO'd top: it cannot read the
+- The top starts at 49.8% utilization on its outline (50.3% with its
+  spares), under the project's 52% +- 2, because the outline is held at
+  release 1.0's for the abstracts and the gated netlist has fewer cells. It
+  changes no view.
+- Sign-off's frozen check cannot judge the ECO'd tops: it cannot read the
   base top's routed database, which the router writes in a newer format, and
   refuses the DEF written from it, whose content is the final layout's. The
   mask report stands in for it and finds the top's own layout as the base's
-  on every layer (run 014).
+  on every layer.
+- The top's clock insertion at its port registers is 4.388 ns at the slow
+  corner, over the 3.5 ns target. A trunk from the ``clk`` pin reached
+  3.3 ns but missed setup (run 015).
+- At 161.28 MHz the top's side of ``fb_*`` uses 4.090 of the partition's
+  3.943 ns, since the hold cells between the top's ``fb*`` ports and the
+  partitions' pins keep their nanoseconds. Flat timing meets these paths.
+- Timed flat, three ``ring_in_*`` paths into ``u_node0`` miss hold at the
+  fast corner by up to 0.026 ns, where the top alone passes them: flat, the
+  ports' mean ``ring_clk`` arrival takes in the partitions' earlier ring
+  registers.
+- The top's hold cells on partition pins are 526, against 518 in release
+  1.2.1.
 
 Not checked
 -----------
