@@ -166,9 +166,8 @@ Configuration          Verdict    Setup    Hold     Power     IR drop
 =====================  =========  =======  =======  ========  ===========
 
 ``signoff run --release`` (each in a folder of its own, after the record
-runs): ``lpc_path_161``, ``lpc_path`` and ``lpc_path_eco1`` PASS. The release runs of ``lpc_top_161``,
-``lpc_top`` and ``lpc_path_161_eco1`` had not ended when this record was
-written; those of the two ECO'd tops were not started, since their frozen
+runs): ``lpc_path_161``, ``lpc_top_161``, ``lpc_path_161_eco1``,
+``lpc_path``, ``lpc_top`` and ``lpc_path_eco1`` PASS; those of the two ECO'd tops were not started, since their frozen
 item fails a release as in 1.2.1.
 
 The power goals are 28.5 and 138.0 mW at 161.28 MHz and 24.5 and 118.6 mW at
@@ -275,8 +274,7 @@ What failed or went unchecked
   the release runs and the own checks were run one by one in the working
   tree, several side by side. ``make handoff THREADS=8`` in a fresh clone
   gave every DEF equal to the signed-off ones.
-- The release runs of ``lpc_top_161``, ``lpc_top`` and
-  ``lpc_path_161_eco1``, the ECO'd layouts' budget check and strict antenna
-  deck had not ended when this record was written, and the ECO'd tops'
-  release runs were not started.
+- The ECO'd layouts' budget check and strict antenna deck had not ended when
+  this record was written, and the ECO'd tops' release runs were not
+  started.
 - CI was not run on this release before it landed.
