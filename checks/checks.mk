@@ -31,6 +31,12 @@ port_budgets    = signoff/$(call check_config,lpc_path,$(1)).toml
 stem_level      = $(firstword $(subst -, ,$(1)))
 stem_grade      = $(lastword $(subst -, ,$(1)))
 
+# The top's ports count from the reference pins of the top's sign-off run
+# at the grade, in the same mode and corner. CHECK_REFERENCE=flat lets the
+# constraints pick the flat netlist's own pins instead.
+CHECK_REFERENCE ?=
+reference_sdc   = $(or $(CHECK_REFERENCE),$(call signoff_out,lpc_top,$(1))/timing/$(2)/$(3)/effective.sdc)
+
 # Sign-off annotates every loaded net, so the timing checks allow no driver
 # of one to go without parasitics.
 UNANNOTATED_LIMIT ?= 0
@@ -175,8 +181,10 @@ $(GRADES:%=check-flat-%): check-flat-%:
 	        CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$*,$$extraction) \
 	        CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$*,$$extraction) \
 	        CHECK_SDC=constraints/lpc_top.sdc \
+	        CHECK_REFERENCE_SDC=$(call reference_sdc,$*,$$mode,$$extraction) \
 	        CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	        $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        grep "^Reference pin" $$log; \
 	        grep "^flat_timing" $$log; \
 	        grep -Eq "^flat_timing $$mode $$corner: (PASS|FAIL)" $$log \
 	            || { echo "flat_timing $$mode $$corner: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \
@@ -206,10 +214,12 @@ $(GRADES:%=check-budgets-%): check-budgets-%:
 	    CHECK_TOP_SPEF=$(call signoff_spef,lpc_top,$*,$(SLOW_CORNER)) \
 	    CHECK_PARTITION_SPEF=$(call signoff_spef,lpc_path,$*,$(SLOW_CORNER)) \
 	    CHECK_SDC=constraints/lpc_top.sdc \
+	    CHECK_REFERENCE_SDC=$(call reference_sdc,$*,$$mode,$(SLOW_CORNER)) \
 	    CHECK_BUDGETS=$(or $(PORT_BUDGETS),$(call port_budgets,$*)) \
 	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/port_budgets.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^Port budgets/,/^$$/p' $$log; \
+	    grep "^Reference pin" $$log; \
 	    grep "^port_budgets" $$log; \
 	    grep -Eq "^port_budgets $$mode: (PASS|FAIL)" $$log \
 	        || { echo "port_budgets $$mode: FAIL, no verdict"; tail -n 3 $$log; failed=1; }; \

@@ -106,8 +106,10 @@ set strays [regexp -all -line {not found} $text]
 # fall back to the faster grade's without it.
 set grade_period [required CLK_PERIOD]
 
-# Read after the parasitics, as sign-off does, so that the mean clock
-# arrival that the SDC asks for is taken on the extracted wires.
+# Read after the parasitics, as sign-off does. The top's ports count from
+# the reference pins of the top's own sign-off run.
+source [file join [file dirname [info script]] reference_pins.tcl]
+take_reference_pins
 set ::clock_tree_built 1
 set text [captured { read_sdc [existing [required CHECK_SDC]] }]
 set unmatched [regexp -all -line {not found|matches nothing} $text]

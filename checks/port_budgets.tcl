@@ -202,6 +202,8 @@ set text [captured {
 set strays [regexp -all -line {not found} $text]
 
 # CONSTRAINTS
+source [file join [file dirname [info script]] reference_pins.tcl]
+take_reference_pins
 set ::clock_tree_built 1
 read_sdc [existing [required CHECK_SDC]]
 set_propagated_clock [all_clocks]

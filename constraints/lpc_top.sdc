@@ -108,9 +108,23 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # MEAN CLOCK ARRIVAL
+# Each clock's reference is the register clock pin nearest the mean arrival
+# with the partitions as views, as the top's own sign-off picks it. Timed
+# flat, the partitions' registers would move the mean, so flat timing names
+# the sign-off run's pin in port_reference_pin(CLOCK).
 source /opt/signoff/sdc.tcl
-set on_clk [at_mean_arrival clk]
-set on_ring [at_mean_arrival ring_clk]
+proc port_reference {clock} {
+    if {![info exists ::port_reference_pin($clock)]} {
+        return [at_mean_arrival $clock]
+    }
+    set pin [get_pins -quiet $::port_reference_pin($clock)]
+    if {[llength $pin] != 1} {
+        error "lpc_top.sdc: reference pin '$::port_reference_pin($clock)' of $clock is not one pin here"
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+set on_clk [port_reference clk]
+set on_ring [port_reference ring_clk]
 
 # CLK: DRIVE AND FEEDBACK
 set_input_delay {*}$on_clk -max $budget(drv) [get_ports drv_*]
