@@ -129,21 +129,28 @@ def main():
         return [cell for cell in cells if counted(cell)]
 
     groups = defaultdict(int)
+    masters = defaultdict(lambda: defaultdict(int))
+
+    def tally(key, cells):
+        groups[key] += len(cells)
+        for cell in cells:
+            masters[key[0]][instances[cell][0]] += 1
+
     srams = partitions = 0
     for name, (master, pins) in instances.items():
         if master.startswith(args.sram):
             srams += 1
             for pin, net in pins.items():
                 if directions[master][pin] == "input":
-                    groups[("sram_inputs", pin.rstrip("]").split("[")[0])] += len(chain_back(net))
+                    tally(("sram_inputs", pin.rstrip("]").split("[")[0]), chain_back(net))
         elif args.partition and master == args.partition:
             partitions += 1
             for pin, net in pins.items():
                 port = re.sub(r"\[\d+\]$", "", pin)
                 if directions[master][pin] == "input":
-                    groups[("partition_inputs", port)] += len(chain_back(net))
+                    tally(("partition_inputs", port), chain_back(net))
                 elif directions[master][pin] == "output":
-                    groups[("partition_outputs", port)] += len(chain_forward(net))
+                    tally(("partition_outputs", port), chain_forward(net))
     if not srams:
         fail(f"no SRAM ({args.sram}*) in {args.top}")
     if args.partition and not partitions:
@@ -156,6 +163,9 @@ def main():
         if count:
             print(f"  {group:18s} {pin:14s} {count:5d}")
     totals["partition_pins"] = totals["partition_inputs"] + totals["partition_outputs"]
+    for group in ("sram_inputs", "partition_inputs", "partition_outputs"):
+        for master, count in sorted(masters[group].items()):
+            print(f"  {group:18s} {master:22s} {count:5d}")
     for group in ("sram_inputs", "partition_inputs", "partition_outputs", "partition_pins"):
         print(f"{group} {totals[group]}")
     failed = False

@@ -55,6 +55,9 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+if {[info exists ::env(HOLD_SIZING_TCL)]} {
+    source $::env(HOLD_SIZING_TCL)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

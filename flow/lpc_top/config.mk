@@ -126,6 +126,15 @@ export BALANCE_FAST_VIEW = $(PARTITION_VIEWS)/lpc_path_fast.lib
 # uncertainty and the 0.35 ns that the SRAM pin check keeps leaves no room
 # in the 6.2004 ns period for a read register clocked with its macro.
 export SRAM_CLOCK_ADVANCE = 0.5
+# Hold repair pads a pin once and keeps the padding when the routed balance
+# moves the clocks, so the hold cells on the partitions' pins are then taken
+# out or made smaller down this list, smallest delay first, to the margin.
+# Each clk port group has a ceiling on the delay that the top adds at the
+# slow corner: its share at 161.28 MHz less the external budget and 0.1 ns.
+export HOLD_SIZING_TCL = $(FLOW_DIR)/hold_sizing.tcl
+export HOLD_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export HOLD_SIZING_MARGIN = 0.07
+export HOLD_CEILINGS = fb_* 0.743 cor_* 0.821
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
