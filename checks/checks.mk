@@ -195,7 +195,10 @@ $(GRADES:%=check-flat-%): check-flat-%:
 # PORT BUDGETS
 # Both sides of every partition port, timed flat at the slow corner in each
 # mode, against the budgets of the partition's sign-off configuration at the
-# grade. PORT_BUDGETS names another configuration to read them from.
+# grade. PORT_BUDGETS names another configuration to read them from. The
+# top's side of every clk group keeps 0.1 ns of its budget.
+BUDGET_MARGIN_CLOCKS ?= clk
+BUDGET_TOP_MARGIN    ?= 0.1
 check-budgets: $(GRADES:%=check-budgets-%)
 
 $(GRADES:%=check-budgets-%): check-budgets-%:
@@ -216,6 +219,8 @@ $(GRADES:%=check-budgets-%): check-budgets-%:
 	    CHECK_SDC=constraints/lpc_top.sdc \
 	    CHECK_REFERENCE_SDC=$(call reference_sdc,$*,$$mode,$(SLOW_CORNER)) \
 	    CHECK_BUDGETS=$(or $(PORT_BUDGETS),$(call port_budgets,$*)) \
+	    CHECK_MARGIN_CLOCKS="$(BUDGET_MARGIN_CLOCKS)" \
+	    CHECK_TOP_MARGIN=$(BUDGET_TOP_MARGIN) \
 	    CHECK_UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	    $(STA) -no_init -threads $(CHECK_THREADS) -exit checks/port_budgets.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^Port budgets/,/^$$/p' $$log; \

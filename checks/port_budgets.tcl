@@ -338,11 +338,18 @@ foreach instance $instances {
     }
 }
 
+# MARGIN
+# The top's side of every group on the margin's clocks must stay this far
+# inside its budget, so that neither level spends the other's share.
+set margin_clocks [required CHECK_MARGIN_CLOCKS]
+set top_margin [required CHECK_TOP_MARGIN]
+
 # REPORT
 puts "\nPort budgets of $partition in [join $instances {, }] in $mode mode at the slow corner"
 puts "Budgets: [join $budgets_files {, }], at clk $grade_period ns"
 puts "$unannotated drivers without parasitics (at most $allowed), $strays SPEF names that match nothing"
 puts "Worst over the instances, in ns. The partition's share is the period less the setup uncertainty and the budget."
+puts "On [join $margin_clocks {, }] the outside must keep [format %.3f $top_margin] ns of the budget."
 set format "%-12s %-4s %-9s %7s %8s  %-30s %7s %8s  %-30s %s"
 puts [format $format Group Dir Clock Budget Outside "Worst pin" Share Inside "Worst pin" ""]
 set failures {}
@@ -382,10 +389,12 @@ foreach group [concat $groups -] {
             lassign [dict get $worst $key inside] inside inside_at
             lassign [dict get $limits $key] period margin outside_budget
             set share [expr {$period - $margin - $outside_budget}]
+            set kept [expr {$clock in $margin_clocks ? $top_margin : 0.0}]
             set over {}
-            if {$outside > $outside_budget} {
+            if {$outside > $outside_budget - $kept} {
                 lappend over outside
-                lappend failures "$group $direction on $clock: outside uses [format %.3f $outside] ns of [format %.3f $outside_budget] at $outside_at"
+                lappend failures "$group $direction on $clock: outside uses [format %.3f $outside] ns of [format %.3f $outside_budget],\
+                    [format %.3f $kept] ns to be kept, at $outside_at"
             }
             if {$inside > $share} {
                 lappend over inside
