@@ -338,17 +338,37 @@ build/lpc_top/routed_rc.sha build/lpc_top/rc.sha: handoff-lpc_path
 
 # SIGN-OFF
 # Every level at every grade, every ECO and every own check runs, and the
-# target fails at the end if any of them failed. Each top configuration
-# names the run of its partition, so a grade's partition runs before its top.
+# target fails at the end if any of them failed. The runs go side by side,
+# SIGNOFF_JOBS at a time on SIGNOFF_THREADS each, and a top's run waits for
+# the partition run that its configuration names.
 SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),signoff/$(call grade_config,$(level),$(grade)).toml))
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_THREADS ?= 4
+signoff_configs  = $(patsubst signoff/%.toml,%,$(SIGNOFF_CONFIGS) $(ECO_CONFIGS))
+signoff_names    = $(filter lpc_path%,$(signoff_configs)) $(filter-out lpc_path%,$(signoff_configs))
+partition_run    = $(shell sed -n 's/^partition_run *= *"\(.*\)"/\1/p' signoff/$(1).toml)
 
+.PHONY: signoff signoff-runs $(signoff_names:%=signoff-run-%)
 signoff: handoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIGS); do \
-	    $(SIGNOFF) run $$config -j $(THREADS) || status=1; \
-	done; \
-	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
+	rm -f build/signoff/*.failed; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
+	for failed in build/signoff/*.failed; do [ -e $$failed ] && { cat $$failed; status=1; }; done; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) checks $(ECO_CHECKS) || status=1; \
 	exit $$status
+
+signoff-runs: $(signoff_names:%=signoff-run-%)
+
+# A run that fails leaves its last line in NAME.failed, so that the other
+# runs go on and the target still fails. OPEN passes here, as its items are
+# in signoff/pending.
+$(signoff_names:%=signoff-run-%): signoff-run-%:
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) > build/signoff/$*.log 2>&1; \
+	    status=$$?; tail -n 1 build/signoff/$*.log; \
+	    [ $$status -eq 0 ] || tail -n 1 build/signoff/$*.log > build/signoff/$*.failed
+
+$(foreach name,$(signoff_names),$(if $(call partition_run,$(name)),$(eval signoff-run-$(name): signoff-run-$(call partition_run,$(name)))))
 
 clean: $(LEVELS:%=clean-%)
 
