@@ -393,6 +393,56 @@ are estimates.
      - 0
      - 410,030
      - 49.3%
+   * - 016
+     - ``lpc_top_161``
+     - 161.28 MHz, hold cells sized, whole sign-off, PASS
+     - +0.092
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 406,484
+     - 48.9%
+   * - 016
+     - ``lpc_top_161_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +0.092
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 406,484
+     - 48.9%
+   * - 016
+     - ``lpc_top``
+     - 138.24 MHz, same layout, whole sign-off, PASS
+     - +1.125
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 406,484
+     - 48.9%
+   * - 016
+     - ``lpc_top_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +1.125
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 406,484
+     - 48.9%
+   * - 016
+     - ``lpc_top_161``
+     - trunk in the floorplan, build 6 (branch ``trunk``), slack, clocks and electrical only
+     - +0.115
+     - 0
+     - +0.063
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -423,6 +473,7 @@ Records
 - 013: ECO 1, the path's CLIP flag in metal, release 1.2
 - 014: every clock sink in the top's balance, release 1.2.1
 - 015: the 161.28 MHz grade on one layout, SRAM clock schedule and the top's trunk trials, release 1.3
+- 016: one port reference, hold cells sized to their need, budget margins and the fourth trunk build, release 1.3.1
 
 .. image:: lpc_path.png
    :alt: The routed path partition
