@@ -511,3 +511,64 @@ corner with the rebuilt partition's own insertion delay; a stage added to the
 control tree's reset or apply signals gets its twin on the top's side; the
 ECO'd tops keep the frozen check's tool item; the partition's cell growth is
 measured at the first synthesis against its 54% ceiling.
+
+Review of closing the grade
+---------------------------
+
+The plan's subsection Closing the grade was reviewed by reading, against the
+requirements, the plan and the records of release 1.3, for faults across the
+constraints, the clock tree, hold repair, the budgets and both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Driving the partitions' clock pins 0.06 ns earlier, onto the top's
+       reference at the fast corner, gives ``fb_*`` its hold but takes the
+       same 0.06 ns from every path that a partition launches (``cor_*``,
+       ``afb_*``, ``grad_*``), which carried 324 of the 526 hold cells. At
+       the slow corner the shift is about 0.14 ns, and ``cor_*`` fails.
+     - major
+     - The balance's offset stays. Hold cells on partition pins are sized to
+       the need after the routed hold repair, smallest delay first, and each
+       ``clk`` port group has a ceiling on the delay that the top adds.
+     - ``make check-delay-cells`` per group and ``make check-budgets`` at
+       both grades, before and after (run 016)
+   * - T2
+     - A 0.1 ns margin on the top's side fails on ``cor_*`` from the start
+       (3.729 of 3.771 ns at 161.28 MHz), and ``fb_*`` at 138.24 MHz keeps
+       only 0.010 ns.
+     - major
+     - Where sized hold cells do not give 0.1 ns, a group's line moves toward
+       the partition in the grade's design files, the partition keeping at
+       least 0.3 ns, and the partition is signed off again. The budget check
+       holds the top's side of every ``clk`` group 0.1 ns inside.
+     - ``make check-budgets`` at both grades (run 016)
+   * - T3
+     - The trunk plan fixed the partition pins' drivers first and matched the
+       taps last. Taps that part by 0.2 ns move the top's registers, and so
+       the reference, by about that much, which fixed drivers cannot follow.
+     - major
+     - Sites are kept beside each fixed driver for a resize and one delay
+       cell, and the taps and partition pins are matched together on the
+       extraction, with hold on the partition pins repaired after that.
+     - Sign-off's clock latency, skew and setup of the trunk build against
+       the released tree, and the hold cells per group (run 016)
+   * - T4
+     - Flat timing and the budget check picked their reference pin in the
+       flat netlist, in which the partitions' registers are about three
+       quarters of the total, so they judged the ports against another pin
+       than the top's sign-off (0.847 against 0.937 ns on ``ring_clk`` at the
+       fast corner). A typed pin would still differ by mode and corner.
+     - major
+     - Both checks take each clock's reference pin by name from the top's
+       sign-off run of the same grade, configuration, mode and corner. The
+       ring's port registers stay.
+     - ``make check-flat`` and ``make check-budgets`` at both grades, and
+       each with ``CHECK_REFERENCE=flat`` (run 016)

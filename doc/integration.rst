@@ -11,12 +11,14 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Release 1.3 is the base with spare
+pin figures below were chosen in run 008. Release 1.3.1 is the base with spare
 cells and ECO 1 (Spare cells and ECO 1), built at 161.28 MHz and signed off
-at both grades (run 015). Every figure measured on the layouts comes from the
-sign-off runs and our own checks of run 015, on the layouts of commit
-3d0ee7a, and is that of the base unless ECO 1 is named; the ECO'd layouts
-lie within 0.002 ns and 0.01 mW of it.
+at both grades (runs 015 and 016). Every figure measured on the layouts comes
+from the sign-off runs and our own checks of run 016 for the top, on the
+layout of commit 2f81cc1, and of run 015 for the partition, on the layout of
+commit 3d0ee7a, which 1.3.1 keeps byte for byte. A figure is that of the base
+unless ECO 1 is named; the ECO'd layouts lie within 0.002 ns and 0.05 mW of
+it.
 
 Outline
 -------
@@ -200,6 +202,25 @@ take the period from the variable ``CLK_PERIOD`` (6.2004 or 7.2338, with
 6.2004 when it is unset), which also selects the grade's port budgets, and
 the hand-off writes each mode's constraints for each grade.
 
+The top's port budgets count from a register clock pin near the mean arrival
+of each clock, as the top's sign-off picks it with the partitions as views,
+at each corner. The pins are the same in every mode and at both grades, base
+and ECO 1 (run 016):
+
+==========  ==================================================  ================================
+Corner      ``clk``                                             ``ring_clk``
+==========  ==================================================  ================================
+slow        ``u_sequencer.path_err_data[59]$_DFF_P_/CLK``       ``u_node0.packet[6]$_DFFE_PP_/CLK``
+typical     ``u_regs.g_word[10].value[28]$_DFF_PP0_/CLK``       ``u_node0.packet[6]$_DFFE_PP_/CLK``
+fast        ``u_mixer.est_data[28]$_DFF_P_/CLK``                ``u_node0.packet[6]$_DFFE_PP_/CLK``
+==========  ==================================================  ================================
+
+Chip-level timing of the top as a view should use these pins. Timed flat with
+both levels, it must name them in ``port_reference_pin(clk)`` and
+``port_reference_pin(ring_clk)`` before reading the constraints, since the
+partitions' registers would otherwise move the mean, as our own flat and
+budget checks do.
+
 The two clocks are asynchronous, and neither is divided or generated inside
 the block. Every crossing is a word held stable under a synchronized request.
 The block's constraints bound each crossing with ``set_max_delay`` to the
@@ -221,7 +242,7 @@ about 0.8 ns in the partition and 0.5 ns in the top, since the macros'
 clock-to-output leaves a read register clocked with its macro no room at
 6.2004 ns.
 
-The clock trees from sign-off (run 015), each figure the worst over corners and
+The clock trees from sign-off (runs 015 and 016), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner. The trees are the
 same at both grades.
 
@@ -229,37 +250,36 @@ same at both grades.
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
 ``lpc_path``  1.964 ns from its ``clk`` pin    0.294 ns
-``lpc_top``   4.388 ns from its ``clk`` port   0.196 ns
+``lpc_top``   4.386 ns from its ``clk`` port   0.195 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (run 015). Setup is at the slow corner and
+Worst slack over all three modes (partition run 015, top run 016). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack at 161.28 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.361 ns     +0.088 ns    +0.088 ns
-Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.45 ns
-Hold                                 +0.055 ns     +0.057 ns    -0.026 ns
-Setup at the SRAM pins (own check)   0.840 ns                   0.493 ns
+Setup, ``func`` and ``mbist``        +0.361 ns     +0.092 ns    +0.092 ns
+Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.37 ns
+Hold                                 +0.055 ns     +0.057 ns    +0.055 ns
+Setup at the SRAM pins (own check)   0.840 ns                   0.496 ns
 ===================================  ============  ===========  ===========
 
 ===================================  ============  ===========  ===========
 Slack at 138.24 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +1.337 ns     +1.122 ns    +1.122 ns
-Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.45 ns
-Hold                                 +0.055 ns     +0.057 ns    -0.026 ns
-Setup at the SRAM pins (own check)   1.874 ns                   1.526 ns
+Setup, ``func`` and ``mbist``        +1.337 ns     +1.125 ns    +1.125 ns
+Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.37 ns
+Hold                                 +0.055 ns     +0.057 ns    +0.055 ns
+Setup at the SRAM pins (own check)   1.874 ns                   1.529 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
 their Liberty views. The flat figures are our own check, which times both
 levels at once on sign-off's extraction of each. The SRAM figure is the worst
 slack at a macro's pins in ``func`` against the 0.35 ns that the check
-requires. Timed flat, three ``ring_in_*`` paths into ``u_node0`` miss hold at
-the fast corner by up to 0.026 ns, while the top alone passes them (Open
-items).
+requires. The flat check counts the top's ports from sign-off's reference
+pins (Clocks).
 
 Resets
 ------
@@ -328,23 +348,24 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-at 161.28 MHz (run 015; 0.054% and 0.426% at 138.24 MHz):
+at 161.28 MHz (partition run 015, top run 016; 0.054% and 0.422% at
+138.24 MHz):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
 ``lpc_path``  1.5%    its TopMetal1 supply pins       0.062% (0.75 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.486% (5.8 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.481% (5.8 mV)
                       strap
-Both          3%                                      0.548%
+Both          3%                                      0.543%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
 typical corner a partition draws 25.4 mW at 161.28 MHz and 22.6 mW at
-138.24 MHz, and both levels together draw 117.2 and 104.5 mW with each
-partition counted at its figure (run 015), against goals of 28.5 and
+138.24 MHz, and both levels together draw 117.2 and 104.4 mW with each
+partition counted at its figure (runs 015 and 016), against goals of 28.5 and
 138.0 mW and of 24.5 and 118.6 mW. Release 1.2.1 drew 22.6 and 104.5 mW at
 138.24 MHz, and release 1.0 28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
 glitch power is not included.
@@ -387,25 +408,27 @@ for each grade: ``drv_*`` 2.25 and 2.6 ns, ``fb*`` 3.1 and 3.6 ns, ``cor*``
 
 Sign-off holds each level to its own side of these budgets. Our budget check
 compares the two sides. It times both levels flat on sign-off's extraction at
-the slow corner and splits every path at the partition pin. Its worst figures
-over the four instances in ``func``, on the base (run 015), at 161.28 MHz:
+the slow corner, counts the top's ports from the reference pins of the top's
+sign-off run (Clocks) and splits every path at the partition pin. The top's
+side of every ``clk`` group must keep 0.1 ns of the budget. Its worst figures
+over the four instances in ``func``, on the base (run 016), at 161.28 MHz:
 
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         1.714    0.963   4.266   2.046  pass
-``err_*``         1.714    1.124   4.266   1.245  pass
-``upd_*``         1.714    1.138   4.266   1.233  pass
+``drv_*``         1.714    0.962   4.266   2.046  pass
+``err_*``         1.714    1.123   4.266   1.243  pass
+``upd_*``         1.714    1.139   4.266   1.233  pass
 ``blk_*``         1.714    0.998   4.266   1.000  pass
-``bist_*``        1.714    1.079   4.266   1.221  pass
-``fb_*``          3.943    4.090   2.037   1.104  over
-``afb_*``         1.714    0.840   4.266   1.364  pass
+``bist_*``        1.714    1.080   4.266   1.221  pass
+``fb_*``          3.943    3.779   2.037   1.108  pass
+``afb_*``         1.714    0.822   4.266   1.361  pass
 ``grad_*``        1.714    0.840   4.266   1.249  pass
-``cor_*``         3.771    3.729   2.209   0.931  pass
-``ring_in_*``    11.500    2.032   8.280   0.928  pass
-``ring_out_*``   10.000    9.509   9.780   1.405  pass
-``rst_n``         2.400    2.184   3.580   3.326  pass
-``ring_rst_n``    3.000    1.872  16.780  14.949  pass
+``cor_*``         3.771    2.933   2.209   0.932  pass
+``ring_in_*``    11.500    2.030   8.280   0.928  pass
+``ring_out_*``   10.000    9.306   9.780   1.405  pass
+``rst_n``         2.400    2.187   3.580   3.326  pass
+``ring_rst_n``    3.000    1.878  16.780  14.949  pass
 ==============  =======  =======  ======  ======  ======
 
 and at 138.24 MHz:
@@ -413,27 +436,26 @@ and at 138.24 MHz:
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         2.000    0.963   5.014   2.046  pass
-``err_*``         2.000    1.124   5.014   1.245  pass
-``upd_*``         2.000    1.138   5.014   1.233  pass
+``drv_*``         2.000    0.962   5.014   2.046  pass
+``err_*``         2.000    1.123   5.014   1.243  pass
+``upd_*``         2.000    1.139   5.014   1.233  pass
 ``blk_*``         2.000    0.998   5.014   1.000  pass
-``bist_*``        2.000    1.079   5.014   1.221  pass
-``fb_*``          4.600    4.590   2.414   1.104  pass
-``afb_*``         2.000    0.840   5.014   1.364  pass
+``bist_*``        2.000    1.080   5.014   1.221  pass
+``fb_*``          4.600    4.279   2.414   1.108  pass
+``afb_*``         2.000    0.822   5.014   1.361  pass
 ``grad_*``        2.000    0.840   5.014   1.249  pass
-``cor_*``         4.400    4.179   2.614   0.931  pass
-``ring_in_*``    11.500    2.032   8.280   0.928  pass
-``ring_out_*``   10.000    9.509   9.780   1.405  pass
-``rst_n``         2.400    2.184   4.614   3.326  pass
-``ring_rst_n``    3.000    1.872  16.780  13.915  pass
+``cor_*``         4.400    3.383   2.614   0.932  pass
+``ring_in_*``    11.500    2.030   8.280   0.928  pass
+``ring_out_*``   10.000    9.306   9.780   1.405  pass
+``rst_n``         2.400    2.187   4.614   3.326  pass
+``ring_rst_n``    3.000    1.878  16.780  13.916  pass
 ==============  =======  =======  ======  ======  ======
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
 The scan groups pass in every mode, and every other group in ``shift`` and
-``mbist`` as in ``func``. At 161.28 MHz the top's side of ``fb_*`` is over
-its share (Open items): the hold cells between the top's ``fb*`` ports and
-the partitions' pins take their nanoseconds at either grade.
+``mbist`` as in ``func``. The tightest ``clk`` group on the top's side is
+``fb_*``, 0.164 ns inside its budget at 161.28 MHz and 0.321 ns at 138.24 MHz.
 
 Modes
 -----
@@ -525,7 +547,7 @@ Sign-off
 --------
 
 Eight configurations are signed off on the one layout of each level: the base
-and ECO 1, at each grade (run 015). The partitions, base and ECO'd, and the
+and ECO 1, at each grade (partitions run 015, tops run 016). The partitions, base and ECO'd, and the
 base top pass at both grades. The ECO'd tops pass every check but the frozen
 check, which cannot read the base top's routed database and refuses the DEF
 written from it, equal to the final layout's, since the top's own layout is
@@ -537,17 +559,15 @@ latency, update time, BIST length, die area and power).
 Figure                         ``lpc_path_161_eco1``     ``lpc_top_eco1``
 =============================  ========================  ========================
 Verdict                        PASS, 30 checks           OPEN, 30 checks pass
-Mutants caught, all            26 of 30                  26 of 30
+Mutants caught, all            26 of 30                  27 of 30
 Mutants caught, control        19 of 20                  16 of 20
 Line coverage                  100%                      100%
 Branch coverage                98.7%                     98.2%
 =============================  ========================  ========================
 
 The two levels hold 92,008 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 015 passed on the final layouts but
-four: flat hold on three ``ring_in_*`` paths, the ``fb_*`` budget at
-161.28 MHz, the hold cells on partition pins and the top's starting
-utilization (Open items). The SRAM pin checks (Clocks), the four-state reset
+counted four times. Our own checks of run 016 passed on the final layouts but
+one, the top's starting utilization (Open items). The SRAM pin checks (Clocks), the four-state reset
 check (Resets), the scan shift check (Scan chains), the other budgets
 (Partition port budgets), the mask report (Spare cells and ECO 1) and the
 floorplan check at the partition passed. The strict antenna check passed on
@@ -637,18 +657,10 @@ Open items
   refuses the DEF written from it, whose content is the final layout's. The
   mask report stands in for it and finds the top's own layout as the base's
   on every layer.
-- The top's clock insertion at its port registers is 4.388 ns at the slow
-  corner, over the 3.5 ns target. A trunk from the ``clk`` pin reached
-  3.3 ns but missed setup (run 015).
-- At 161.28 MHz the top's side of ``fb_*`` uses 4.090 of the partition's
-  3.943 ns, since the hold cells between the top's ``fb*`` ports and the
-  partitions' pins keep their nanoseconds. Flat timing meets these paths.
-- Timed flat, three ``ring_in_*`` paths into ``u_node0`` miss hold at the
-  fast corner by up to 0.026 ns, where the top alone passes them: flat, the
-  ports' mean ``ring_clk`` arrival takes in the partitions' earlier ring
-  registers.
-- The top's hold cells on partition pins are 526, against 518 in release
-  1.2.1.
+- The top's clock insertion at its port registers is 4.386 ns at the slow
+  corner, over the 3.5 ns target. A trunk placed in the floorplan reached
+  2.941 ns with setup +0.115 ns at 161.28 MHz, but with more hold cells and
+  only partly signed off, and was not adopted (run 016).
 
 Not checked
 -----------

@@ -794,3 +794,36 @@ and 2 to the south strip, stands as the flow variant ``trunk``; its state is
 in run 015. No RTL path was cut: at the tree stage the worst logic-bound
 paths kept +0.33 ns in the partition and +0.27 ns at the top, so the FIR's
 output stage, which ECO 1 taps, stays as released.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 left the ``fb_*`` budget, the hold cells on partition pins and
+flat hold on three ``ring_in_*`` paths open. All three came from two causes,
+and release 1.3.1 mends those.
+
+- Port reference. A top port counts from one register clock pin for each
+  clock, the one nearest the mean arrival with the partitions as views, as
+  the top's sign-off picks it. Timed flat, the partitions' registers move
+  the mean (``ring_clk`` 0.847 against 0.937 ns at the fast corner), so flat
+  timing and the budget check now read the pin of each clock by name from
+  the top's sign-off run of the same grade, configuration, mode and corner,
+  and name it to the constraints (``port_reference_pin``). The ring's port
+  registers stay where they are.
+- Hold cells. Hold repair pads a pin once and keeps the padding when the
+  routed balance later moves the clocks. After the routed hold repair every
+  hold cell in the buffer chain of a partition pin is taken out where the pin
+  keeps 0.07 ns of hold without it, or otherwise made the first cell of
+  ``HOLD_CELLS`` that keeps it: ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+  ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, smallest delay first.
+  Port buffers on the chain are only made smaller. The balance's 0.06 ns
+  offset of the partitions' clock pins stays.
+- Ceilings. Each ``clk`` port group has a ceiling on the delay that the top
+  adds between port and partition pin at the slow corner: its partition
+  budget at 161.28 MHz less the external budget and 0.1 ns, 0.743 ns for
+  ``fb_*`` and 0.821 ns for ``cor_*``. The flow reports each group against
+  it.
+- Budget margin. The budget check holds the top's side of every ``clk``
+  group 0.1 ns inside the partition's budget at both grades. A group whose
+  sized hold cells do not give that would have its line moved toward the
+  partition in the grade's design files, the partition keeping 0.3 ns.
