@@ -659,8 +659,8 @@ Open items
   on every layer.
 - The top's clock insertion at its port registers is 4.386 ns at the slow
   corner, over the 3.5 ns target. A trunk placed in the floorplan reached
-  2.941 ns with setup +0.115 ns at 161.28 MHz, but with more hold cells and
-  only partly signed off, and was not adopted (run 016).
+  2.941 ns with setup +0.144 ns at 161.28 MHz, but with more hold cells on
+  the SRAM inputs and only partly signed off, and was not adopted (run 016).
 
 Not checked
 -----------

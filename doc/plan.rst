@@ -827,3 +827,11 @@ and release 1.3.1 mends those.
   group 0.1 ns inside the partition's budget at both grades. A group whose
   sized hold cells do not give that would have its line moved toward the
   partition in the grade's design files, the partition keeping 0.3 ns.
+- Clock trunk. The fourth trunk build places and fixes the trunk's buffers,
+  taps and partition drivers in the floorplan, with sites kept beside each,
+  routes the branches and the channel drop on Metal4 and Metal5 at double
+  width and spacing, and matches the taps and the partition drivers together
+  on the global routes and the extracted wires. It met the bar for insertion,
+  setup and hold at 161.28 MHz but put 67 hold cells on SRAM inputs against
+  50, and was signed off only in part, so release 1.2.1's tree stays and the
+  trunk stays on its branch (run 016).

@@ -198,36 +198,44 @@ The clock trunk, fourth build
 -----------------------------
 
 The trunk was built once more as part of the floorplan, on the released
-partition, as the flow variant ``trunk`` (branch ``trunk``, ``aad26ad``, on
-release 1.3's flow). Its buffers, taps and one driver for each partition
-clock pin are placed and fixed before global placement, with sites kept
-beside each for a resize and one delay cell. The branches and the channel
-drop run on Metal4 and Metal5 at double width and spacing. The taps and the
-partition drivers are matched together on the global routes and once more on
-the extracted wires, each by a size or a delay cell behind the driver, so
-that the branch keeps its route, and hold is repaired after that. Six builds
-went from -0.426 to +0.115 ns of setup; the last lets ``tap_0``, which
-launches the worst paths, lead the others by 0.08 ns.
+partition, as the flow variant ``trunk``. Its buffers, taps and one driver
+for each partition clock pin are placed and fixed before global placement,
+with sites kept beside each for a resize and one delay cell. The branches and
+the channel drop run on Metal4 and Metal5 at double width and spacing. The
+taps and the partition drivers are matched together on the global routes and
+once more on the extracted wires, each by a size or a delay cell behind the
+driver, so that the branch keeps its route, and hold is repaired after that.
+Six builds on release 1.3's flow (branch ``trunk``, ``aad26ad``) went from
+-0.426 to +0.115 ns of setup; the last lets ``tap_0``, which launches the
+worst paths, lead the others by 0.08 ns. The same commits on the 1.3.1 flow
+with its hold sizing (branch ``trunk131``, ``afd2a64``) gave:
 
-===================================  =============  =============
-Sign-off at 161.28 MHz               1.2.1's tree   Trunk, build 6
-===================================  =============  =============
-``clock_latency_ns``                 4.388          2.941
-Clock skew                           0.196 ns       0.352 ns
-Setup, ``func`` and ``mbist``        +0.088 ns      +0.115 ns
-Hold                                 +0.057 ns      +0.063 ns
-Hold cells on partition pins         526            598
-Hold cells on SRAM inputs            50             67
-===================================  =============  =============
+===================================  =============  ==============  ==============
+Sign-off                             1.2.1's tree   Trunk, 1.3      Trunk, 1.3.1
+===================================  =============  ==============  ==============
+``clock_latency_ns``                 4.386          2.941           2.941
+Clock skew                           0.195 ns       0.352 ns        0.352 ns
+Setup at 161.28 MHz                  +0.092 ns      +0.115 ns       +0.144 ns
+Setup at 138.24 MHz                  +1.125 ns                      +1.177 ns
+Hold                                 +0.057 ns      +0.063 ns       +0.063 ns
+Hold cells on partition pins         212            598             483
+Hold cells on SRAM inputs            50             67              67
+===================================  =============  ==============  ==============
 
-Both columns are on release 1.3's flow, without the hold sizing, from
-``--only slack,clocks,electrical`` runs. The build meets the plan's bar for
-insertion, setup and hold, but not the hold-cell targets, and it was not
-signed off whole, at 138.24 MHz, with ECO 1, or by our flat and budget
-checks. The trunk's worst paths run from ``tap_0`` to ``tap_1``, which share
-only the root and the first branch (0.54 ns), so each pays about 0.22 ns of
-derate on 2.4 ns of unshared tree. It was therefore not adopted in this
-release, and ``top_clock_latency`` stays open with its figures.
+The trunk columns come from ``--only slack,clocks,electrical`` runs. The
+trunk meets the plan's bar for insertion, setup and hold, and its 483 cells
+on partition pins are within 1.2.1's 518, but its SRAM inputs carry 67 hold
+cells against 50, and the build was not signed off whole, with ECO 1, or by
+our flat and budget checks. Its extra cells sit on partition inputs fed by
+the top's own registers (``upd_data`` 93, ``err_data`` 89, ``scan_in`` 25,
+``bist_addr`` 24), which the base does not pad: the trunk clocks the top's
+registers over 2.88 to 3.25 ns, against 4.56 to 4.76 ns on the base's tree,
+so the early ones need padding towards the partitions; this was not checked
+path by path. The trunk's worst paths run from ``tap_0`` to ``tap_1``, which
+share only the root and the first branch (0.54 ns), so each pays about
+0.22 ns of derate on 2.4 ns of unshared tree. The trunk was therefore not
+adopted in this release, and ``top_clock_latency`` stays open with these
+figures.
 
 What failed or went unchecked
 -----------------------------
@@ -235,7 +243,7 @@ What failed or went unchecked
 - The budget check was not seen to fail with the flat netlist's own pin on
   the 1.3.1 layout, since both pins leave every group inside its margin.
 - The router's timer pads ``cor_*`` about 0.12 ns past sign-off's need.
-- The trunk build is measured by partial sign-off runs only.
+- The trunk builds are measured by partial sign-off runs only.
 - The first fresh-clone ``make signoff`` ran its sign-offs one after another
   and was stopped after its first run, which passed, when it was seen to need
   about four hours on the loaded machine; the sign-offs now run side by side.

@@ -435,8 +435,8 @@ are estimates.
      - 48.9%
    * - 016
      - ``lpc_top_161``
-     - trunk in the floorplan, build 6 (branch ``trunk``), slack, clocks and electrical only
-     - +0.115
+     - trunk in the floorplan with sized hold cells (branch ``trunk131``), slack, clocks and electrical only
+     - +0.144
      - 0
      - +0.063
      - n/a
