@@ -194,6 +194,57 @@ Own checks on the same runs: flat setup +0.092 and +1.125 ns (shift
 0.840 and 0.496 ns at 161.28 MHz, 1.874 and 1.529 ns at 138.24 MHz; budgets
 as above; scan, reset and floorplan as in 1.3 (top utilization 49.8%, open).
 
+The release from a fresh clone
+------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``5180a43`` beside the
+locked limits took 154 minutes (02:50 to 05:25) on a machine shared with
+other runs: 18 minutes for the four layouts, whose DEFs came out byte for
+byte as the main tree's, 95 minutes for the eight sign-offs four at a time,
+and 40 minutes for the own checks, the strict antenna decks the longest.
+
+.. code-block:: text
+
+   SIGNOFF PASS lpc_path: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lpc_top_161: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lpc_top_eco1 (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+   SIGNOFF OPEN lpc_top_161_eco1 (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+Each run compared the lock and matched ``runs/signoff.csv``. Every own check
+passed at both grades, base and ECO'd, but the top's starting utilization
+(49.8%, open), so the target ended with an error. The ECO'd flat hold is
++0.056 ns. The first fresh clone, of ``1f2c429``, ran the sign-offs one
+after another; it was stopped after its first run had passed, when the eight
+were seen to need about four hours, and ``make signoff`` now runs them four
+at a time with each top after its partition (``5180a43``).
+
+``signoff run --release`` in the main tree, on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpc_path: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lpc_top_161: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL lpc_top_eco1 (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+   SIGNOFF FAIL lpc_top_161_eco1 (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+
+The ECO'd tops fail the release bars on their frozen item alone, as the
+release bars allow nothing open.
+
+``make ci``, as ``.ci/run`` calls it, in fresh clones of ``4821023`` and
+``cee5c72`` with an empty HOME, passed in 1318 s (22.0 minutes) on a quiet
+machine, and in 1482 and 2207 s while the fresh clone's runs shared it. That
+misses the 20 minutes set for CI. The mutant runs take most of the
+difference (281 s quiet, 1138 s loaded); CI was not shortened in this
+release.
+
 The clock trunk, fourth build
 -----------------------------
 
@@ -244,6 +295,7 @@ What failed or went unchecked
   the 1.3.1 layout, since both pins leave every group inside its margin.
 - The router's timer pads ``cor_*`` about 0.12 ns past sign-off's need.
 - The trunk builds are measured by partial sign-off runs only.
+- CI took 22.0 minutes on a quiet machine, over its 20 minutes.
 - The first fresh-clone ``make signoff`` ran its sign-offs one after another
   and was stopped after its first run, which passed, when it was seen to need
   about four hours on the loaded machine; the sign-offs now run side by side.
