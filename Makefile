@@ -73,6 +73,12 @@ define update
 cmp -s $(1) $(2) || { cp $(1) $(2).new && mv $(2).new $(2) && echo "$(2): updated"; }
 endef
 
+# A GDS copy carries no dates, so that a rebuild is identical byte for byte.
+define update_gds
+python3 flow/gds_times.py $(1) $(2).new && \
+    { cmp -s $(2).new $(2) && rm -f $(2).new || { mv $(2).new $(2) && echo "$(2): updated"; }; }
+endef
+
 # ORFS
 # The flow starts from the synthesized netlist, copied to the place of the
 # flow's own synthesis result. The -o options keep the flow from running
@@ -202,7 +208,7 @@ build/signoff/$(1)_routed_rc/parasitics/slow_1p08V_125C.spef: build/$(1)/routed_
 layout-$(1): eco-$(1)
 	mkdir -p build/$(1)/final
 	$$(call update,$$(call eco_results,$(1))/6_final.def,build/$(1)/final/$(1).def)
-	$$(call update,$$(call eco_results,$(1))/6_final.gds,build/$(1)/final/$(1).gds)
+	$$(call update_gds,$$(call eco_results,$(1))/6_final.gds,build/$(1)/final/$(1).gds)
 	$$(call update,$$(call eco_results,$(1))/6_final.v,build/$(1)/final/$(1).v)
 
 # SIGN-OFF EXTRACTION OF $(1)

@@ -79,7 +79,7 @@ eco1-lpc_path: $(eco1_results)/6_final.gds
 layout-lpc_path_eco1: eco1-lpc_path
 	mkdir -p $(ECO1_PATH)/final
 	$(call update,$(eco1_results)/6_final.def,$(ECO1_PATH)/final/lpc_path.def)
-	$(call update,$(eco1_results)/6_final.gds,$(ECO1_PATH)/final/lpc_path.gds)
+	$(call update_gds,$(eco1_results)/6_final.gds,$(ECO1_PATH)/final/lpc_path.gds)
 	$(call update,$(eco1_results)/6_final.v,$(ECO1_PATH)/final/lpc_path.v)
 
 # PARTITION VIEWS
@@ -138,7 +138,7 @@ $(eco1_top_results)/6_final.gds: $(eco1_top_work)/inputs.sha
 layout-lpc_top_eco1: $(eco1_top_results)/6_final.gds
 	mkdir -p $(ECO1_TOP)/final
 	$(call update,$(eco1_top_results)/6_final.def,$(ECO1_TOP)/final/lpc_top.def)
-	$(call update,$(eco1_top_results)/6_final.gds,$(ECO1_TOP)/final/lpc_top.gds)
+	$(call update_gds,$(eco1_top_results)/6_final.gds,$(ECO1_TOP)/final/lpc_top.gds)
 	$(call update,$(eco1_top_results)/6_final.v,$(ECO1_TOP)/final/lpc_top.v)
 
 $(ECO1_TOP)/rc.sha: layout-lpc_top_eco1 handoff-lpc_path_eco1 FORCE
