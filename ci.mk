@@ -7,11 +7,18 @@ CI_DIR        := build/ci
 PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VARIANT)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
+# The parts run side by side, CI_JOBS at a time on THREADS each: one after
+# another, the mutant runs of both levels took most of CI's time.
+CI_JOBS       ?= 4
+
+.PHONY: ci ci-parts ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
 .PHONY: ci-bench-lpc_path_161 ci-bench-lpc_top_161
-ci: ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-bench-lpc_path_161 ci-bench-lpc_top_161 \
-    ci-flow ci-early ci-floorplan
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-parts
 	@echo "CI: all checks passed"
+
+ci-parts: ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-bench-lpc_path_161 ci-bench-lpc_top_161 \
+    ci-flow ci-early ci-floorplan
 
 ci-function-lpc_path:
 	$(SIGNOFF) run signoff/lpc_path.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_path -j $(THREADS)
