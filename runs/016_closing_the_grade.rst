@@ -107,12 +107,16 @@ By master, on partition inputs 170 ``buf_1``, 1 ``buf_2``, 25 ``sd2`` and 1
 ``buf_1``, 12 ``buf_2``, 51 ``sd1``, 65 ``sd2`` and 46 ``sd3`` became 133
 ``buf_1``.
 
-The 127 cells left on ``cor_data`` are more than sign-off asks for. The
-router's timer takes the reference pin's late arrival, less the common path,
-as the required time of an output's hold check (1.881 ns at the fast corner
-on ``cor2_data[9]``), where sign-off takes its early arrival (1.764 ns). The
-flow therefore pads ``cor_*`` about 0.12 ns further than sign-off needs. We
-kept the flow's own timing for the sizing.
+The 127 cells left on ``cor_data`` follow the router's own output hold
+requirement, which differs from sign-off's. The router's timer takes the
+reference pin's late arrival, less the common path, as the required time of
+an output's hold check (1.881 ns at the fast corner on ``cor2_data[9]``),
+where sign-off takes its early arrival (1.764 ns). The late arrival is the
+conservative edge for a capture outside the block, since a chip-level timer
+that takes it would otherwise see about -0.047 ns against the neighbour's
+0.0 ns minimum output delay. The flow keeps its own requirement and the cells
+that it asks for, and the 0.12 ns is a difference between the two timers, not
+padding beyond the need.
 
 Budgets with margin
 -------------------
@@ -293,7 +297,10 @@ What failed or went unchecked
 
 - The budget check was not seen to fail with the flat netlist's own pin on
   the 1.3.1 layout, since both pins leave every group inside its margin.
-- The router's timer pads ``cor_*`` about 0.12 ns past sign-off's need.
+- The router's timer and sign-off take different edges of the reference for
+  an output's hold check (late less the common path against early), so
+  ``cor_*`` keeps about 0.12 ns more hold at the flow than sign-off reports.
+  The flow's edge is the conservative one for a capture outside the block.
 - The trunk builds are measured by partial sign-off runs only.
 - CI took 22.0 minutes on a quiet machine, over its 20 minutes.
 - The first fresh-clone ``make signoff`` ran its sign-offs one after another
