@@ -9,7 +9,7 @@ CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 # The parts run side by side, CI_JOBS at a time on THREADS each: one after
 # another, the mutant runs of both levels took most of CI's time.
-CI_JOBS       ?= 4
+CI_JOBS       ?= 3
 
 .PHONY: ci ci-parts ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
 .PHONY: ci-bench-lpc_path_161 ci-bench-lpc_top_161
