@@ -35,14 +35,16 @@ ci-bench-lpc_path_161 ci-bench-lpc_top_161: ci-bench-%:
 ci-function-eco1: eco1-source
 	$(SIGNOFF) run signoff/lpc_path_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-lpc_path_eco1 -j $(THREADS)
 
-# Through detailed placement: the supply check needs cells on rows.
+# Through detailed placement: the supply check needs cells on rows. The
+# flow's own make file loses its stage order under -j, so it runs serially
+# beside the other parts.
 ci-flow: synth
-	$(MAKE) place-lpc_path
-	$(MAKE) check-constraints-lpc_path
+	$(MAKE) -j 1 place-lpc_path
+	$(MAKE) -j 1 check-constraints-lpc_path
 	CHECK_DB=$(PATH_RESULTS)/3_place.odb $(PNR) flow/checks/placed.tcl
 	mkdir -p $(CI_DIR)
 	CHECK_DB=$(PATH_RESULTS)/3_place.odb CHECK_NETLIST=$(CI_DIR)/lpc_path_placed.v $(PNR) flow/checks/write_netlist.tcl
-	$(MAKE) equiv-lpc_path lpc_path_NETLIST=$(CI_DIR)/lpc_path_placed.v
+	$(MAKE) -j 1 equiv-lpc_path lpc_path_NETLIST=$(CI_DIR)/lpc_path_placed.v
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/lpc_path.toml --early $(PATH_RESULTS)/3_place.def --out $(CI_DIR)/early-lpc_path -j $(THREADS)
