@@ -572,3 +572,86 @@ constraints, the clock tree, hold repair, the budgets and both grades.
        ring's port registers stay.
      - ``make check-flat`` and ``make check-budgets`` at both grades, and
        each with ``CHECK_REFERENCE=flat`` (run 016)
+
+Review of the clock trunk as the released tree
+----------------------------------------------
+
+The plan's subsection The clock trunk as the released tree was reviewed by
+reading, against the requirements, the plan and the records of release 1.3.1
+(the fourth trunk build, the SRAM schedule, the constraints and the trunk,
+balance, SRAM clock and hold sizing scripts), for faults between the trunk,
+the partitions' clock pins, the SRAM schedule, hold repair, the port budgets
+and reference, both grades, the three modes, ECO 1 and the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Clocking the registers that launch into a partition from the branch
+       that drives its clock pin puts them about 0.54 ns from the root,
+       against 2.88 to 3.25 ns for the top's other registers. About twenty
+       gated groups (``err_*``, ``upd_*``, the control tree's stage-2
+       copies, ``blk_*``, the released resets) would then need some 2.4 ns of
+       clock delay that no step builds, or launch early and take more hold
+       cells. The rule also caught the drive tree's last stage in the south
+       strip.
+     - major
+     - Those registers are clocked from the tap above their partition, and
+       the balance brings them to no earlier than the reference at the fast
+       corner. The drive tree's last stage stays on the south tap.
+     - Hold cells per group (``upd_data``, ``err_data``, ``bist_addr``)
+       before and after, and the top's hold in sign-off (run 017)
+   * - U2
+     - Taps by unit put units that span the north band on one far tap.
+       ``u_error`` holds both top SRAMs 1.5 mm apart, and the mixer and the
+       cross-path update have receive registers above every partition, up to
+       1.3 mm from a centre tap. Far registers come in late, or the balance
+       lifts all to the latest and the insertion loses its room under
+       3.5 ns, and the ``afb_*`` and ``grad_*`` hold cells return.
+     - major
+     - Taps are chosen per placed cluster: a macro with its pin registers,
+       each partition's interface registers, the south strip, and a unit's
+       remaining logic, each to its nearest tap. Paths between clusters are
+       listed with their common path.
+     - Sign-off insertion and skew, the listed tap crossings, ``afb_*`` and
+       ``grad_*`` hold cells (run 017)
+   * - U3
+     - Clocking a macro's write registers from the tap of its clock gate
+       meets ``u_error.reference_wdata`` and ``reference_addr``, whose
+       registers lie partly in the south strip near the drive tree. The rule
+       then needs a clock across the partition row, or an exception on which
+       the 50-cell bar would rest.
+     - major
+     - A macro's write, address and enable registers are kept in placement
+       regions at its input pins, as its read registers are at its outputs.
+       The drive data crosses as a register-to-register path.
+     - Hold cells on the top's SRAM inputs (at most 50) and SRAM-pin setup
+       of 0.35 ns at both grades (run 017)
+   * - U4
+     - Giving the flow sign-off's output hold requirement strips the
+       ``cor_*`` cells to 0.07 ns against the early arrival of the reference
+       (1.764 ns on ``cor2_data[9]``). A chip-level timer that takes the late
+       arrival less the common path (1.881 ns), the conservative edge for a
+       capture outside the block, then sees about -0.047 ns against the
+       neighbour's 0.0 ns minimum output delay.
+     - major
+     - The flow keeps its own output hold requirement and its cells, and the
+       difference is recorded as one between the timers.
+     - ``cor_*`` hold cells and the top's sign-off hold (run 017)
+   * - U5
+     - The trunk lowers the insertion of the top's views by about 1.4 ns and
+       moves the reference pins. A chip balanced to release 1.3.1's views
+       would capture ``fb*`` about 1.4 ns early and see ``cor*`` 1.4 ns into
+       the neighbour's hold.
+     - major
+     - The integration notes state that a release that changes the views'
+       insertion and reference pins needs the chip's ``clk`` balanced again
+       on the new views. No budget changes.
+     - Integration notes, Clocks, with the insertion and pins per corner
+       (run 017)
