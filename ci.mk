@@ -8,8 +8,10 @@ PATH_RESULTS  := build/lpc_path/flow/results/$(PLATFORM)/lpc_path/$(lpc_path_VAR
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 # The parts run side by side, CI_JOBS at a time on THREADS each: one after
-# another, the mutant runs of both levels took most of CI's time.
+# another, the mutant runs of both levels took most of CI's time. The top's
+# mutants end last, so its function run gets twice the threads.
 CI_JOBS       ?= 3
+CI_TOP_THREADS ?= $(shell echo $$(( 2 * $(THREADS) )))
 
 .PHONY: ci ci-parts ci-function-lpc_path ci-function-lpc_top ci-function-eco1 ci-flow ci-early ci-floorplan
 .PHONY: ci-bench-lpc_path_161 ci-bench-lpc_top_161
@@ -24,7 +26,7 @@ ci-function-lpc_path:
 	$(SIGNOFF) run signoff/lpc_path.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_path -j $(THREADS)
 
 ci-function-lpc_top:
-	$(SIGNOFF) run signoff/lpc_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_top -j $(THREADS)
+	$(SIGNOFF) run signoff/lpc_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-lpc_top -j $(CI_TOP_THREADS)
 
 # The bench at the faster grade's period, with the lock compared. Coverage
 # and mutants repeat the same runs, so they stay at the released grade.
