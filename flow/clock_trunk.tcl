@@ -1,15 +1,14 @@
 # CLOCK TRUNK
 # Left to itself, the tree builder rooted clk at the die's west edge, 1.5 mm
 # from the port, and held the north band back with stacked buffers to match
-# the long way down the west channel. The trunk is therefore built here
+# the long way down the west channel. The trunk stands in the floorplan
 # from the port: a fork beside it, two branches along the north band with
 # two taps each, and a drop down the channel between the two middle
-# partitions to a tap in the south strip. Every sink moves to its nearest
-# tap, and the builder is given the tap nets alone, so that it leaves the
-# trunk as built.
+# partitions to a tap in the south strip. Every sink moves to a tap here,
+# and the builder is given the tap nets alone, so that it leaves the trunk
+# as built.
 set block [ord::get_db_block]
 set clock_name $::env(CLOCK_TRUNK_CLOCK)
-set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set gate_cell sg13g2_slgcp_1
 set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
@@ -25,9 +24,9 @@ proc snapped {x y} {
         [expr {$row_y + int(round(($y - $row_y) / double($row_height))) * $row_height}]
 }
 
-# BANDS AND CHANNEL
-# The partitions stand in one row. The north band lies above them, the south
-# strip below, and the drop takes the channel nearest the clock port.
+# BANDS
+# The partitions stand in one row. The north band lies above them and the
+# south strip below.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(BALANCE_PARTITION)} {
@@ -40,10 +39,7 @@ if {[llength $partitions] < 2} {
     error "clock trunk: fewer than two $::env(BALANCE_PARTITION) instances"
 }
 set partitions [lsort -real -index 0 $partitions]
-set band_bottom [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
 set strip_top [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 2}]]
-set band_top [ord::dbu_to_microns [$core yMax]]
-set strip_bottom [ord::dbu_to_microns [$core yMin]]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 
@@ -51,15 +47,8 @@ set port [$block findBTerm $clock_name]
 if {$port eq "NULL"} {
     error "clock trunk: no port $clock_name"
 }
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-
-set channel_x {}
-foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-    set x [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
-    if {$channel_x eq "" || abs($x - $port_x) < abs($channel_x - $port_x)} {
-        set channel_x $x
-    }
+if {[$block findInst clktrunk_root] eq "NULL"} {
+    error "clock trunk: no trunk in the floorplan"
 }
 
 # GATES ACROSS THE PARTITIONS
@@ -113,113 +102,42 @@ foreach iterm [$root_net getITerms] {
 puts "clock trunk: $copies gates copied into the south strip"
 
 # SINKS BY TAP
-# North taps split the band into equal widths. The partitions' clock pins
-# hang on the branches instead, since their registers take the clock
-# 1.9 ns after the pin at the slow corner: on a tap, the builder held every
-# register of the tap back to that.
+# North taps split the band into equal widths, and the south strip has a
+# tap of its own.
 set north_taps $::env(CLOCK_TRUNK_NORTH_TAPS)
 set width [expr {($core_right - $core_left) / $north_taps}]
 set groups [dict create]
 foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clktrunk_* [$inst getName]]} {
         continue
+    }
+    if {[[$inst getMaster] getName] eq $::env(BALANCE_PARTITION)} {
+        error "clock trunk: [$inst getName] is not on its trunk driver"
     }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        error "clock trunk: no place for [[$iterm getInst] getName]"
+        error "clock trunk: no place for [$inst getName]"
     }
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    if {[[[$iterm getInst] getMaster] getName] eq $::env(BALANCE_PARTITION)} {
-        set tap partition
-    } elseif {$y < $strip_top} {
+    if {$y < $strip_top} {
         set tap south
     } else {
         set tap [expr {min($north_taps - 1, max(0, int(($x - $core_left) / $width)))}]
     }
-    dict lappend groups $tap [list $iterm $x $y]
-}
-
-# TRUNK CELLS
-# Taps stand at the centre of their sinks, the north branches between
-# their two taps, and the drop's driver at the channel's upper end. The
-# south tap is at the channel's lower end, since the drop has no rows to
-# stop at.
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-set places [dict create]
-dict set places clktrunk_root [list $port_x [expr {$band_top - 2 * [ord::dbu_to_microns $row_height]}]]
-dict set places clktrunk_drop [list $channel_x [expr {$band_bottom + [ord::dbu_to_microns $row_height]}]]
-dict set places clktap_south [list $channel_x [expr {($strip_bottom + $strip_top) / 2}]]
-for {set tap 0} {$tap < $north_taps} {incr tap} {
-    set members [expr {[dict exists $groups $tap] ? [dict get $groups $tap] : {}}]
-    if {[llength $members]} {
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    } else {
-        set x [expr {$core_left + ($tap + 0.5) * $width}]
-    }
-    dict set places clktap_$tap [list $x $band_middle]
-}
-set branches [dict create]
-for {set tap 0} {$tap < $north_taps} {incr tap 2} {
-    set name clktrunk_branch[expr {$tap / 2}]
-    set taps [list clktap_$tap]
-    if {$tap + 1 < $north_taps} {
-        lappend taps clktap_[expr {$tap + 1}]
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap cell $taps {lindex [dict get $places $cell] 0}]] / [llength $taps]}]
-    dict set places $name [list $x $band_middle]
-    dict set branches $name $taps
-}
-
-set master [[ord::get_db] findMaster $trunk_cell]
-if {$master eq "NULL"} {
-    error "clock trunk: no cell $trunk_cell"
-}
-set nets [dict create]
-dict for {name place} $places {
-    set inst [odb::dbInst_create $block $master $name]
-    lassign [snapped {*}$place] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_[string map {clktrunk_ trunk_ clktap_ tap_} $name]"]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    dict set nets $name $net
+    dict lappend groups $tap $iterm
 }
 
 # WIRING
-[[$block findInst clktrunk_root] findITerm A] connect $root_net
-foreach name [concat [dict keys $branches] clktrunk_drop] {
-    [[$block findInst $name] findITerm A] connect [dict get $nets clktrunk_root]
-}
-dict for {branch taps} $branches {
-    foreach tap $taps {
-        [[$block findInst $tap] findITerm A] connect [dict get $nets $branch]
-    }
-}
-[[$block findInst clktap_south] findITerm A] connect [dict get $nets clktrunk_drop]
-set branch_names [dict keys $branches]
-foreach member [expr {[dict exists $groups partition] ? [dict get $groups partition] : {}}] {
-    lassign $member iterm x
-    set tap [expr {min($north_taps - 1, max(0, int(($x - $core_left) / $width)))}]
-    $iterm disconnect
-    $iterm connect [dict get $nets [lindex $branch_names [expr {$tap / 2}]]]
-}
-dict unset groups partition
+set nets [dict create]
 dict for {tap members} $groups {
-    set net [dict get $nets clktap_$tap]
-    foreach member $members {
-        set iterm [lindex $member 0]
+    set net [[[$block findInst clktrunk_tap_$tap] findITerm X] getNet]
+    dict set nets clktap_$tap $net
+    foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
     }
-}
-
-# The drop and the branches run a millimetre or more each, so they go
-# wide on the upper layers.
-create_ndr -name clock_trunk -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
-foreach name [concat clktrunk_root clktrunk_drop [dict keys $branches]] {
-    assign_ndr -ndr clock_trunk -net [[dict get $nets $name] getName]
 }
 
 global_connect
@@ -275,5 +193,5 @@ if {[llength $gated_trees]} {
     clock_tree_synthesis {*}$tree_args -clk_nets [lsort -unique $gated_trees]
 }
 set ::env(CTS_ARGS) [concat $tree_args [list -clk_nets [lsort -unique $tap_trees]]]
-puts [format "clock trunk: %d taps on %s, drop at x = %.1f um, %s" [dict size $groups] $clock_name $channel_x \
+puts [format "clock trunk: %d taps on %s, %s" [dict size $groups] $clock_name \
     [join [lmap {tap members} $groups {expr {"$tap [llength $members]"}}] ", "]]

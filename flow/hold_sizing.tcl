@@ -87,6 +87,10 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
             continue
         }
+        # The trunk's delay cell before a partition clock pin is no hold cell.
+        if {[info exists ::env(CLOCK_TRUNK_CLOCK)] && [[$iterm getMTerm] getName] eq $::env(CLOCK_TRUNK_CLOCK)} {
+            continue
+        }
         set chain [pin_chain $iterm]
         if {[llength $chain]} {
             set pin_name [$inst getName]/[[$iterm getMTerm] getName]

@@ -234,6 +234,17 @@ if {![llength [sinks_of partition]]} {
 }
 spread before
 
+# TRUNK
+# A trunk built in the floorplan has a match of its own, which takes the
+# place of the partition step and, on the extracted wires, of every step
+# below.
+if {[info exists ::env(TRUNK_MATCH_TCL)]} {
+    source $::env(TRUNK_MATCH_TCL)
+    if {$::tree_routed} {
+        return
+    }
+}
+
 # LATE BRANCHES DOWN
 # Each 0.1 ns of insertion delay costs on-chip variation and clock power,
 # so late branches come down before early ones go up. A buffer whose
@@ -615,6 +626,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     spread "pass $pass, $kept of [llength $added] buffers kept"
 }
 spread "after $inserted buffers inserted"
+
+if {[info exists ::env(TRUNK_MATCH_TCL)]} {
+    trunk_partitions
+    return
+}
 
 # PARTITIONS
 # A partition's registers are matched to the mean of the top's registers at
