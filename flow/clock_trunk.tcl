@@ -14,7 +14,6 @@ set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 lassign [$row getOrigin] row_x row_y
-set core [$block getCoreArea]
 
 proc snapped {x y} {
     upvar 1 row_x row_x row_y row_y site_width site_width row_height row_height
@@ -40,8 +39,6 @@ if {[llength $partitions] < 2} {
 }
 set partitions [lsort -real -index 0 $partitions]
 set strip_top [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 2}]]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 
 set port [$block findBTerm $clock_name]
 if {$port eq "NULL"} {
@@ -101,12 +98,273 @@ foreach iterm [$root_net getITerms] {
 }
 puts "clock trunk: $copies gates copied into the south strip"
 
-# SINKS BY TAP
-# North taps split the band into equal widths, and the south strip has a
-# tap of its own.
-set north_taps $::env(CLOCK_TRUNK_NORTH_TAPS)
-set width [expr {($core_right - $core_left) / $north_taps}]
+# SINKS BY CLUSTER
+# A tap is chosen for each placed cluster, never for a whole unit, since
+# u_error holds both top SRAMs 1.5 mm apart and the mixer and the cross-path
+# update have receive registers above every partition. A macro with its pin
+# registers takes its nearest tap. A partition's interface registers in the
+# north band, and the registers that launch into its north pins, take the
+# tap above it. The south strip takes the south tap, and the rest of each
+# unit, in clusters of its placed sinks, the tap nearest each cluster.
+set cluster_gap $::env(CLOCK_TRUNK_CLUSTER_GAP)  ;# um between clusters of a unit
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clktrunk_tap_(\d+)$} [$inst getName] -> index]} {
+        lassign [$inst getLocation] x y
+        dict set taps $index [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+if {[dict size $taps] != $::env(CLOCK_TRUNK_NORTH_TAPS)} {
+    error "clock trunk: [dict size $taps] north taps in the floorplan"
+}
+
+proc nearest_tap {x y} {
+    set best ""
+    set best_distance Inf
+    dict for {index place} $::trunk_taps {
+        lassign $place tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set ::trunk_taps $taps
+
+# macros by memory, partitions by name, with the tap of each
+set memory_taps [dict create]
+set partition_taps [dict create]
+set partition_boxes [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$master getName] eq $::env(BALANCE_PARTITION)} {
+        set above [nearest_tap $x [ord::dbu_to_microns [$box yMax]]]
+        dict for {index place} $taps {
+            if {[lindex $place 0] >= [ord::dbu_to_microns [$box xMin]] && [lindex $place 0] <= [ord::dbu_to_microns [$box xMax]]} {
+                set above $index
+            }
+        }
+        dict set partition_taps [$inst getName] $above
+        dict set partition_boxes [$inst getName] $box
+    } elseif {[$master isBlock] && [regexp {^(.*)\.g_[^.]+\.u_sram\.u_macro$} [$inst getName] -> memory]} {
+        dict set memory_taps $memory [nearest_tap $x $y]
+    }
+}
+
+# Registers that launch into a partition's north pins, through buffers and
+# inverters. One that feeds several partitions is left to its unit.
+proc launch_register {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isCore]} {
+            return ""
+        }
+        if {[$master isSequential]} {
+            return $inst
+        }
+        set inputs [lmap other [$inst getITerms] {expr {[$other isInputSignal] && [$other getNet] ne "NULL" ? $other : [continue]}}]
+        if {$depth > 0 && [llength $inputs] == 1} {
+            return [launch_register [[lindex $inputs 0] getNet] [expr {$depth - 1}]]
+        }
+    }
+    return ""
+}
+
+set launches [dict create]
+dict for {name box} $partition_boxes {
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y < $middle} {
+            continue
+        }
+        set register [launch_register $net 3]
+        if {$register ne ""} {
+            dict lappend launches [$register getName] $name
+        }
+    }
+}
+
+puts "clock trunk: [dict size $launches] registers launch into the partitions' north pins,\
+    [llength [lmap {name partitions} $launches {expr {[llength [lsort -unique $partitions]] > 1 ? $name : [continue]}}]] of them into several"
+
+# Registers that write a macro, through buffers, inverters and one gate
+proc write_sources {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isCore]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            lappend found $inst
+            continue
+        }
+        set inputs [lmap other [$inst getITerms] {
+            expr {[$other isInputSignal] && [$other getNet] ne "NULL" ? $other : [continue]}
+        }]
+        set single [expr {[llength $inputs] == 1}]
+        if {$depth > 0 || $single} {
+            foreach input $inputs {
+                lappend found {*}[write_sources [$input getNet] [expr {$single ? $depth : $depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+set writers [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^(.*)\.g_[^.]+\.u_sram\.u_macro$} [$inst getName] -> memory]} {
+        continue
+    }
+    set unit [lindex [split $memory .] 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+            || [string match *CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach register [write_sources $net 1] {
+            if {[string match $unit.* [$register getName]]} {
+                dict set writers [$register getName] $memory
+            }
+        }
+    }
+}
+puts "clock trunk: [dict size $writers] registers write the SRAMs"
+
+# The tap of a register by its region, macro or launch, south or "" for its
+# unit
+proc register_tap {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        set name [$group getName]
+        if {[regexp {^(.*)_(read_\d+|write)$} $name -> memory] && [dict exists $::trunk_memory_taps $memory]} {
+            return [dict get $::trunk_memory_taps $memory]
+        }
+        if {[regexp {^(.*)_north_ports$} $name -> partition]} {
+            return [dict get $::trunk_partition_taps $partition]
+        }
+        if {[regexp {_south_ports$} $name]} {
+            return south
+        }
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    if {[ord::dbu_to_microns $y] < $::trunk_strip_top} {
+        return south
+    }
+    if {[dict exists $::trunk_writers [$inst getName]]} {
+        return [dict get $::trunk_memory_taps [dict get $::trunk_writers [$inst getName]]]
+    }
+    if {[dict exists $::trunk_launches [$inst getName]]} {
+        set partitions [lsort -unique [dict get $::trunk_launches [$inst getName]]]
+        if {[llength $partitions] == 1} {
+            return [dict get $::trunk_partition_taps [lindex $partitions 0]]
+        }
+    }
+    return ""
+}
+set ::trunk_memory_taps $memory_taps
+set ::trunk_partition_taps $partition_taps
+set ::trunk_launches $launches
+set ::trunk_writers $writers
+set ::trunk_strip_top $strip_top
+
+proc gate_loads {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# A macro's tap is that of its clock gate, whose loads are its clock pins.
+proc load_tap {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[regexp {^(.*)\.g_[^.]+\.u_sram\.u_macro$} [$inst getName] -> memory]} {
+            return [dict get $::trunk_memory_taps $memory]
+        }
+        return ""
+    }
+    if {[$master isSequential] && [$master getName] ne $::trunk_gate_cell} {
+        return [register_tap $inst]
+    }
+    return ""
+}
+set ::trunk_gate_cell $gate_cell
+
+# GATES ACROSS CLUSTERS
+# A gate whose registers belong to clusters under different taps gets a
+# copy, on the same enables, beside each such cluster but its largest, and
+# the copy takes that cluster's registers over. Registers left to their
+# unit stay on the gate.
+set split 0
+foreach iterm [$root_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$gate getMaster] getName] ne $gate_cell} {
+        continue
+    }
+    set by_tap [dict create]
+    foreach load [gate_loads $gate] {
+        dict lappend by_tap [load_tap $load] $load
+    }
+    if {[dict size $by_tap] < 2} {
+        continue
+    }
+    set order [lsort -decreasing -integer -stride 2 -index 1 [concat {*}[lmap {tap loads} $by_tap {list $tap [llength $loads]}]]]
+    foreach {tap count} [lrange $order 2 end] {
+        if {$tap eq ""} {
+            continue
+        }
+        set loads [dict get $by_tap $tap]
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap_$tap"]
+        foreach pin [$gate getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [[$pin getMTerm] getName] ne "GCLK"} {
+                [$copy findITerm [[$pin getMTerm] getName]] connect $net
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_tap_$tap"]
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $load disconnect
+            $load connect $copy_net
+        }
+        lassign [snapped [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split
+    }
+}
+puts "clock trunk: $split gate copies for registers under other taps"
+
+# TAPS
+# A gate goes with most of its registers. What is left goes by unit, in
+# clusters that a gap of cluster_gap in x parts.
 set groups [dict create]
+set units [dict create]
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [string match clktrunk_* [$inst getName]]} {
@@ -121,13 +379,52 @@ foreach iterm [$root_net getITerms] {
     }
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    if {$y < $strip_top} {
-        set tap south
+    set tap ""
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+        set counts [dict create]
+        foreach load [gate_loads $inst] {
+            dict incr counts [load_tap $load]
+        }
+        set tap [lindex [lsort -decreasing -integer -stride 2 -index 1 $counts] 0]
+        if {$tap eq "" && $y < $strip_top} {
+            set tap south
+        }
     } else {
-        set tap [expr {min($north_taps - 1, max(0, int(($x - $core_left) / $width)))}]
+        set tap [load_tap $iterm]
     }
-    dict lappend groups $tap $iterm
+    if {$tap ne ""} {
+        dict lappend groups $tap $iterm
+    } else {
+        dict lappend units [lindex [split [$inst getName] .] 0] [list $iterm $x $y]
+    }
 }
+
+set unit_line {}
+dict for {unit members} $units {
+    set members [lsort -real -index 1 $members]
+    set clusters {}
+    set cluster {}
+    foreach member $members {
+        if {[llength $cluster] && [lindex $member 1] - [lindex $cluster end 1] > $cluster_gap} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $member
+    }
+    lappend clusters $cluster
+    set chosen {}
+    foreach cluster $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 2}]] / [llength $cluster]}]
+        set tap [nearest_tap $x $y]
+        foreach member $cluster {
+            dict lappend groups $tap [lindex $member 0]
+        }
+        lappend chosen "[llength $cluster] to $tap"
+    }
+    lappend unit_line "$unit [join $chosen {, }]"
+}
+puts "clock trunk: units by cluster: [join $unit_line {; }]"
 
 # WIRING
 set nets [dict create]

@@ -16,8 +16,11 @@ export CLOCK_TRUNK_NORTH_TAPS = 4
 export CLOCK_TRUNK_KEPT_SITES = 12
 
 # CLOCK TREE
-# The sinks move to the taps, and the tree builder works below them only.
+# The sinks move to the taps by placed cluster, and the tree builder works
+# below the taps only. Sinks of a unit more than 150 um apart in x form
+# clusters of their own.
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CLUSTER_GAP = 150
 
 # ROUTING
 # The taps and the partition drivers are matched together on the global
