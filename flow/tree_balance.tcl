@@ -241,6 +241,7 @@ spread before
 if {[info exists ::env(TRUNK_MATCH_TCL)]} {
     source $::env(TRUNK_MATCH_TCL)
     if {$::tree_routed} {
+        trunk_partitions
         return
     }
 }

@@ -1,6 +1,6 @@
 # TRUNK MATCH
-# The taps and the partitions' clock pins are matched together, on the
-# global routes after the balance and again on the extracted wires. A tap
+# The taps and the partitions' clock pins are matched together after the
+# balance, on the global routes and again on the extracted wires. A tap
 # is matched to the latest tap by its mean register, a partition pin to
 # TRUNK_PARTITION_OFFSET after the top's mean at the fast corner. Each gets
 # a size and at most one delay cell in the sites kept beside its trunk
@@ -16,6 +16,22 @@ set ::trunk_tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::trunk_tap_delays {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::trunk_driver_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::trunk_driver_delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# The trunk's cells and their delay cells count as held for the balance.
+# Its sizing otherwise took tap_1 out as a delay buffer with one load, and
+# its early branches put buffers ahead of the taps on the branches.
+if {[info commands trunk_summarize_tree] eq ""} {
+    rename summarize_tree trunk_summarize_tree
+    proc summarize_tree {} {
+        trunk_summarize_tree
+        foreach name [dict keys $::tree_cells] {
+            if {[string match clktrunk_* $name] || [string match clkdly_clktrunk_* $name]} {
+                dict set ::tree_held $name 1
+            }
+        }
+    }
+    summarize_tree
+}
 
 proc trunk_master {name} {
     [[[ord::get_db_block] findInst $name] getMaster] getName
@@ -177,7 +193,8 @@ proc trunk_match {label} {
     global_route -start_incremental
     dict for {tap entry} $early {
         lassign $entry need sample slow fast count
-        set choice [trunk_size $tap [trunk_delay_cell $tap] $sample [list $slow $fast] slow $need $limit \
+        set choice [trunk_size $tap [trunk_delay_cell $tap] $sample [list $slow $fast] slow $need \
+            [expr {max($limit, [trunk_edge $sample])}] \
             $::trunk_tap_sizes $::trunk_tap_delays]
         set moved_fast [expr {$moved_fast + [lindex $choice 3] * $count}]
         puts [format "trunk match %s: %s %.3f ns early, %s ahead of %s, %+.3f ns at the slow corner and %+.3f at the fast" \
@@ -187,7 +204,9 @@ proc trunk_match {label} {
     global_route -end_incremental
     set moved_fast [expr {$moved_fast / [llength $registers]}]
 
-    # The partitions against the top's mean as the taps have moved it
+    # The partitions against the top's mean as the taps have moved it. A
+    # partition pin may take twice the registers' slowest edge, since only
+    # weaker cells delay it further.
     set late [dict create]
     dict for {pin offset} $offsets {
         set need [expr {$::trunk_offset - ($offset - $moved_fast)}]
@@ -213,7 +232,7 @@ proc trunk_match {label} {
             lassign $entry need slow fast
             set driver [trunk_driver $pin]
             set choice [trunk_size $driver [trunk_delay_cell $driver] [list $pin] [list $slow $fast] fast $need \
-                [expr {max($limit, [trunk_edge [list $pin]])}] $::trunk_driver_sizes $::trunk_driver_delays]
+                [expr {max(2 * $limit, [trunk_edge [list $pin]])}] $::trunk_driver_sizes $::trunk_driver_delays]
             puts [format "trunk match %s: %s %+.3f ns to go at the fast corner, %s behind %s, %+.3f ns at the slow corner and %+.3f at the fast" \
                 $label $driver $need [lindex $choice 1] [lindex $choice 0] [lindex $choice 2] [lindex $choice 3]]
         }
@@ -250,18 +269,12 @@ proc trunk_drivers_back {} {
 }
 
 proc trunk_partitions {} {
-    trunk_report "before the partitions"
-    trunk_match partitions
-    trunk_report "after the partitions"
+    set stage [expr {$::tree_routed ? "extracted wires" : "global routes"}]
+    trunk_report "$stage, before the match"
+    trunk_match $stage
+    trunk_report "$stage, after the match"
     spread after
 }
 
-if {$::tree_routed} {
-    trunk_report before
-    trunk_match "extracted wires"
-    trunk_report after
-    spread after
-} else {
-    trunk_drivers_back
-    trunk_report "global routes"
-}
+trunk_drivers_back
+trunk_report [expr {$::tree_routed ? "extracted wires" : "global routes"}]
