@@ -21,6 +21,10 @@ export CLOCK_TRUNK_KEPT_SITES = 12
 # clusters of their own.
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CLUSTER_GAP = 150
+# The upper levels of the tree run on Metal4 and Metal5, where a buffer
+# every 150 um only adds delay. The ring_clk branches to the partitions
+# took 15 buffers and left the top's ring registers 3.7 ns late at sign-off.
+export CTS_BUF_DISTANCE = 200
 
 # ROUTING
 # The taps and the partition drivers are matched together on the global
