@@ -100,7 +100,8 @@ endef
 # A level's layout depends on its settings and on the scripts that they
 # name, so a script that only the other level reads leaves it alone.
 level_flow_files = flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk) \
-    $(filter-out %/,$(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' flow/$(1)/config.mk)))
+    $(filter-out %/,$(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' \
+        flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk))))
 
 define level_rules
 # SYNTHESIS OF $(1)
