@@ -833,5 +833,55 @@ and release 1.3.1 mends those.
   width and spacing, and matches the taps and the partition drivers together
   on the global routes and the extracted wires. It met the bar for insertion,
   setup and hold at 161.28 MHz but put 67 hold cells on SRAM inputs against
-  50, and was signed off only in part, so release 1.2.1's tree stays and the
-  trunk stays on its branch (run 016).
+  50, and was signed off only in part, so release 1.2.1's tree stays (run
+  016).
+
+The clock trunk as the released tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1's fourth trunk build was measured by partial sign-off runs and
+its scripts were never on the main line, so the main line held release 1.3's
+trunk. The trunk is now rebuilt on the main line as the flow variant
+``trunk``, and it becomes the top's tree only if it meets the bar below.
+
+- One tree. The trunk's buffers, its taps and one driver for each partition
+  clock pin are placed and fixed before global placement, each with 12 sites
+  kept beside it. The branches and the channel drop run on Metal4 and Metal5
+  at double width and spacing, and the taps and the partition drivers are
+  matched together on the global routes and on the extracted wires.
+- Taps by placed cluster. A macro with its read registers and the registers
+  that write it takes its nearest tap, a partition's north interface
+  registers and the registers that launch into its north pins take the tap
+  above it, the south strip takes the south tap, and a unit's remaining
+  registers take the tap nearest their placed centre, a unit's sinks more
+  than 150 um apart forming clusters of their own.
+- Launch registers. The registers that launch into a partition's north pins
+  sit on the tap above it, and the balance should bring them to no earlier
+  than the top's reference at the fast corner. The drive tree's last stage
+  stays on the south tap, and the balance's 0.06 ns offset of the partition
+  pins stays.
+- SRAM inputs. A macro's write, address and enable registers are kept at its
+  input pins, under the macro's tap, so that the macro, clocked 0.5 ns ahead
+  of its read registers, is never later than the registers that write it.
+- Output hold. The flow keeps its own output hold requirement, the reference
+  pin's late arrival less the common path, and the ``cor_*`` cells that it
+  asks for.
+- Hand-off. A new tree lowers the insertion of the top's views and moves the
+  reference pins, so the integration notes ask for the chip's ``clk`` to be
+  balanced again on new views. No budget changes.
+- Bar. The trunk is adopted when all eight configurations are signed off
+  whole on it, its insertion is at most 3.5 ns, setup at 161.28 MHz at least
+  +0.092 ns and hold at least +0.05 ns, flat timing and the budgets pass at
+  both grades, SRAM-pin setup keeps 0.35 ns, the top's SRAM inputs carry at
+  most 50 hold cells and the partition pins at most 518, and power and IR
+  drop hold. Otherwise release 1.3.1's tree stays, and the reproducible GDS
+  and the shorter CI come as release 1.3.2.
+
+The rebuilt trunk reached 2.861 ns with hold +0.050 ns, 386 hold cells on
+partition pins and 31 on SRAM inputs, but setup at 161.28 MHz of +0.004 ns
+(-0.054 ns in a second build of the same commit), so release 1.3.2 keeps
+release 1.3.1's tree (run 017). Its worst paths cross between ``tap_0`` and
+``tap_1``, which share only the root and the first branch, in both
+directions. Keeping the write registers in regions at the macros' pins put
+103 to 139 hold cells on SRAM inputs in two trials, since the macro's
+0.305 ns hold time then needs a later macro clock, and was not kept.

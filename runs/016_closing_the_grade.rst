@@ -260,10 +260,11 @@ the channel drop run on Metal4 and Metal5 at double width and spacing. The
 taps and the partition drivers are matched together on the global routes and
 once more on the extracted wires, each by a size or a delay cell behind the
 driver, so that the branch keeps its route, and hold is repaired after that.
-Six builds on release 1.3's flow (branch ``trunk``, ``aad26ad``) went from
+Six builds on release 1.3's flow went from
 -0.426 to +0.115 ns of setup; the last lets ``tap_0``, which launches the
 worst paths, lead the others by 0.08 ns. The same commits on the 1.3.1 flow
-with its hold sizing (branch ``trunk131``, ``afd2a64``) gave:
+with its hold sizing gave the figures below. Those scripts were not kept,
+and run 017 rebuilds the trunk on the main line.
 
 ===================================  =============  ==============  ==============
 Sign-off                             1.2.1's tree   Trunk, 1.3      Trunk, 1.3.1
