@@ -435,10 +435,30 @@ are estimates.
      - 48.9%
    * - 016
      - ``lpc_top_161``
-     - trunk in the floorplan with sized hold cells (branch ``trunk131``), slack, clocks and electrical only
+     - trunk in the floorplan with sized hold cells (fourth build), slack, clocks and electrical only
      - +0.144
      - 0
      - +0.063
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 017
+     - ``lpc_top_161``
+     - trunk rebuilt on the main line (variant ``trunk``), slack, clocks and electrical only
+     - +0.004
+     - 0
+     - +0.050
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 017
+     - ``lpc_top``
+     - the same trunk layout at 138.24 MHz, slack, clocks and electrical only
+     - +1.038
+     - 0
+     - +0.050
      - n/a
      - n/a
      - n/a
@@ -483,6 +503,9 @@ Records
 
 .. image:: lpc_top_clock.png
    :alt: The top's clock tree: wires of every clock net, the tree's cells in black, the balance's buffers in red
+
+.. image:: lpc_top_clock_variant.png
+   :alt: The trunk variant's clock tree (run 017), drawn the same way
 
 .. image:: lpc_path_eco1.png
    :alt: ECO 1 close up: the rewired spares and the new wires in the partition
