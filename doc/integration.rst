@@ -215,6 +215,13 @@ typical     ``u_regs.g_word[10].value[28]$_DFF_PP0_/CLK``       ``u_node0.packet
 fast        ``u_mixer.est_data[28]$_DFF_P_/CLK``                ``u_node0.packet[6]$_DFFE_PP_/CLK``
 ==========  ==================================================  ================================
 
+A release that rebuilds the top's clock tree changes the insertion delay of
+the top's views and moves these pins. The chip's ``clk`` at the top's port
+must then be balanced again on the new views before the south-edge budgets
+hold, since a chip balanced to the old views would capture ``fb*`` early and
+see ``cor*`` late by the change in insertion. Release 1.3.2 keeps release
+1.3.1's tree, views and pins.
+
 Chip-level timing of the top as a view should use these pins. Timed flat with
 both levels, it must name them in ``port_reference_pin(clk)`` and
 ``port_reference_pin(ring_clk)`` before reading the constraints, since the
