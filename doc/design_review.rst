@@ -655,3 +655,13 @@ and reference, both grades, the three modes, ECO 1 and the hand-off.
        on the new views. No budget changes.
      - Integration notes, Clocks, with the insertion and pins per corner
        (run 017)
+
+Lesser points settled in the plan: the ``scan_in`` hold cells come from ports
+with no register and stay with hold sizing; the main line held release 1.3's
+trunk, so the fourth build is rebuilt there rather than switched on; releases
+are named by commit; ``rst_n`` keeps only 0.113 ns beyond its margin, so the
+bar names it. Worked through and found sound: both grades on one layout with
+hold work in nanoseconds, the port reference, one driver for each partition
+clock pin against the views, the SRAM schedule with read registers at the
+pins, the budgets of the launch groups, shift at 40 ns and ``mbist``, the
+ECO 1 configurations, and the bar with its fallback.
