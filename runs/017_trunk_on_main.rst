@@ -264,6 +264,23 @@ check failed on the top's starting utilization alone (49.8%, open in
 ``signoff/pending``), so the target ended with an error, as it must while an
 own check fails.
 
+``signoff run --release`` in the main tree on the same layouts, commit
+``213257e``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpc_path: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_path_161_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lpc_top_161: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL lpc_top_eco1 (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+   SIGNOFF FAIL lpc_top_161_eco1 (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+
+The release bars allow nothing open, so the ECO'd tops fail on the frozen
+check's tool item alone, as in 1.3.1.
+
 Later commits add the trunk variant, whose hooks in the base's scripts do
 nothing without it (the base rebuilt in the main tree with them gave every
 DEF and GDS byte for byte), the variant's layout stamp, records and
@@ -274,9 +291,9 @@ What failed or went unchecked
 
 - The trunk misses setup at 161.28 MHz (+0.004 ns against +0.092) and was
   signed off only for slack, clocks and electrical, at both grades; power,
-  IR drop, ECO 1 and whole sign-off runs of it were not made, and
-  ``signoff run --release`` was not run in this release, whose layouts are
-  1.3.1's.
+  IR drop, ECO 1 and whole sign-off runs of it were not made.
+- The eight configurations were not run with ``--record`` again, since the
+  layouts are 1.3.1's and every fresh-clone run matched the record.
 - Two builds of the trunk variant's commit differ by 0.06 ns of setup, and
   the cause was not found.
 - The balance step that holds the launch registers into the partitions at
