@@ -23,6 +23,15 @@ THREADS      ?= 4
 lpc_path_VARIANT ?= base
 lpc_top_VARIANT  ?= base
 
+# OUTLINE
+# released: release 1.0's partition core, which the 1.x abstracts fix.
+# derived: the outline that the floorplan step's search derives from both
+# netlists (release 2.0's), for which the partition's floorplan reads the
+# top's netlist. Build each in a tree of its own: both write the same
+# folders.
+FLOORPLAN_OUTLINE ?= released
+outline_inputs = $(if $(and $(filter lpc_path,$(1)),$(filter derived,$(FLOORPLAN_OUTLINE))),build/lpc_top/synth/lpc_top.v)
+
 # CLOCK GRADES
 # One layout serves both grades and is built at the faster one's clk period,
 # the constraints' default. Sign-off, the own checks and the hand-off give
@@ -93,6 +102,7 @@ $(MAKE) -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v \
     PARTITION_RESULTS=$(PARTITION_RESULTS) \
+    FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE) \
     -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.v \
     -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.sdc
 endef
@@ -149,12 +159,12 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	$$(EQUIV)
 
 # LAYOUT OF $(1)
-build/$(1)/flow/$$($(1)_VARIANT).sha: build/$(1)/synth/$(1).v $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
-	$$(call stamp,build/$(1)/synth/$(1).v constraints/$(1).sdc tools/tools.mk \
+build/$(1)/flow/$$($(1)_VARIANT).sha: build/$(1)/synth/$(1).v $$(call outline_inputs,$(1)) $(if $(filter lpc_top,$(1)),views-lpc_path) FORCE
+	$$(call stamp,build/$(1)/synth/$(1).v $$(call outline_inputs,$(1)) constraints/$(1).sdc tools/tools.mk \
 	    $$(call level_flow_files,$(1)) \
 	    $(if $(filter lpc_top,$(1)),$$(wildcard $$(PARTITION_RESULTS)/lpc_path.lef $$(PARTITION_RESULTS)/lpc_path_antenna.lef \
 	        $$(PARTITION_RESULTS)/lpc_path_*.lib)),\
-	    $$($(1)_VARIANT))
+	    $$($(1)_VARIANT) $$(filter-out released,$$(FLOORPLAN_OUTLINE)))
 
 build/$(1)/flow/$$($(1)_VARIANT).started: build/$(1)/flow/$$($(1)_VARIANT).sha
 	rm -rf $$(foreach folder,results logs reports objects,build/$(1)/flow/$$(folder)/$$(PLATFORM)/$(1)/$$($(1)_VARIANT))

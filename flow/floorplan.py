@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -37,9 +38,18 @@ TOP_ROLES = {
 # RELEASED OUTLINE
 # Chip integration holds the abstracts of release 1.0, so the partition keeps
 # the core of 330 rows and 1,543 sites that the frozen RTL gave at 52%. Later
-# netlists only report their utilization on it.
+# netlists only report their utilization on it. It stays the default outline;
+# the derived one is chosen by the floorplan step's outline setting.
 PARTITION_ROWS = 330
 PARTITION_SITES = 1543
+
+# DERIVED OUTLINE
+# The search runs over these row and site counts, with the partition's die
+# inside the specification's die area and the top's inside its own.
+SEARCH_ROWS = range(300, 361)
+SEARCH_SITES = range(1450, 1651)
+PARTITION_DIE_MAX = 950000.0
+TOP_DIE_MAX = 4820000.0
 
 # PARTITION SIZES
 SOUTH_STRIP = 30.24          # port registers under the banks
@@ -69,8 +79,12 @@ PIN_LAYERS = ("Metal2", "Metal4")
 PIN_SIZE = (0.20, 1.00)
 
 
+class FloorplanError(Exception):
+    pass
+
+
 def fail(message):
-    sys.exit(f"floorplan: {message}")
+    raise FloorplanError(message)
 
 
 def snap_down(value, grid):
@@ -190,6 +204,86 @@ def cell_area(cells, masters):
         twin = masters.get(scan_twin(master), masters[master])
         area += twin["width"] * twin["height"]
     return area
+
+
+# UTILIZATION
+# One figure at both levels, in this generator and in the floorplan check:
+# the standard-cell area at the start of global placement, spare cells
+# included, over the placeable area. At that point the flops are scan flops,
+# and the floorplan step has given every tied input a tie cell of its own,
+# except the clock gates' test enables, which the scan step joins to the scan
+# enable. The spare islands are placed later, before detailed placement, and
+# are counted as the spare step will place them.
+
+TIE_CELL = re.compile(r"^\s*(sg13g2_tie(?:hi|lo))\s+(\S+)\s*\(\s*\.L_(?:HI|LO)\(\s*(\S+?)\s*\)\s*\)", re.M)
+
+
+def tied_inputs(text):
+    # Tie master and number of inputs on each tie cell's net
+    found = []
+    for master, _, net in TIE_CELL.findall(text):
+        name = re.escape(net)
+        uses = len(re.findall(rf"(?<![\w$]){name}(?![\w$])", text))
+        declared = len(re.findall(rf"^\s*wire\s+{name}\s*;", text, re.M))
+        test_enables = len(re.findall(rf"\.SCE\(\s*{name}\s*\)", text))
+        loads = uses - declared - 1 - test_enables
+        if loads < 0:
+            fail(f"cannot count the loads of tie net {net}")
+        found.append((master, loads))
+    return found
+
+
+def start_area(path, cells, masters):
+    # Cell area of the netlist with scan flops and one tie cell a tied input
+    text = Path(path).read_text()
+    area = 0.0
+    for master in cells.values():
+        if master == PARTITION or masters[master]["class"] != "CORE" or master.startswith("sg13g2_tie"):
+            continue
+        twin = masters.get(scan_twin(master), masters[master])
+        area += twin["width"] * twin["height"]
+    ties = 0
+    for master, loads in tied_inputs(text):
+        area += loads * masters[master]["width"] * masters[master]["height"]
+        ties += loads
+    return area, ties
+
+
+def spare_area(path, masters, script, logic_per_island):
+    # Islands and their area as the spare step places them: one island for
+    # every logic_per_island logic cells of the netlist, buffers, ties and
+    # macros aside, each with its cells and a low tie for every eight of
+    # their data inputs.
+    text = Path(path).read_text()
+    logic = sum(1 for master in re.findall(r"^\s*(sg13g2_\w+)\s", text, re.M)
+                if not re.match(r"sg13g2_(buf|tie|dlygate|antenna|fill|decap)", master))
+    islands = math.ceil(logic / logic_per_island)
+    listing = re.search(r"^set island_cells \{(.*?)^\}", Path(script).read_text(), re.S | re.M)
+    fields = listing.group(1).split() if listing else []
+    if not fields or len(fields) % 3:
+        fail(f"no island list in {script}")
+    area, inputs = 0.0, 0
+    for kind, name, count in zip(fields[0::3], fields[1::3], fields[2::3]):
+        if name not in masters:
+            fail(f"no LEF for spare cell {name}")
+        master = masters[name]
+        area += int(count) * master["width"] * master["height"]
+        if kind != "antenna":
+            inputs += int(count) * sum(1 for pin, data in master["pins"].items()
+                                       if data["direction"] == "INPUT" and data["use"] == "SIGNAL"
+                                       and pin != "CLK")
+    tie = masters["sg13g2_tielo"]
+    area += math.ceil(inputs / 8) * tie["width"] * tie["height"]
+    return islands * area, islands
+
+
+def utilization_figures(path, cells, masters, spares):
+    # The netlist's own area (cell_area) is kept beside the figure, as
+    # earlier releases reported it.
+    area, ties = start_area(path, cells, masters)
+    spare, islands = spare_area(path, masters, *spares)
+    return {"cell_area": round(cell_area(cells, masters), 1), "start_area": round(area, 1),
+            "tie_cells": ties, "spare_area": round(spare, 1), "spare_islands": islands}
 
 
 def find_role(cells, role, master, pattern):
@@ -367,35 +461,74 @@ def spread(names, side, low, high, y, pitch=None):
             for index, name in enumerate(names)]
 
 
-def size_partition(cells, masters, halo, roles):
-    area = cell_area(cells, masters)
-
-    def layout(rows, sites):
-        core = (CORE_INSET_X, CORE_INSET_Y,
-                round(CORE_INSET_X + sites * SITE_WIDTH, 4),
-                round(CORE_INSET_Y + rows * ROW_HEIGHT, 4))
-        blocks, band = partition_blocks(core, masters, halo, roles)
-        return core, blocks, band, placeable_area(core, blocks, halo)
-
-    core, blocks, band, free = layout(PARTITION_ROWS, PARTITION_SITES)
-    if band < BAND_MIN:
-        fail("the released outline leaves no band for the logic")
-    if area / free > UTILIZATION + 0.02:
-        fail(f"the cells fill {100 * area / free:.1f}% of the released outline")
+def partition_layout(rows, sites, masters, halo, roles):
+    core = (CORE_INSET_X, CORE_INSET_Y,
+            round(CORE_INSET_X + sites * SITE_WIDTH, 4),
+            round(CORE_INSET_Y + rows * ROW_HEIGHT, 4))
     die = (round(core[2] + CORE_INSET_X, 4), round(core[3] + CORE_INSET_Y, 4))
-    utilization = area / free
+    blocks, band = partition_blocks(core, masters, halo, roles)
+    return core, die, blocks, band, placeable_area(core, blocks, halo)
+
+
+def size_partition(masters, halo, roles, figures, rows, sites):
+    core, die, blocks, band, free = partition_layout(rows, sites, masters, halo, roles)
+    if band < BAND_MIN:
+        fail(f"{rows} rows by {sites} sites leave no band for the logic")
     return {
-        "level": PARTITION, "die": die, "core": core, "blocks": blocks,
-        "grid": choose_grid(core, blocks, masters),
-        "cell_area": round(area, 1), "placeable_area": round(free, 1),
-        "utilization": round(utilization, 4),
+        "level": PARTITION, "rows": rows, "sites": sites, "die": die, "core": core,
+        "blocks": blocks, "grid": choose_grid(core, blocks, masters),
+        **figures,
+        "placeable_area": round(free, 1),
+        "utilization": round((figures["start_area"] + figures["spare_area"]) / free, 4),
+        "band": round(band, 2),
         "pins": partition_pins(die[0], die[1], blocks, halo),
     }
 
 
+def deviation(utilization):
+    # Distance from the target in the tenths of a point that are reported
+    return round(abs(round(100 * utilization, 1) - 100 * UTILIZATION), 1)
+
+
+def search_outline(masters, halo, roles, figures, top_roles, top_figures):
+    # Every outline whose partition fits its die area and keeps its band and
+    # pins, with the top that follows from it inside the top's die area,
+    # ranked by the level further from 52%, then the nearer one, then the
+    # wider north band.
+    ranked = []
+    for rows in SEARCH_ROWS:
+        for sites in SEARCH_SITES:
+            core, die, blocks, band, free = partition_layout(rows, sites, masters, halo, roles)
+            if die[0] * die[1] > PARTITION_DIE_MAX or band < BAND_MIN:
+                continue
+            top = size_top(die, masters, halo, top_roles, top_figures)
+            if top["die"][0] * top["die"][1] > TOP_DIE_MAX:
+                continue
+            partition = (figures["start_area"] + figures["spare_area"]) / free
+            worse, nearer = sorted((deviation(partition), deviation(top["utilization"])), reverse=True)
+            ranked.append({"key": (worse, nearer, -top["north_band"], rows, sites),
+                           "rows": rows, "sites": sites, "die": die,
+                           "partition_utilization": round(partition, 4),
+                           "top_utilization": top["utilization"], "north_band": top["north_band"],
+                           "top_die": top["die"]})
+    ranked.sort(key=lambda item: item["key"])
+    # The first whose power grid and pins can be built
+    for item in ranked:
+        try:
+            plan = size_partition(masters, halo, roles, figures, item["rows"], item["sites"])
+            top = size_top(plan["die"], masters, halo, top_roles, top_figures)
+            top_pins(top, plan)
+        except FloorplanError:
+            continue
+        plan["search"] = {"candidates": len(ranked),
+                          "ranked": [{k: v for k, v in c.items() if k != "key"} for c in ranked[:8]]}
+        return plan
+    fail("no outline in the search range can be built")
+
+
 # TOP
 
-def size_top(partition_die, cells, masters, halo, roles):
+def size_top(partition_die, masters, halo, roles, figures):
     width, height = partition_die
     row_width = TOP_WEST_MARGIN + 4 * width + 3 * TOP_CHANNEL
     core_height = snap_up(TOP_SOUTH_STRIP + height + TOP_NORTH_BAND_MIN, ROW_HEIGHT)
@@ -430,11 +563,11 @@ def size_top(partition_die, cells, masters, halo, roles):
         blocks.append(block(role, SRAM_256X32, south, snap_down(east_edge - ram_width, SITE_WIDTH),
                             ram_y, masters, pattern, instance))
     free = placeable_area(core, blocks, halo)
-    area = cell_area(cells, masters)
     return {
         "level": "lpc_top", "die": die, "core": core, "blocks": blocks,
-        "cell_area": round(area, 1), "placeable_area": round(free, 1),
-        "utilization": round(area / free, 4),
+        **figures,
+        "placeable_area": round(free, 1),
+        "utilization": round((figures["start_area"] + figures["spare_area"]) / free, 4),
         "north_band": round(core[3] - blocks[0]["box"][3], 2),
         "east_margin": round(core[2] - blocks[3]["box"][2], 2),
         "channels": top_channels(core, blocks[:4]),
@@ -561,14 +694,24 @@ def main():
     parser.add_argument("--partition-plan", help="floorplan.json of the partition")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--spare-script", required=True, help="the spare step, for its island list")
+    parser.add_argument("--spare-logic-cells", type=int, required=True,
+                        help="logic cells for each spare island")
+    parser.add_argument("--outline", choices=["released", "derived"], default="released",
+                        help="release 1.0's partition core, or the one that the search derives")
+    parser.add_argument("--top-netlist", help="the top's netlist, which the search reads")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
     if arguments.level != PARTITION and not arguments.partition_plan:
         fail("the top needs the partition's floorplan.json")
-    inputs = [arguments.netlist] + arguments.lef
+    derived = arguments.level == PARTITION and arguments.outline == "derived"
+    if derived and not arguments.top_netlist:
+        fail("the derived outline needs the top's netlist")
+    inputs = [arguments.netlist, arguments.spare_script] + arguments.lef
     inputs += [name for name in (arguments.partition_plan,) if name]
+    inputs += [arguments.top_netlist] if derived else []
     for name in inputs:
         if not os.path.exists(name):
             fail(f"missing input {name}")
@@ -579,10 +722,20 @@ def main():
 
     masters = read_lef(arguments.lef)
     cells = read_netlist(arguments.netlist, masters)
+    spares = (arguments.spare_script, arguments.spare_logic_cells)
+    figures = utilization_figures(arguments.netlist, cells, masters, spares)
     if arguments.level == PARTITION:
         roles = {role: (pattern, find_role(cells, role, master, pattern))
                  for role, (master, pattern) in PARTITION_ROLES.items()}
-        plan = size_partition(cells, masters, arguments.halo, roles)
+        if derived:
+            top_cells = read_netlist(arguments.top_netlist, masters)
+            top_roles = {role: (pattern, find_role(top_cells, role, master, pattern))
+                         for role, (master, pattern) in TOP_ROLES.items()}
+            top_figures = utilization_figures(arguments.top_netlist, top_cells, masters, spares)
+            plan = search_outline(masters, arguments.halo, roles, figures, top_roles, top_figures)
+        else:
+            plan = size_partition(masters, arguments.halo, roles, figures,
+                                  PARTITION_ROWS, PARTITION_SITES)
     else:
         partition = json.loads(Path(arguments.partition_plan).read_text())
         if PARTITION in masters:
@@ -592,11 +745,12 @@ def main():
                      f"its floorplan {partition['die'][0]} x {partition['die'][1]} um")
         roles = {role: (pattern, find_role(cells, role, master, pattern))
                  for role, (master, pattern) in TOP_ROLES.items()}
-        plan = size_top(tuple(partition["die"]), cells, masters, arguments.halo, roles)
+        plan = size_top(tuple(partition["die"]), masters, arguments.halo, roles, figures)
         plan["pins"] = top_pins(plan, partition)
         plan["partition_die"] = partition["die"]
         plan["partition_pins"] = partition["pins"]
 
+    plan["outline"] = arguments.outline
     plan["halo"] = arguments.halo
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
     write_tcl(out / "placement.tcl", plan)
@@ -609,10 +763,15 @@ def main():
             f"set strap_offset {tcl_number(grid['offset'])}\n")
     (out / "inputs.key").write_text(key)
     die = plan["die"]
-    print(f"{arguments.level}: die {die[0]:.2f} x {die[1]:.2f} um, cell area "
-          f"{plan['cell_area']:.0f} um2, placeable {plan['placeable_area']:.0f} um2, "
-          f"utilization {100 * plan['utilization']:.1f}%", file=sys.stderr)
+    print(f"{arguments.level}: {arguments.outline} outline, die {die[0]:.2f} x {die[1]:.2f} um, "
+          f"cells at the start of global placement {plan['start_area']:.0f} um2 "
+          f"({plan['tie_cells']} tie cells) and spares {plan['spare_area']:.0f} um2, "
+          f"placeable {plan['placeable_area']:.0f} um2, utilization {100 * plan['utilization']:.1f}%",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except FloorplanError as error:
+        sys.exit(f"floorplan: {error}")

@@ -23,15 +23,25 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES ?= 8
 
 # FLOORPLAN
-# The outline, macro places and pins come from the measured cell area.
+# The outline, macro places and pins come from the measured cell area. The
+# utilization counts the cells at the start of global placement with the
+# spare islands, one for every SPARE_LOGIC_CELLS logic cells. The outline is
+# release 1.0's core (released), or the one that the floorplan step's search
+# derives with the top (derived), which reads the top's netlist.
 export MACRO_PLACE_HALO = 10 10
+export SPARE_LOGIC_CELLS = 1300
+FLOORPLAN_OUTLINE ?= released
+TOP_NETLIST ?= $(PROJECT_DIR)/build/lpc_top/synth/lpc_top.v
+FLOORPLAN_SEARCH = $(if $(filter derived,$(FLOORPLAN_OUTLINE)),--top-netlist $(abspath $(TOP_NETLIST)))
 export FLOORPLAN_DIR = $(PROJECT_DIR)/build/lpc_path/floorplan
 CELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOORPLAN_LEFS = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 FLOORPLAN_RESULT := $(shell python3 $(FLOW_DIR)/floorplan.py lpc_path \
     --netlist $(abspath $(SYNTH_NETLIST_FILES)) \
     $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
-    --halo $(word 1,$(MACRO_PLACE_HALO)) --out $(FLOORPLAN_DIR) >&2 || echo failed)
+    --halo $(word 1,$(MACRO_PLACE_HALO)) --spare-script $(FLOW_DIR)/spare_cells.tcl \
+    --spare-logic-cells $(SPARE_LOGIC_CELLS) --outline $(FLOORPLAN_OUTLINE) $(FLOORPLAN_SEARCH) \
+    --out $(FLOORPLAN_DIR) >&2 || echo failed)
 ifneq ($(FLOORPLAN_RESULT),)
   $(error floorplan generation failed)
 endif
@@ -57,10 +67,10 @@ export PORT_REGISTERS_TCL = $(FLOW_DIR)/port_registers.tcl
 export PORT_REGISTERS_HALO = $(word 1,$(MACRO_PLACE_HALO))
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# Spare islands, one for every 1,300 logic cells, half of them beside the
-# control and status logic (cells named with these prefixes)
+# Spare islands, one for every SPARE_LOGIC_CELLS logic cells (set with the
+# floorplan, which counts them), half of them beside the control and status
+# logic (cells named with these prefixes)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
-export SPARE_LOGIC_CELLS = 1300
 export SPARE_CONTROL_UNITS = u_regs. u_ring_node. u_fir.sum_ u_fir.cor_
 export SPARE_HALO = $(word 1,$(MACRO_PLACE_HALO))
 export SPARE_CLOCK = clk

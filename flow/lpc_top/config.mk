@@ -29,8 +29,12 @@ export NUM_CORES ?= 8
 
 # FLOORPLAN
 # The partitions sit in one row with their own outline, and the 2:1 top
-# outline follows from it.
+# outline follows from it. The utilization counts the cells at the start of
+# global placement with the spare islands, one for every SPARE_LOGIC_CELLS
+# logic cells.
 export MACRO_PLACE_HALO = 10 10
+export SPARE_LOGIC_CELLS = 1300
+FLOORPLAN_OUTLINE ?= released
 export FLOORPLAN_DIR = $(PROJECT_DIR)/build/lpc_top/floorplan
 PARTITION_FLOORPLAN ?= $(PROJECT_DIR)/build/lpc_path/floorplan/floorplan.json
 CELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -38,7 +42,9 @@ FLOORPLAN_LEFS = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.
 FLOORPLAN_RESULT := $(shell python3 $(FLOW_DIR)/floorplan.py lpc_top \
     --netlist $(abspath $(SYNTH_NETLIST_FILES)) --partition-plan $(PARTITION_FLOORPLAN) \
     $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
-    --halo $(word 1,$(MACRO_PLACE_HALO)) --out $(FLOORPLAN_DIR) >&2 || echo failed)
+    --halo $(word 1,$(MACRO_PLACE_HALO)) --spare-script $(FLOW_DIR)/spare_cells.tcl \
+    --spare-logic-cells $(SPARE_LOGIC_CELLS) --outline $(FLOORPLAN_OUTLINE) \
+    --out $(FLOORPLAN_DIR) >&2 || echo failed)
 ifneq ($(FLOORPLAN_RESULT),)
   $(error floorplan generation failed)
 endif
@@ -64,10 +70,10 @@ export PORT_REGISTERS_TCL = $(FLOW_DIR)/port_registers.tcl
 export PORT_REGISTERS_HALO = $(word 1,$(MACRO_PLACE_HALO))
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# Spare islands, one for every 1,300 logic cells, half of them beside the
-# control and status logic (cells named with these prefixes)
+# Spare islands, one for every SPARE_LOGIC_CELLS logic cells (set with the
+# floorplan, which counts them), half of them beside the control and status
+# logic (cells named with these prefixes)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
-export SPARE_LOGIC_CELLS = 1300
 export SPARE_CONTROL_UNITS = u_regs. u_node0. u_sequencer. u_ctrl_tree. u_bist_ctrl.
 export SPARE_HALO = $(word 1,$(MACRO_PLACE_HALO))
 export SPARE_CLOCK = clk
