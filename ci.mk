@@ -53,5 +53,8 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/lpc_top.toml --early build/lpc_top/synth/lpc_top.v --out $(CI_DIR)/early-lpc_top -j $(THREADS)
 
 ci-floorplan: ci-flow
+	mkdir -p $(CI_DIR)
+	CHECK_DB=$(PATH_RESULTS)/2_floorplan.odb $(PNR) flow/checks/start_area.tcl > $(CI_DIR)/start_area.txt
 	python3 flow/checks/floorplan_check.py lpc_path --def $(PATH_RESULTS)/3_place.def \
-	    --netlist build/lpc_path/synth/lpc_path.v --config flow/lpc_path/config.mk
+	    --netlist build/lpc_path/synth/lpc_path.v --config flow/lpc_path/config.mk \
+	    --start-area $(CI_DIR)/start_area.txt --pending signoff/pending

@@ -58,12 +58,18 @@ checks: $(CHECK_LEVELS:%=check-floorplan-%) $(CHECK_LEVELS:%=check-scan-%) check
     $(CHECK_LEVELS:%=check-sram-%) check-flat check-budgets check-antenna-lpc_top check-delay-cells
 
 # FLOORPLAN
-# Utilization, keep-outs, pin sides, macro orientation, chains and routing
-# layers of each level's placed layout
+# Utilization (the cells at the start of global placement, from the
+# floorplan step's database, with the placed spares), keep-outs, pin sides,
+# macro orientation, chains and routing layers of each level's placed
+# layout. An item in signoff/pending is OPEN, as in sign-off.
 .PHONY: $(CHECK_LEVELS:%=check-floorplan-%)
 $(CHECK_LEVELS:%=check-floorplan-%): check-floorplan-%:
+	mkdir -p build/checks/$*
+	CHECK_DB=$(call check_results,$*)/2_floorplan.odb $(PNR) flow/checks/start_area.tcl \
+	    > build/checks/$*/start_area.txt
 	python3 flow/checks/floorplan_check.py $* --def $(call check_results,$*)/3_place.def \
 	    --netlist build/$*/synth/$*.v --config flow/$*/config.mk \
+	    --start-area build/checks/$*/start_area.txt --pending signoff/pending \
 	    $(if $(filter lpc_top,$*),--lef build/lpc_path/final/lpc_path.lef)
 
 # LAYOUT COPIES

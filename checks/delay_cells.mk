@@ -32,3 +32,12 @@ $(CHECK_LEVELS:%=path-causes-%): path-causes-%:
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -threads $(CHECK_THREADS) checks/path_causes.tcl
 	python3 checks/path_causes.py $(CHECK_DIR)/$*/paths_$(PATHS_STAGE).json | tee $(CHECK_DIR)/$*/path_causes_$(PATHS_STAGE).txt
+
+# DENSITY OF THE TOP'S NORTH BAND
+# Placement density bin by bin over the band of the top's placed DEF, with
+# the method and bin size in the script. Not part of checks.
+.PHONY: band-density
+band-density:
+	python3 checks/band_density.py --def $(call check_results,lpc_top)/3_place.def \
+	    $(foreach lef,$(TECH_LEF) $(DELAY_CELLS_LEFS) build/lpc_path/final/lpc_path.lef,--lef $(lef)) \
+	    --halo $$(sed -n 's/^export MACRO_PLACE_HALO = \([0-9.]*\).*/\1/p' flow/lpc_top/config.mk)

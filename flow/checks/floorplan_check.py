@@ -141,16 +141,46 @@ def on_grid(value, grid):
 # CHECKS
 
 class Report:
-    def __init__(self):
+    # An item that fails and stands in the pending list with a reason is
+    # OPEN, as in sign-off; every other failure fails the check.
+    def __init__(self, pending):
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
-    def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    def check(self, name, ok, detail, pending_item=None):
         if ok:
+            verdict = "PASS"
             self.passed += 1
+        elif pending_item and pending_item in self.pending:
+            verdict = "OPEN"
+            detail += f" (pending: {pending_item})"
+            self.open += 1
         else:
+            verdict = "FAIL"
             self.failed += 1
+        print(f"{verdict} {name}: {detail}")
+
+
+def read_pending(path):
+    # Item and reason on each line; a line without a reason does not count.
+    items = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if len(fields) == 2 and fields[1].strip():
+            items[fields[0]] = fields[1].strip()
+    return items
+
+
+START_AREA = re.compile(r"^start_area_um2 (\d+(?:\.\d+)?) cells (\d+) tie_cells (\d+)$", re.M)
+
+
+def read_start_area(path):
+    match = START_AREA.search(Path(path).read_text())
+    if not match:
+        sys.exit(f"floorplan check: no start area line in {path}")
+    return float(match.group(1)), int(match.group(2)), int(match.group(3))
 
 
 def main():
@@ -160,6 +190,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--start-area", required=True,
+                        help="the standard-cell area at the start of global placement (start_area.tcl)")
+    parser.add_argument("--pending", help="the pending list, whose items are OPEN")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -169,7 +202,8 @@ def main():
     lefs += [f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef"
              for name in (floorplan.SRAM_64X64, floorplan.SRAM_256X32)]
     lefs += arguments.lef
-    for name in lefs + [arguments.def_file, arguments.netlist, arguments.config]:
+    for name in lefs + [arguments.def_file, arguments.netlist, arguments.config, arguments.start_area] \
+            + ([arguments.pending] if arguments.pending else []):
         if not os.path.exists(name):
             sys.exit(f"floorplan check: missing {name}")
 
@@ -177,7 +211,7 @@ def main():
     masters = floorplan.read_lef(lefs)
     layout = read_def(arguments.def_file)
     config = read_config(arguments.config)
-    report = Report()
+    report = Report(read_pending(arguments.pending) if arguments.pending else {})
     components = layout["components"]
     missing = sorted({c["master"] for c in components.values()} - set(masters))
     if missing:
@@ -207,19 +241,26 @@ def main():
     halo = float(config["MACRO_PLACE_HALO"].split()[0])
     halo_boxes = [floorplan.halo_box({"box": outline(c, masters)}, halo, core) for c in blocks.values()]
     free = (core[2] - core[0]) * (core[3] - core[1]) - floorplan.union_area(halo_boxes)
-    start_area = floorplan.cell_area(floorplan.read_netlist(arguments.netlist, masters), masters)
-    utilization = start_area / free
-    # Both levels start at the target: the partition by its outline, the top
-    # by the partition's shape, which the floorplan generator chooses for it.
+    # One figure with the floorplan generator: the standard-cell area at the
+    # start of global placement, spare cells included, over the placeable
+    # area. The spares are those of the placed DEF.
+    start_area, start_cells, start_ties = read_start_area(arguments.start_area)
+    spare_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
+                     for name, c in components.items() if name.startswith("spare_"))
+    if not spare_area:
+        sys.exit("floorplan check: no spare cell in the placed DEF")
+    utilization = (start_area + spare_area) / free
     ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
     target = f"target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}"
     report.check("utilization at the start", ok,
-                 f"{100 * utilization:.1f}% ({start_area:.0f} um2 of cells with scan flops over "
-                 f"{free:.0f} um2 free of macros and halos; {target})")
-    spare_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
-                     for name, c in components.items() if name.startswith("spare_"))
-    print(f"INFO utilization at the start with spares {100 * (start_area + spare_area) / free:.1f}% "
-          f"({spare_area:.0f} um2 of spare cells and ties)")
+                 f"{100 * utilization:.1f}% ({start_area:.0f} um2 of {start_cells} cells at the start of "
+                 f"global placement, {start_ties} of them ties, and {spare_area:.0f} um2 of spare cells "
+                 f"over {free:.0f} um2 free of macros and halos; {target})",
+                 pending_item="partition_utilization" if level == "lpc_path" else "top_utilization")
+    netlist_area = floorplan.cell_area(floorplan.read_netlist(arguments.netlist, masters), masters)
+    print(f"INFO earlier releases' figure {100 * netlist_area / free:.1f}% ({netlist_area:.0f} um2: "
+          f"the synthesized netlist's cells with scan flops, no tie cells of the floorplan step, "
+          f"no spares)")
     placed = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                  for c in components.values() if masters[c["master"]]["class"] == "CORE"
                  and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
@@ -364,7 +405,7 @@ def main():
         report.check("no partition grid above TopMetal1", "TopMetal2" not in layout["special_layers"],
                      f"{', '.join(sorted(layout['special_layers']))}")
 
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed, {report.open} open")
     sys.exit(1 if report.failed else 0)
 
 
