@@ -665,3 +665,98 @@ hold work in nanoseconds, the port reference, one driver for each partition
 clock pin against the views, the SRAM schedule with read registers at the
 pins, the budgets of the launch groups, shift at 40 ns and ``mbist``, the
 ECO 1 configurations, and the bar with its fallback.
+
+
+Review of the outline derived again
+-----------------------------------
+
+The plan's subsection on the outline derived again (release 2.0) was reviewed
+by reading, against the requirements and the plan, for faults between the
+outlines, the north band, pins, the power grid, the port budgets and clock
+balance at both grades, the three modes, ECO 1 on a new base, the hand-off,
+and the bar with its fallback.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Nearly the whole cut lands on the north band. A partition 2.4 um
+       narrower and one row taller lowers the band from 238.1 to 229.6 um and
+       takes about 28,000 um2 from it, so a centre now locally 91% full rises
+       to about 94%, the density that parted the trunk's taps in release 1.3.
+     - major
+     - The cut is counted with spares (V5). The west margin's column and the
+       south strip are not cut instead, since the column holds the repeaters
+       of the drive to the reference history and the tree's branch to the
+       south strip. The band's peak placement density stays at or below
+       release 1.3.2's, measured the same way, with the centre's units spread
+       along the band where it does not, judged before detailed routing.
+     - Peak placement density of the band on both placed databases
+       (``make band-density``), global route overflow and the top's setup at
+       161.28 MHz (run 018)
+   * - V2
+     - Taking release 1.0's fixed core out of the generator makes the derived
+       outline the main line's, so that after a missed bar ``make signoff``
+       builds the derivative's partition and runs ECO 1 on a base that is not
+       its frozen one.
+     - major
+     - The fixed core stays the default until adoption, and the derived
+       outline is a setting of the floorplan step (``FLOORPLAN_OUTLINE``). A
+       script change for the new outline lands only when release 1.3.2
+       rebuilt with it gives its released DEFs byte for byte.
+     - Release 1.3.2's four DEFs and GDS files rebuilt byte for byte with the
+       changed generator (run 018)
+   * - V3
+     - The plan's earlier floorplan text gave 40 um channels and margin,
+       which would make the top 3,151 um wide, so its 3,082.6 um core and its
+       band height could not be checked.
+     - minor
+     - The floorplan section states the channels and the west margin as
+       built (20.16 um each).
+     - The floorplan generator's report of both outlines (run 018)
+   * - V4
+     - A die-area ceiling stops the partition's utilization falling, not
+       rising: 330 rows by 1,535 sites fits under 950,000 um2 and brings the
+       top to 52%.
+     - minor
+     - The search brings both levels nearest 52%, the wider north band
+       breaking a tie.
+     - The floorplan check at both levels (run 018)
+   * - V5
+     - The top was to be derived to 52% without spare cells, while the
+       spares are placed standard cells worth 0.5 point, so the placed top
+       would measure about 52.5%.
+     - minor
+     - One figure, spares included, in the generator and in the floorplan
+       check.
+     - The floorplan check at both levels (run 018)
+   * - V6
+     - The partitions' clock pins stand 0.06 ns after the top's reference,
+       the offset with the fewest hold cells on release 1.3.1's partition
+       view. A rebuilt partition moves its port registers against its view's
+       insertion, and in run 014 a shift of 0.067 ns moved 635 cells, against
+       a ceiling of 518 on partition pins.
+     - minor
+     - The offset is measured again on the new partition view before the
+       top's hold repair.
+     - Hold cells per group on partition pins against 518 and the top's hold
+       in sign-off (run 018)
+
+Worked through and found sound: the partition's outline against its die-area
+ceiling, the area arithmetic of the top, pin sides and order on moved edges,
+the power grid and the shared IR limit, scan shift, ``mbist`` and reset on the
+new layout, the ECO'd tops' tool item, and the bar against the requirements'
+targets once the scan shift and four-state checks are named in it.
+
+Found in building it (run 018): the one figure, measured where global
+placement starts, holds the floorplan step's tie cells, one for each tied
+input (2,528 in the partition, 2,067 in the top). On it the partition starts
+at 55.7% on release 1.0's outline and at no less than 55.5% inside its die-area
+limit, so V4's premise does not hold and the partition's start stays open
+(``partition_utilization``); the top starts at 52.4% on release 1.0's outline.

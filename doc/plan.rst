@@ -320,9 +320,12 @@ Floorplan
 ---------
 
 Both outlines follow from the measured standard-cell area. Utilization is the
-standard-cell area, with flops counted as scan flops, over the placeable area,
-which is the core less macros, partitions and their halos. It starts at 52% in
-the partition and as near 52% as the 2:1 top allows.
+standard-cell area at the start of global placement (flops as scan flops, with
+the floorplan step's tie cells), spare cells included, over the placeable area,
+which is the core less macros, partitions and their halos. The target is 52% in
+the partition and as near 52% as the 2:1 top allows. Releases before 1.3.3
+counted the synthesized netlist's cells alone (see The outline derived again
+below).
 
 Partition. The coefficient banks are rotated into vertical strips against the
 west and east edges with their pins facing the centre, and the FIR lies between
@@ -374,8 +377,8 @@ direction moves the top by about two points.
 That search chose the outlines at RTL freeze. Since release 1.0 the partition
 is held on that outline (330 rows of 1,543 sites), because chip integration
 holds its abstract, and the top follows from the partition as before. A later
-netlist only reports its utilization on it, and the generator stops if the
-cells would fill more than 54%.
+netlist only reports its utilization on it. The table gives the outlines with
+the utilization of RTL freeze on the earlier figure.
 
 ==========  ==========  ===========  ==========  ===========  ==========
 Level       Width (um)  Height (um)  Area (um2)  Utilization  North band
@@ -383,6 +386,58 @@ Level       Width (um)  Height (um)  Area (um2)  Utilization  North band
 lpc_path    750.24      1,262.52     947,193     52.0%        n/a
 lpc_top     3,092.16    1,546.02     4,780,541   52.4%        238.1 um
 ==========  ==========  ===========  ==========  ===========  ==========
+
+The outline derived again. Utilization is one figure in the floorplan
+generator and in the floorplan check: the standard-cell area at the start of
+global placement, spare cells included, over the placeable area. At that point
+the flops are scan flops, and the floorplan step has given every tied input a
+tie cell of its own (the flow's tie fanout repair), except the clock gates'
+test enables, which the scan step joins to the scan enable. That adds 2,528 tie
+cells (18,347 um2) in the partition and 2,067 (15,001 um2) in the top, most of
+them on the reset pins of registers that have no reset, since every flop of
+the library has one. The generator counts these ties and the spare islands
+(one for every 1,300 logic cells, as the spare step places them) from the
+netlist; the check measures the floorplan step's database and the placed
+spares. The generator's count is 557 um2 above the check's in the partition
+and 786 um2 in the top, which the floorplan step's own setup repair takes off.
+Earlier releases counted the synthesized netlist alone, and on that figure
+release 1.0's outline started the partition at 52.4% and the top at 49.8%.
+
+On the one figure, release 1.0's outline starts the partition at 55.7% and the
+top at 52.4%. The partition cannot come down to 52% inside its die area of at
+most 950,000 um2, the specification's limit, which was set for 52% on the
+earlier figure: the most placeable area that the limit leaves gives 55.5%. This
+stands in the pending list (``partition_utilization``), and the die-area limit
+is kept. The top's starting utilization is within 52% +- 2.
+
+The floorplan step's setting ``FLOORPLAN_OUTLINE`` chooses the outline:
+``released`` (the default) keeps release 1.0's core, and ``derived`` runs the
+search that release 2.0 planned. The search walks 300 to 360 rows and 1,450 to
+1,650 sites and keeps each partition that fits the die-area limit and leaves
+its band of at least 150 um, with the top that follows from it (the west
+margin and three channels of 20.16 um each, four partition widths, the 2:1
+shape) inside the top's die-area limit. It ranks them by the level further from
+52%, then the nearer one, each to the tenth of a point that is reported, and
+then by the wider north band, and takes the first whose power grid and pins can
+be built. Of 1,267 candidates it chose 330 rows by 1,547 sites (partition 55.6%,
+top 51.5% by the generator's count); next came 347 rows by 1,471 sites (55.6%,
+52.6%, with a band of 178 um) and 331 by 1,542 (55.7%, 53.5%). The top moves in
+steps of about one point, one row of its height and two sites of its width
+for every step that the row of partitions needs, and a partition four sites
+wider takes the top one step down.
+
+========  ========  ===================  ==========  =============  ==========
+Outline   Level     Die (um)             Area (um2)  Utilization    North band
+========  ========  ===================  ==========  =============  ==========
+released  lpc_path  750.24 x 1,262.52    947,193     55.7% (52.4%)  n/a
+released  lpc_top   3,092.16 x 1,546.02  4,780,541   52.4% (49.8%)  238.14 um
+derived   lpc_path  752.16 x 1,262.52    949,617     55.5% (52.2%)  n/a
+derived   lpc_top   3,099.84 x 1,549.80  4,804,132   51.4% (48.8%)  241.92 um
+========  ========  ===================  ==========  =============  ==========
+
+Utilization as the floorplan check measures it, with the earlier releases'
+figure in brackets (run 018). The released outline stays the default, since
+the derived one did not meet release 2.0's bar (run 018).
 
 Port registers. The register behind each data pin of a partition is kept in a
 region beside the pin's edge, on both sides of the boundary: inside the partition
