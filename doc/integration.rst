@@ -31,18 +31,33 @@ sites (0.48 um), with a core inset of 4.80 um at the west and east edges and
 ==========  ==========  ===========  ==========  ============================
 Level       Width (um)  Height (um)  Area (um2)  Utilization at the start
 ==========  ==========  ===========  ==========  ============================
-lpc_path    750.24      1,262.52     947,193     52.1%
-lpc_top     3,092.16    1,546.02     4,780,541   49.5%
+lpc_path    750.24      1,262.52     947,193     55.7% (open)
+lpc_top     3,092.16    1,546.02     4,780,541   52.4%
 ==========  ==========  ===========  ==========  ============================
 
-Utilization at the start counts standard cells, with flops counted as scan
-flops, over the core less macros, partitions and their 10 um halos. The figures
-come from our floorplan check on the netlists of run 011, and the top's lies
-under the 52% +- 2 target (Open items). Run 008 chose these outlines. With
-40 um channels and an 11-row south strip the north band could not hold the
-top's logic, the rest was placed below it, and global routing overflowed up the
-channels. The channels were therefore made plain and the strip 8 rows, and the
-generator then chose the partition outline above.
+Utilization at the start counts the standard cells at the start of global
+placement (flops as scan flops, with the tie cells that the floorplan step
+gives each tied input) and the spare cells, over the core less macros,
+partitions and their 10 um halos. The figures come from our floorplan check on
+the layouts of release 1.3.3 (run 018). On the earlier releases' figure, the
+synthesized netlist alone, they were 52.4% and 49.8%. The partition's start
+stays above the 52% +- 2 target inside its die-area limit of 950,000 um2 (Open
+items). Run 008 chose these outlines. With 40 um channels and an 11-row south
+strip the north band could not hold the top's logic, the rest was placed below
+it, and global routing overflowed up the channels. The channels were therefore
+made plain and the strip 8 rows, and the generator then chose the partition
+outline above.
+
+Releases and abstracts. Releases 1.0 to 1.3.3 share both outlines; the timing
+views change with the releases as the Clocks section says. An outline derived again from the released netlists (330 rows by 1,547
+sites: a partition of 752.16 x 1,262.52 um and a top of 3,099.84 x 1,549.80
+um) was built and signed off in run 018 as release 2.0's candidate, and was
+not released, since it met neither the partition's starting utilization, nor
+the ceiling of 50 hold cells on the top's SRAM inputs, nor the 0.1 ns margin of
+the top's side of ``fb_*`` at 161.28 MHz. Its abstracts are not
+handed off. A chip that took such an outline would take both abstracts new,
+with pins moved with the edges, and would do its floorplan and its ``clk``
+balance again on the new views.
 
 Inside the top, with coordinates from its lower left corner (the top's core
 runs from 4.80, 7.56 to 3,087.36, 1,538.46 um):
@@ -655,10 +670,10 @@ corner.
 Open items
 ----------
 
-- The top starts at 49.8% utilization on its outline (50.3% with its
-  spares), under the project's 52% +- 2, because the outline is held at
-  release 1.0's for the abstracts and the gated netlist has fewer cells. It
-  changes no view.
+- The partition starts at 55.7% utilization on its outline, over the
+  project's 52% +- 2, counting the 2,528 tie cells that the floorplan step
+  adds and the spare cells. Its die-area limit of 950,000 um2 keeps it at
+  55.5% or more on any outline (run 018). It changes no view.
 - Sign-off's frozen check cannot judge the ECO'd tops: it cannot read the
   base top's routed database, which the router writes in a newer format, and
   refuses the DEF written from it, whose content is the final layout's. The
@@ -667,7 +682,9 @@ Open items
 - The top's clock insertion at its port registers is 4.386 ns at the slow
   corner, over the 3.5 ns target. A trunk placed in the floorplan reached
   2.941 ns with setup +0.144 ns at 161.28 MHz, but with more hold cells on
-  the SRAM inputs and only partly signed off, and was not adopted (run 016).
+  the SRAM inputs and only partly signed off, and was not adopted (run 016);
+  rebuilt as a flow variant it reached 2.861 ns with setup +0.004 ns, and was
+  not adopted either (run 017).
 
 Not checked
 -----------

@@ -422,7 +422,7 @@ then by the wider north band, and takes the first whose power grid and pins can
 be built. Of 1,267 candidates it chose 330 rows by 1,547 sites (partition 55.6%,
 top 51.5% by the generator's count); next came 347 rows by 1,471 sites (55.6%,
 52.6%, with a band of 178 um) and 331 by 1,542 (55.7%, 53.5%). The top moves in
-steps of about one point, one row of its height and two sites of its width
+steps of about one point, one row of its height and 7.56 um of its width
 for every step that the row of partitions needs, and a partition four sites
 wider takes the top one step down.
 

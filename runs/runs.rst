@@ -463,6 +463,66 @@ are estimates.
      - n/a
      - n/a
      - n/a
+   * - 018
+     - ``lpc_path_161``
+     - derived outline (330 x 1,547), whole sign-off, PASS
+     - +0.219
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 404,758
+     - 55.7%
+   * - 018
+     - ``lpc_path``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.253
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 404,758
+     - 55.7%
+   * - 018
+     - ``lpc_path_161_eco1``
+     - ECO 1 on the derived partition, whole sign-off, PASS
+     - +0.218
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 404,758
+     - 55.7%
+   * - 018
+     - ``lpc_top_161``
+     - derived outline (3,099.84 x 1,549.80 um), whole sign-off, PASS
+     - +0.046
+     - 0
+     - +0.049
+     - n/a
+     - 0
+     - 415,472
+     - 49.2%
+   * - 018
+     - ``lpc_top``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.080
+     - 0
+     - +0.049
+     - n/a
+     - 0
+     - 415,472
+     - 49.2%
+   * - 018
+     - ``lpc_top_161_eco1``
+     - whole sign-off, OPEN (frozen, tool)
+     - +0.046
+     - 0
+     - +0.049
+     - n/a
+     - 0
+     - 415,472
+     - 49.2%
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -494,6 +554,14 @@ Records
 - 014: every clock sink in the top's balance, release 1.2.1
 - 015: the 161.28 MHz grade on one layout, SRAM clock schedule and the top's trunk trials, release 1.3
 - 016: one port reference, hold cells sized to their need, budget margins and the fourth trunk build, release 1.3.1
+- 017: the clock trunk rebuilt on the main line as a flow variant, reproducible GDS and a shorter CI, release 1.3.2
+- 018: one utilization figure, the outline derived again and signed off, not adopted, release 1.3.3
+
+``signoff.csv`` is sign-off's record of the main line's eight configurations,
+written by ``signoff run --record``, which later runs compare against.
+``signoff_derived.csv`` is the same record, written by ``signoff run
+--record`` in a tree built with ``FLOORPLAN_OUTLINE=derived`` (run 018); no
+run compares against it.
 
 .. image:: lpc_path.png
    :alt: The routed path partition
@@ -506,6 +574,12 @@ Records
 
 .. image:: lpc_top_clock_variant.png
    :alt: The trunk variant's clock tree (run 017), drawn the same way
+
+.. image:: lpc_top_derived.png
+   :alt: The routed top on the derived outline (run 018)
+
+.. image:: lpc_top_clock_derived.png
+   :alt: The clock tree of the top on the derived outline (run 018), drawn the same way
 
 .. image:: lpc_path_eco1.png
    :alt: ECO 1 close up: the rewired spares and the new wires in the partition
