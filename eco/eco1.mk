@@ -157,8 +157,27 @@ $(eco1_top_results)/lpc_top_slow.lib: $(eco1_top_results)/6_final.gds \
 	    SDC_VIEWS=1 $(eco1_top_orfs) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$${pair%%:*} || exit 1; \
 	done
 
+# BASE TOP FOR THE FROZEN CHECK
+# Sign-off reads an older database schema than the router writes, and it
+# refuses the base top's DEF as the start, since that file equals the ECO'd
+# top's. The base top's final DEF is read into a database by the OpenROAD that
+# sign-off runs.
+FROZEN_EXE  ?= openroad
+ECO1_FROZEN := $(ECO1_TOP)/frozen/lpc_top_base.odb
+ECO1_FROZEN_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+    build/lpc_path/final/lpc_path.lef
+
+$(ECO1_TOP)/frozen.sha: handoff-lpc_top FORCE
+	$(call stamp,build/lpc_top/final/lpc_top.def $(ECO1_FROZEN_LEFS) flow/frozen_start.tcl,$(FROZEN_EXE))
+
+$(ECO1_FROZEN): $(ECO1_TOP)/frozen.sha
+	mkdir -p $(@D)
+	FROZEN_LEFS="$(ECO1_FROZEN_LEFS)" FROZEN_DEF=build/lpc_top/final/lpc_top.def FROZEN_DB=$@.new \
+	    $(FROZEN_EXE) -exit -no_init flow/frozen_start.tcl > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
+	mv $@.new $@
+
 .PHONY: handoff-lpc_top_eco1
-handoff-lpc_top_eco1: $(eco1_top_results)/lpc_top_slow.lib
+handoff-lpc_top_eco1: $(eco1_top_results)/lpc_top_slow.lib $(ECO1_FROZEN)
 	$(call update,$(eco1_top_results)/lpc_top.lef,$(ECO1_TOP)/final/lpc_top.lef)
 	for corner in slow typ fast; do \
 	    $(call update,$(eco1_top_results)/lpc_top_$$corner.lib,$(ECO1_TOP)/final/lpc_top_$$corner.lib); \
