@@ -1783,6 +1783,9 @@ module lpc_tb;
     reg_check(2, COEF_EVEN, 32'h1234_5678);
     reg_check(2, COEF_ODD, 32'h9ABC_DEF0);
     check_reset_values();
+
+    // Working copies loaded while an estimate or a delta is formed
+    settings_in_use();
   endtask
 
   task automatic check_reset_values();
@@ -1799,6 +1802,285 @@ module lpc_tb;
       reg_check(p + 1, PATH_STATUS, 32'h0, 32'h1);
     end
   endtask
+
+  // SETTINGS IN USE
+  // An estimate takes the four weights of one moment and a delta one C and
+  // one S, however the working copies change around them.
+  localparam int APPLY_PHASES = 8;
+
+  typedef logic [47:0] grads_t [PATHS];
+
+  task automatic settings_in_use();
+    load_start_taps(0);
+    write_settings(0);
+    drive_start(SLOT);
+    wait_samples(n_total + 300);
+    hold_allowed = 1'b1;
+    apply_within_capture();
+    load_within_last_tap();
+    wait_samples(n_total + 32);
+    hold_allowed = 1'b0;
+    check_held_empty();
+    drive_stop();
+    check_counts();
+  endtask
+
+  function automatic word_t weighted_error(input longint n, input word_t weight [PATHS]);
+    word_t afb [PATHS];
+    longint line_end;
+    line_end = feedback_end(n);
+    for (int p = 0; p < PATHS; p++) afb[p] = afb_at(p, line_end);
+    return error_sample(x_word[n - work_dref], weight, afb);
+  endfunction
+
+  function automatic void block_drive(input longint n0, output word_t drive [PATHS][BLOCK + TAPS]);
+    for (int q = 0; q < PATHS; q++)
+      for (int j = 0; j < BLOCK + TAPS; j++)
+        drive[q][j] = (j >= FIRST_INDEX) ? x_word[n0 - FIRST_INDEX + j - work_align[q][7:0]] : '0;
+  endfunction
+
+  function automatic longint first_sample_from(input longint c);
+    for (longint n = 0; n < n_total; n++) if (x_cycle[n] >= c) return n;
+    return n_total;
+  endfunction
+
+  // The model takes the taps that the paths hold now as their new sets, so
+  // that a commit the bench could not explain leaves one failure only.
+  task automatic adopt_commit(input longint n0, input taps_t fresh [PATHS]);
+    for (int p = 0; p < PATHS; p++) begin
+      int swap;
+      coef[p][update_set[p]] = fresh[p];
+      swap = active_set[p];
+      active_set[p] = update_set[p];
+      update_set[p] = swap;
+      push_switch(p, active_set[p], 1'b0);
+    end
+    model_commits++;
+    search_lo = n0 + BLOCK;
+  endtask
+
+  task automatic read_new_taps(input int p, output taps_t taps);
+    for (int j = 0; j < 8; j++) read_pair(p, update_set[p], j, taps[2 * j], taps[2 * j + 1]);
+  endtask
+
+  // WEIGHTS APPLIED WITHIN A CAPTURE
+  // Each block takes one APPLY of new weights, sent at a phase of the
+  // sample grid one cycle later than the last, so that over the eight
+  // blocks the load meets every step of the mixer. Every error sample of
+  // the block must then come from the old weights or the new ones, and all
+  // samples from the first new one on from the new ones. W[1] stays, so
+  // that three writes leave the APPLY well inside the block.
+  task automatic apply_within_capture();
+    word_t weights [2][PATHS];
+    for (int p = 0; p < PATHS; p++) begin
+      weights[0][p] = settings_vec[6 + p];
+      weights[1][p] = (p == 1) ? weights[0][p] : {weights[0][p][15:0], weights[0][p][31:16]};
+    end
+    for (int i = 0; i < APPLY_PHASES; i++) begin
+      longint observed;
+      longint sent;
+      longint answered;
+      longint n0_low;
+      int path;
+      taps_t taps;
+      path = i % PATHS;
+      n0_low = n_total;
+      adapt_on();
+      for (int p = 0; p < PATHS; p++) if (p != 1) reg_write(TOP, WEIGHT + 8'(p), weights[(i + 1) % 2][p]);
+      wait_apply_phase((0.5 + i) * period_ns);
+      sent = cycle;
+      reg_write(TOP, CTRL, 32'h2);
+      answered = last_response_cycle;
+      wait_commit(model_commits + 1, 12000, observed);
+      if (observed == 0) return;
+      read_new_taps(path, taps);
+      resolve_weight_apply(path, taps, weights[i % 2], weights[(i + 1) % 2], n0_low, adapt_hi, sent, answered);
+      wait_idle(4000, 0);
+    end
+  endtask
+
+  // Like wait_ring_phase with a wider window, so that the wait stays short.
+  // Mid-cycle phases keep the window clear of clk edges.
+  task automatic wait_apply_phase(input real phase);
+    real since;
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge ring_clk);
+      since = $realtime - last_accept_time;
+      guard++;
+    end while ((since < phase - 1.5 || since > phase + 1.5) && guard < 200);
+    if (guard >= 200) fail("no ring_clk edge near the wanted phase of the sample grid");
+  endtask
+
+  task automatic resolve_weight_apply(input int path, input taps_t taps, input word_t old_weight [PATHS],
+                                      input word_t new_weight [PATHS], input longint n0_low, input longint n0_high,
+                                      input longint sent, input longint answered);
+    word_t err_old [BLOCK];
+    word_t err_new [BLOCK];
+    word_t err [BLOCK];
+    word_t drive [PATHS][BLOCK + TAPS];
+    taps_t fresh [PATHS];
+    longint first_low;
+    longint first_high;
+    longint n0;
+    longint first;
+    int found;
+    first_low = first_sample_from(sent - 12);
+    first_high = first_sample_from(answered + 8);
+    found = 0;
+    n0 = -1;
+    first = -1;
+    for (longint n = n0_low; n <= n0_high; n++) begin
+      if (!block_clean(n)) continue;
+      block_drive(n, drive);
+      for (int i = 0; i < BLOCK; i++) begin
+        err_old[i] = weighted_error(n + i, old_weight);
+        err_new[i] = weighted_error(n + i, new_weight);
+      end
+      for (longint m = first_low; m <= first_high; m++) begin
+        bit same;
+        for (int i = 0; i < BLOCK; i++) err[i] = (n + i < m) ? err_old[i] : err_new[i];
+        same = 1'b1;
+        for (int k = 0; k < TAPS && same; k++) if (updated_tap(path, k, err, drive) !== taps[k]) same = 1'b0;
+        if (same && found == 0) begin
+          n0 = n;
+          first = m;
+        end
+        if (same) found++;
+      end
+    end
+    if (found == 0) begin
+      fail($sformatf("path %0d taps after a weight APPLY within the block (sent cycle %0d, answered %0d) match no block with the old weights up to one sample and the new from it",
+                     path, sent, answered));
+      for (int p = 0; p < PATHS; p++) read_new_taps(p, fresh[p]);
+      adopt_commit(n0_low, fresh);
+      return;
+    end
+    if (first <= n0 || first_high >= n0 + BLOCK)
+      fail($sformatf("weight APPLY (sent cycle %0d, answered %0d) not inside the block at n0 = %0d", sent, answered, n0));
+    block_drive(n0, drive);
+    for (int i = 0; i < BLOCK; i++) err[i] = weighted_error(n0 + i, (n0 + i < first) ? old_weight : new_weight);
+    for (int p = 0; p < PATHS; p++)
+      for (int k = 0; k < TAPS; k++) fresh[p][k] = updated_tap(p, k, err, drive);
+    $display("weight APPLY sent in cycle %0d: block n0 = %0d, new weights from sample %0d (cycle %0d), %0d of %0d boundaries match",
+             sent, n0, first, x_cycle[first], found, first_high - first_low + 1);
+    adopt_commit(n0, fresh);
+  endtask
+
+  // COUPLING AND STEP LOADED IN THE LAST TAP
+  // With ADAPT held, the block after next starts its capture when the
+  // first block is released at its last tap's gradients, and that start
+  // loads new COUPLE and STEP shadows while the tap's deltas are formed.
+  // Taps 0 to 14 must use the old values, and each delta of tap 15 the old
+  // or the new ones, in the order of the paths. Only taps 14 and 15 are
+  // read, so that the reads end before the second block commits.
+  task automatic load_within_last_tap();
+    word_t old_couple [PATHS][PATHS];
+    word_t new_couple [PATHS][PATHS];
+    int old_step;
+    int new_step;
+    longint observed;
+    longint n0_low;
+    taps_t taps [PATHS];
+    old_step = work_step;
+    new_step = work_step + 1;
+    for (int p = 0; p < PATHS; p++)
+      for (int q = 0; q < PATHS; q++) begin
+        old_couple[p][q] = work_couple[p][q];
+        new_couple[p][q] = {work_couple[p][q][15:0], work_couple[p][q][31:16]};
+      end
+    n0_low = n_total;
+    adapt_on();
+    wait_samples(adapt_hi + BLOCK + 4);
+    for (int p = 0; p < PATHS; p++)
+      for (int q = 0; q < PATHS; q++) reg_write(TOP, COUPLE + 8'(4 * p + q), new_couple[p][q]);
+    reg_write(TOP, STEP, 32'(new_step));
+    wait_commit(model_commits + 1, 12000, observed);
+    adapt_off();
+    if (observed == 0) return;
+    for (int p = 0; p < PATHS; p++) read_pair(p, update_set[p], 7, taps[p][14], taps[p][15]);
+    resolve_last_tap(taps, old_couple, new_couple, old_step, new_step, n0_low, adapt_hi);
+
+    // The capture start loaded the shadows, so both later blocks use the new
+    // values. The second block's taps are read briefly, since the third
+    // commits one correlation later.
+    apply_settings();
+    wait_commit(model_commits + 1, 12000, observed);
+    if (observed > 0) after_commit(observed, 1, 0, 2);
+    wait_commit(model_commits + 1, 12000, observed);
+    if (observed > 0) after_commit(observed, 2, 0, 8);
+    wait_idle(4000, 3);
+  endtask
+
+  task automatic resolve_last_tap(input taps_t taps [PATHS], input word_t old_couple [PATHS][PATHS],
+                                  input word_t new_couple [PATHS][PATHS], input int old_step, input int new_step,
+                                  input longint n0_low, input longint n0_high);
+    word_t err [BLOCK];
+    word_t drive [PATHS][BLOCK + TAPS];
+    grads_t grads [TAPS];
+    taps_t fresh [PATHS];
+    longint n0;
+    int found;
+    bit seen_new;
+    found = 0;
+    n0 = -1;
+    for (longint n = n0_low; n <= n0_high; n++) begin
+      bit same;
+      if (!block_clean(n)) continue;
+      block_inputs(n, err, drive);
+      grads[14] = gradient_row(err, drive, 14);
+      same = 1'b1;
+      for (int p = 0; p < PATHS && same; p++)
+        if (new_tap(coef[p][active_set[p]][14], old_couple[p], grads[14], old_step) !== taps[p][14]) same = 1'b0;
+      if (same) begin
+        found++;
+        n0 = n;
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("tap 14 of the paths matches %0d blocks from %0d to %0d with the COUPLE and STEP of the capture",
+                     found, n0_low, n0_high));
+      for (int p = 0; p < PATHS; p++) read_new_taps(p, fresh[p]);
+      adopt_commit(n0_low, fresh);
+      return;
+    end
+
+    block_inputs(n0, err, drive);
+    for (int k = 0; k < TAPS; k++) grads[k] = gradient_row(err, drive, k);
+    for (int p = 0; p < PATHS; p++)
+      for (int k = 0; k < TAPS; k++) fresh[p][k] = new_tap(coef[p][active_set[p]][k], old_couple[p], grads[k], old_step);
+    seen_new = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      word_t with_new;
+      with_new = new_tap(coef[p][active_set[p]][15], new_couple[p], grads[15], new_step);
+      if (taps[p][15] === fresh[p][15] && !seen_new) begin
+        $display("path %0d tap 15 takes the COUPLE and STEP of the capture", p);
+      end else if (taps[p][15] === with_new) begin
+        $display("path %0d tap 15 takes the COUPLE and STEP loaded at the next capture start", p);
+        seen_new = 1'b1;
+      end else if (seen_new) begin
+        fail($sformatf("path %0d tap 15 reads %08h, expected %08h with the COUPLE and STEP loaded at the next capture start, which an earlier path took",
+                       p, taps[p][15], with_new));
+      end else begin
+        fail($sformatf("path %0d tap 15 reads %08h, expected %08h with the COUPLE and STEP of the capture or %08h with those loaded at the next capture start",
+                       p, taps[p][15], fresh[p][15], with_new));
+      end
+      fresh[p][15] = taps[p][15];
+    end
+    adopt_commit(n0, fresh);
+  endtask
+
+  function automatic grads_t gradient_row(input word_t err [BLOCK], input word_t drive [PATHS][BLOCK + TAPS],
+                                          input int k);
+    grads_t grads;
+    word_t lane [BLOCK + TAPS];
+    for (int q = 0; q < PATHS; q++) begin
+      lane = drive[q];
+      grads[q] = gradient(err, lane, k);
+    end
+    return grads;
+  endfunction
 
   // BIST (R9)
   task automatic run_bist();
