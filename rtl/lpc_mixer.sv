@@ -123,7 +123,35 @@ module lpc_mixer #(
 
   assign step_path = step[2:1];
   assign step_afb = afb_data[step_path];
-  assign step_weight = weight[step_path];
+
+  // HELD WEIGHTS
+  // A working weight can change at any edge. Path 0's weight is read at the
+  // arrival step and the others are held from that edge, so every estimate
+  // uses the four weights of one moment.
+  logic [31:0] held_weight [1:PATHS-1];
+  logic        held_clk;
+
+  lpc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (arrival),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int p = 1; p < PATHS; p++) begin
+      held_weight[p] <= weight[p];
+    end
+  end
+
+  always_comb begin
+    step_weight = weight[0];
+    for (int p = 1; p < PATHS; p++) begin
+      if (step_path == 2'(p)) begin
+        step_weight = held_weight[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,6 +168,7 @@ module lpc_mixer #(
   end
 
   logic operand_clk;
+  logic weight_clk;
 
   lpc_clock_gate u_operand_gate (
     .clk         (clk),
@@ -148,10 +177,22 @@ module lpc_mixer #(
     .gated_clk   (operand_clk)
   );
 
+  // The weight loads on even steps only, so the Q part of a path reuses
+  // the weight of its I part.
+  lpc_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (step_valid && !step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
   // I: Wi*ai - Wq*aq, Q: Wi*aq + Wq*ai
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge weight_clk) begin
     operand_weight_i <= step_weight[31:16];
     operand_weight_q <= step_weight[15:0];
+  end
+
+  always_ff @(posedge operand_clk) begin
     operand_afb_a <= step[0] ? step_afb[15:0] : step_afb[31:16];
     operand_afb_b <= step[0] ? step_afb[31:16] : step_afb[15:0];
   end
@@ -310,7 +351,7 @@ module lpc_mixer #(
   end
 
   // HAZARDS
-  // The receive registers and the flags serve one sample for 8 cycles.
+  // The receive registers, the held weights and the flags serve one sample for 8 cycles.
   arrival_spacing : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     !arrival || step_count == 3'd0

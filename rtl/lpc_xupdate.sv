@@ -157,8 +157,35 @@ module lpc_xupdate #(
   assign product_path = product[5:4];
   assign product_source = product[3:2];
   assign product_term = product[1:0];
-  assign product_couple = couple[{product_path, product_source}];
   assign product_grad = grad_data[product_source];
+
+  // HELD ROW AND STEP
+  // The working copies can change at any edge. Each delta reads C[p][0]
+  // at its first product and holds its row of C and S from that edge, so
+  // it uses one C and one S. S is held per path parity, because a delta's
+  // shift comes 3 cycles after the next delta has started.
+  logic        delta_start;
+  logic        held_clk;
+  logic [31:0] held_row [PATHS];
+  logic [4:0]  held_step [2];
+
+  assign delta_start = running && product[3:0] == 4'd0;
+
+  lpc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (delta_start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int q = 0; q < PATHS; q++) begin
+      held_row[q] <= couple[{product_path, 2'(q)}];
+    end
+    held_step[product_path[0]] <= step;
+  end
+
+  assign product_couple = product[3:0] == 4'd0 ? couple[{product_path, 2'd0}] : held_row[product_source];
 
   logic               operand_valid;
   logic [1:0]         operand_path;
@@ -364,8 +391,8 @@ module lpc_xupdate #(
   );
 
   always_ff @(posedge shift_clk) begin
-    shift_i <= 29'(sum_i >>> 14) >>> step;
-    shift_q <= 29'(sum_q >>> 14) >>> step;
+    shift_i <= 29'(sum_i >>> 14) >>> held_step[sum_path[0]];
+    shift_q <= 29'(sum_q >>> 14) >>> held_step[sum_path[0]];
   end
 
   // DELTA LAUNCH
