@@ -1437,6 +1437,34 @@ module lpc_tb;
     check_held_empty();
     drive_stop();
     check_counts();
+    oldest_reference();
+  endtask
+
+  // DREF = 255 takes the oldest word of the reference history, the index
+  // that the next sample overwrites. The block's taps must follow x[n - 255].
+  task automatic oldest_reference();
+    longint observed;
+    int commits;
+    write_settings(2, 1'b0);
+    reg_write(TOP, DREF, 32'hFF);
+    drive_start(SLOT);
+    wait_samples(n_total + CLEAN_AFTER + 8);
+    hold_allowed = 1'b1;
+    commits = model_commits;
+    single_block();
+    wait_commit(commits + 1, 12000, observed);
+    if (observed > 0) full_readback_commit(observed);
+    if (model_commits != commits + 1) begin
+      fail("DREF 255: the committed taps match no block with e[n] = sat16(x[n - 255] - est[n])");
+      drive_stop();
+      return;
+    end
+    wait_idle(12000, 0);
+    wait_samples(n_total + 32);
+    hold_allowed = 1'b0;
+    check_held_empty();
+    drive_stop();
+    check_counts();
   endtask
 
   // Two pairs of each path's start set just inside full scale, one positive
