@@ -52,16 +52,12 @@ module lpc_error (
   endfunction
 
   // REFERENCE HISTORY
-  // x[n] goes to index n. The read of x[n-DREF] is issued 3 cycles after
-  // afb[n] arrives, so its data holds through the error stage. A write that
-  // falls on that read waits one cycle; nothing else can meet it, because
-  // samples are at least 8 cycles apart.
+  // x[n] goes to index n, and x[n-DREF] is read 7 cycles after that write,
+  // one cycle before the next sample can write. The read must not come
+  // later, because at DREF = 255 its index is the one that x[n+1] takes.
   logic [7:0]  write_index;
-  logic [7:0]  arrival_index;
-  logic [7:0]  read_address;
-  logic        read_due1;
-  logic        read_due2;
-  logic        write_pending;
+  logic [2:0]  read_wait;        // cycles since the write
+  logic        read_go;
   logic        write_go;
 
   logic        reference_men;
@@ -70,49 +66,27 @@ module lpc_error (
   logic [31:0] reference_wdata;
   logic [31:0] reference_rdata;
 
-  assign write_go = (sample_valid || write_pending) && !read_due2;
+  assign write_go = sample_valid;
+  assign read_go = read_wait == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_due1 <= 1'b0;
-      read_due2 <= 1'b0;
-      write_pending <= 1'b0;
+      read_wait <= '0;
     end else begin
-      read_due1 <= arrival;
-      read_due2 <= read_due1;
-      write_pending <= sample_valid && read_due2;
       if (write_go) begin
         write_index <= write_index + 8'd1;
+        read_wait <= 3'd1;
+      end else if (read_wait != 3'd0) begin
+        read_wait <= read_wait + 3'd1;
       end
     end
   end
 
-  logic arrival_clk;
-
-  lpc_clock_gate u_arrival_gate (
-    .clk         (clk),
-    .enable      (arrival | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (arrival_clk)
-  );
-
-  always_ff @(posedge arrival_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arrival_index <= '0;
-    end else begin
-      arrival_index <= arrival_index + 8'd1;
-    end
-  end
-
-  always_ff @(posedge arrival_clk) begin
-    read_address <= arrival_index - dref;
-  end
-
   // SRAM pins: no reset, enables come from reset-cleared state only.
   always_ff @(posedge clk) begin
-    reference_men <= read_due2 || write_go;
-    reference_wen <= !read_due2;
+    reference_men <= read_go || write_go;
+    reference_wen <= write_go;
   end
 
   // Address and data load only for an access. The gate also opens in reset,
@@ -121,13 +95,14 @@ module lpc_error (
 
   lpc_clock_gate u_reference_gate (
     .clk         (clk),
-    .enable      (read_due2 | write_go | ~rst_n),
+    .enable      (read_go | write_go | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (reference_clk)
   );
 
+  // write_index is n + 1 by the time of the read.
   always_ff @(posedge reference_clk) begin
-    reference_addr <= read_due2 ? read_address : write_index;
+    reference_addr <= write_go ? write_index : write_index - 8'd1 - dref;
     reference_wdata <= sample_data;
   end
 
@@ -154,6 +129,38 @@ module lpc_error (
     .bist_cmp   (bist_cmp),
     .fail       (reference_fail)
   );
+
+  // REFERENCE WORD
+  // The next sample's read replaces the read data before the error stage,
+  // so the word is taken 7 cycles after afb[n] arrives and held until the
+  // next sample's word.
+  logic [2:0]  hold_wait;        // cycles since afb[n] arrived
+  logic        hold_go;
+  logic        hold_clk;
+  logic [31:0] reference_word;
+
+  assign hold_go = hold_wait == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_wait <= '0;
+    end else if (arrival) begin
+      hold_wait <= 3'd1;
+    end else if (hold_wait != 3'd0) begin
+      hold_wait <= hold_wait + 3'd1;
+    end
+  end
+
+  lpc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_go),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    reference_word <= reference_rdata;
+  end
 
   // ERROR
   logic        error_valid;
@@ -185,8 +192,8 @@ module lpc_error (
   );
 
   always_ff @(posedge error_clk) begin
-    error_data[31:16] <= saturate17(17'(signed'(reference_rdata[31:16])) - 17'(signed'(est_data[31:16])));
-    error_data[15:0] <= saturate17(17'(signed'(reference_rdata[15:0])) - 17'(signed'(est_data[15:0])));
+    error_data[31:16] <= saturate17(17'(signed'(reference_word[31:16])) - 17'(signed'(est_data[31:16])));
+    error_data[15:0] <= saturate17(17'(signed'(reference_word[15:0])) - 17'(signed'(est_data[15:0])));
   end
 
   // BLOCK COUNTERS
@@ -334,6 +341,11 @@ module lpc_error (
   );
 
   // HAZARDS
+  reference_read_alone : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !read_go || !write_go
+  ) else $error("reference read and write in one cycle");
+
   slot_before_next : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     !take || !slot_pending
