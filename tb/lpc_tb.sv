@@ -2158,6 +2158,90 @@ module lpc_tb;
 
     bist_cut_by_mode();
     bist_cut_by_reset();
+    bist_entry_phases();
+  endtask
+
+  // BIST ENTRY AT EACH PHASE OF A SLOT
+  // mbist_mode rises once in each cycle of the sample grid, and corP_data
+  // must keep the last output's value while corP_valid is low. Every run is
+  // let to finish, so the next round's outputs use the 0x0F0F... words that
+  // the March leaves in both banks.
+  bit entry_watch = 1'b0;
+
+  task automatic bist_entry_phases();
+    logic [31:0] bist_cycles;
+    longint mark;
+    for (int phase = 0; phase < SLOT; phase++) begin
+      drive_start(SLOT);
+      wait_samples(n_total + 4);
+      entry_watch = 1'b1;
+      fork
+        watch_output_hold(phase);
+        begin
+          raise_mbist_at(phase, mark);
+          wait_bist_done(mark, bist_cycles);
+          entry_watch = 1'b0;
+        end
+      join
+      @(posedge clk);
+      #1;
+      mbist_mode = 1'b0;
+      drive_stop();
+      pulse_rst(16);
+      note_rst();
+      wait_cycles(16);
+      for (int p = 0; p < PATHS; p++)
+        for (int set = 0; set < 16; set++)
+          for (int k = 0; k < TAPS; k++) coef[p][set][k] = 32'h0F0F_0F0F;
+    end
+  endtask
+
+  // The edge that samples mbist_mode high falls the given number of cycles
+  // after a drive sample's cycle.
+  task automatic raise_mbist_at(input int phase, output longint mark);
+    wait_cycles(16);
+    do begin
+      @(posedge clk);
+      #1;
+    end while ((cycle + 1 - last_accept_cycle) % SLOT != phase);
+    mbist_mode = 1'b1;
+    mark = cycle;
+  endtask
+
+  // Pins are read at the falling edge, so a value seen after edge c is the
+  // one that edge c + 1 samples. Cycles are counted from the edge M that
+  // samples mbist_mode high.
+  task automatic watch_output_hold(input int phase);
+    word_t held [PATHS];
+    bit seen [PATHS];
+    longint entry;
+    longint last_valid;
+    int changes;
+    string first;
+    entry = 0;
+    last_valid = 0;
+    changes = 0;
+    for (int p = 0; p < PATHS; p++) seen[p] = 1'b0;
+    while (entry_watch) begin
+      @(negedge clk);
+      if (entry == 0 && mbist_mode) entry = cycle + 1;
+      for (int p = 0; p < PATHS; p++) begin
+        if (cor_valid[p] === 1'b1) begin
+          held[p] = cor_data[p];
+          seen[p] = 1'b1;
+          last_valid = cycle + 1;
+        end else if (seen[p] && cor_data[p] !== held[p]) begin
+          if (changes == 0)
+            first = $sformatf("path %0d in cycle M + %0d, %08h to %08h", p, cycle + 1 - entry, held[p], cor_data[p]);
+          changes++;
+          held[p] = cor_data[p];
+        end
+      end
+    end
+    $display("BIST entry %0d cycles after a sample: last output in cycle M + %0d", phase, last_valid - entry);
+    if (changes > 0)
+      fail($sformatf("BIST entry %0d cycles after a sample: cor_data changed %0d times with cor_valid low, first on %s",
+                     phase, changes, first));
   endtask
 
   // Polls STATUS from the rise of mbist_mode until BIST_DONE, and holds
