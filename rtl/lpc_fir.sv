@@ -283,7 +283,7 @@ module lpc_fir #(
 
   // OUTPUT REGISTER
   // A slot in flight when mbist_mode rises may have lost its reads to BIST,
-  // so its output is dropped.
+  // so its output is dropped, and the data keeps the last output's value.
   function automatic logic [15:0] saturate(input logic signed [SUM_WIDTH-1:0] value);
     if (value > 32767) begin
       return 16'h7FFF;
@@ -300,7 +300,7 @@ module lpc_fir #(
       cor_data <= '0;
     end else begin
       cor_valid <= output_load & enable;
-      if (output_load) begin
+      if (output_load && enable) begin
         cor_data <= {saturate(sum_i), saturate(sum_q)};
       end
     end
