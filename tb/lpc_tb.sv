@@ -1531,6 +1531,92 @@ module lpc_tb;
     for (int p = 0; p < PATHS; p++) check_set(p, update_set[p]);
     drive_stop();
     check_counts();
+    sets_during_update();
+  endtask
+
+  // SETS DURING AN UPDATE
+  // A SETS write must be taken wholly before an update or refused. Each try
+  // is one block, and its ADAPT write leaves at a fixed phase of the sample
+  // grid, so that every block lies against the drive as the first one did.
+  // One SETS write with a new ACTIVE and a new UPDATE goes to path 2 a set
+  // time after the block's last slot. The tries close in on the latest time
+  // at which the write is still taken, where a write that is taken comes
+  // nearest to the start of the update.
+  localparam int UPDATE_PATH = 2;
+  localparam int SETS_LATE = 1000;        // cycles after the last slot, inside every update
+
+  task automatic sets_write_in_update(input longint last_slot, input int offset, output bit taken);
+    int fresh [2];
+    int found;
+    bit err;
+    logic [31:0] data;
+    logic [31:0] previous;
+    previous = {20'h0, 4'(update_set[UPDATE_PATH]), 4'h0, 4'(active_set[UPDATE_PATH])};
+    found = 0;
+    for (int set = 0; set < 4 && found < 2; set++)
+      if (set != active_set[UPDATE_PATH] && set != update_set[UPDATE_PATH]) fresh[found++] = set;
+    while (cycle < last_slot + offset) @(negedge clk);
+    ring_access(1'b1, UPDATE_PATH + 1, SETS, {20'h0, 4'(fresh[1]), 4'h0, 4'(fresh[0])}, err, data);
+    taken = !err;
+    $display("path %0d SETS write %0d cycles after the last slot: %s", UPDATE_PATH, offset, taken ? "taken" : "refused");
+    if (err) begin
+      reg_read(UPDATE_PATH + 1, SETS, data);
+      if (data !== previous)
+        fail($sformatf("path %0d SETS reads %08h after a refused write, expected %08h", UPDATE_PATH, data, previous));
+      reg_read(UPDATE_PATH + 1, PATH_STATUS, data);
+      if (!data[0])
+        fail($sformatf("path %0d STATUS %08h after a refused SETS write, expected UPDATING", UPDATE_PATH, data));
+    end
+  endtask
+
+  task automatic sets_during_update();
+    longint sent;
+    longint observed;
+    int start_offset;
+    int early;
+    int late;
+    int offset;
+    bit taken;
+    for (int set = 2; set < 4; set++) load_set(UPDATE_PATH, set, spare_taps(set));
+    drive_start(SLOT);
+    wait_samples(n_total + CLEAN_AFTER + 8);
+    hold_allowed = 1'b1;
+
+    // The first block gives the start offset, with the write deep in its update
+    start_offset = 0;
+    early = 0;
+    late = SETS_LATE;
+    offset = SETS_LATE;
+    for (int attempt = 0; attempt == 0 || late - early > 2; attempt++) begin
+      wait_ring_phase(GRID_PHASE * period_ns);
+      sent = n_total;
+      single_block();
+      wait_samples(sent + start_offset + BLOCK);
+      sets_write_in_update(x_cycle[sent + start_offset + BLOCK - 1], offset, taken);
+      if (attempt == 0 && taken)
+        fail($sformatf("path %0d SETS write %0d cycles after the last slot ended without error", UPDATE_PATH, offset));
+      wait_commit(model_commits + 1, 12000, observed);
+      after_commit(observed, UPDATE_PATH, 0, 2);
+      if (resolve_n0 < 0) begin
+        if (taken)
+          fail($sformatf("path %0d took the SETS write %0d cycles after the last slot, and its update matches w_active + d of no block",
+                         UPDATE_PATH, offset));
+        return;
+      end
+      wait_idle(4000, 0);
+      if (attempt == 0) start_offset = int'(search_lo - BLOCK - sent);
+      else if (taken) early = offset;
+      else late = offset;
+      offset = (early + late) / 2;
+    end
+    $display("path %0d takes a SETS write up to %0d cycles after the last slot and refuses one from %0d", UPDATE_PATH,
+             early, late);
+    wait_samples(n_total + 32);
+    hold_allowed = 1'b0;
+    check_held_empty();
+    check_switched();
+    drive_stop();
+    check_counts();
   endtask
 
   // PAUSE (R11)
