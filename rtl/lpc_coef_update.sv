@@ -253,6 +253,9 @@ module lpc_coef_update (
   end
 
   // SET NUMBERS
+  // The flag rises with the first delta, ahead of the update's first read of
+  // the active set, so that no SETS write is taken between that read and the
+  // write of the update set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_set <= 4'd0;
@@ -267,7 +270,7 @@ module lpc_coef_update (
         active_set <= sets_active;
         update_set <= sets_update;
       end
-      if (rmw_write) begin
+      if (upd_valid_q) begin
         updating <= 1'b1;
       end
     end
