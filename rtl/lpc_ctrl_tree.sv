@@ -1,4 +1,4 @@
-// Control tree that carries the released resets, block pulses and BIST command to the partitions.
+// Control tree that carries the released resets, block pulses, BIST mode and BIST command to the partitions.
 module lpc_ctrl_tree #(
   parameter int PATHS = 4
 ) (
@@ -13,6 +13,7 @@ module lpc_ctrl_tree #(
   input  logic             blk_apply,
   input  logic             blk_commit,
 
+  input  logic             mbist,            // synchronized mbist_mode
   input  logic             bist_run,
   input  logic             bist_clear,
   input  logic             bist_done,
@@ -29,6 +30,7 @@ module lpc_ctrl_tree #(
   output logic [PATHS-1:0] path_blk_start,
   output logic [PATHS-1:0] path_blk_apply,
   output logic [PATHS-1:0] path_blk_commit,
+  output logic [PATHS-1:0] path_mbist,
   output logic [PATHS-1:0] path_bist_run,
   output logic [PATHS-1:0] path_bist_clear,
   output logic [PATHS-1:0] path_bist_done,
@@ -43,6 +45,7 @@ module lpc_ctrl_tree #(
   output logic             top_rst_n,        // released with the partitions
   output logic             top_ring_rst_n,
   output logic             top_blk_load,     // start or apply, in the cycle it is at the partition pins
+  output logic             top_mbist,
   output logic             top_bist_run,
   output logic             top_bist_clear,
   output logic             top_bist_men,
@@ -159,6 +162,20 @@ module lpc_ctrl_tree #(
   assign path_blk_apply = apply_stage2[PATHS-1:0];
   assign path_blk_commit = commit_stage2;
   assign top_blk_load = start_stage2[PATHS] | apply_stage2[PATHS];
+
+  // BIST MODE
+  // No reset, like the synchronizer ahead of it, so a mode held through rst_n
+  // is seen by the top and the partitions in the first cycle after release.
+  logic              mode_stage1;
+  logic [COPIES-1:0] mode_stage2;
+
+  always_ff @(posedge clk) begin
+    mode_stage1 <= mbist;
+    mode_stage2 <= {COPIES{mode_stage1}};
+  end
+
+  assign path_mbist = mode_stage2[PATHS-1:0];
+  assign top_mbist = mode_stage2[PATHS];
 
   // BIST COMMAND
   // No reset: the command reaches the macro collars, and bist_done must

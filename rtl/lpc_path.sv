@@ -56,10 +56,11 @@ module lpc_path #(
 
   // RUN STATE
   // Functional logic stops when mbist_mode rises and stays idle until the
-  // next reset, because BIST leaves the memories overwritten.
+  // next reset, because BIST leaves the memories overwritten. mbist_mode
+  // comes from a register of the top's control tree, on the same edge in
+  // every path and the top, so it is taken without a synchronizer.
   logic parity;
   logic reset_done;
-  logic mbist;
   logic bist_seen;
   logic enable;
 
@@ -71,18 +72,11 @@ module lpc_path #(
     end else begin
       parity <= ~parity;
       reset_done <= 1'b1;
-      bist_seen <= bist_seen | mbist;
+      bist_seen <= bist_seen | mbist_mode;
     end
   end
 
-  lpc_sync u_mbist_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (mbist_mode),
-    .q     (mbist)
-  );
-
-  assign enable = reset_done & ~mbist & ~bist_seen;
+  assign enable = reset_done & ~mbist_mode & ~bist_seen;
 
   // The first coefficient word after a reset arrives in the fourth cycle, too
   // late for a sample in the first.
@@ -208,7 +202,7 @@ module lpc_path #(
     .ack          (ack),
     .ack_err      (ack_err),
     .ack_rdata    (ack_rdata),
-    .mbist        (mbist),
+    .mbist        (mbist_mode),
     .apply        (blk_start_q | blk_apply_q),
     .delay        (delay),
     .fine_delay   (fine_delay),

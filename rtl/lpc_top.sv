@@ -49,6 +49,9 @@ module lpc_top (
   logic             apply;
   logic             commit;
 
+  logic             mbist;
+  logic [PATHS-1:0] path_mbist;
+  logic             top_mbist;
   logic             bist_run;
   logic             bist_clear;
   logic             bist_men;
@@ -94,6 +97,7 @@ module lpc_top (
     .blk_start       (capture_start),
     .blk_apply       (apply),
     .blk_commit      (commit),
+    .mbist           (mbist),
     .bist_run        (bist_run),
     .bist_clear      (bist_clear),
     .bist_done       (bist_done),
@@ -109,6 +113,7 @@ module lpc_top (
     .path_blk_start  (path_blk_start),
     .path_blk_apply  (path_blk_apply),
     .path_blk_commit (path_blk_commit),
+    .path_mbist      (path_mbist),
     .path_bist_run   (path_bist_run),
     .path_bist_clear (path_bist_clear),
     .path_bist_done  (path_bist_done),
@@ -122,6 +127,7 @@ module lpc_top (
     .top_rst_n       (top_rst_n),
     .top_ring_rst_n  (top_ring_rst_n),
     .top_blk_load    (top_blk_load),
+    .top_mbist       (top_mbist),
     .top_bist_run    (top_bist_run),
     .top_bist_clear  (top_bist_clear),
     .top_bist_men    (top_bist_men),
@@ -134,11 +140,13 @@ module lpc_top (
   );
 
   // BIST
-  // The synchronizer is not reset, so it shows the true level as soon as
-  // rst_n is released. A reset value of 1 would idle the top after every
-  // reset, and one of 0 would turn a mode held through reset into a rise.
-  logic mbist;
-
+  // mbist_mode is synchronized here alone. The BIST controller takes the
+  // synchronized level, and the top's functional logic and the partitions
+  // take the control tree's copies of it, so that all five leave functional
+  // mode on the same edge. The synchronizer is not reset, so it shows the
+  // true level as soon as rst_n is released. A reset value of 1 would idle
+  // the top after every reset, and one of 0 would turn a mode held through
+  // reset into a rise.
   lpc_sync u_mbist_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -183,7 +191,7 @@ module lpc_top (
     .scan_en        (scan_en),
     .drv_valid      (drv_valid),
     .drv_data       (drv_data),
-    .mbist          (mbist),
+    .mbist          (top_mbist),
     .functional     (functional),
     .sample_valid   (sample_valid),
     .sample_data    (sample_data),
@@ -499,7 +507,7 @@ module lpc_top (
     .bist_cmp       (path_bist_cmp[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (path_mbist[0]),
     .scan_in        (scan_in[7:0]),
     .scan_out       (scan_out[7:0])
   );
@@ -547,7 +555,7 @@ module lpc_top (
     .bist_cmp       (path_bist_cmp[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (path_mbist[1]),
     .scan_in        (scan_in[15:8]),
     .scan_out       (scan_out[15:8])
   );
@@ -595,7 +603,7 @@ module lpc_top (
     .bist_cmp       (path_bist_cmp[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (path_mbist[2]),
     .scan_in        (scan_in[23:16]),
     .scan_out       (scan_out[23:16])
   );
@@ -643,7 +651,7 @@ module lpc_top (
     .bist_cmp       (path_bist_cmp[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (path_mbist[3]),
     .scan_in        (scan_in[31:24]),
     .scan_out       (scan_out[31:24])
   );
