@@ -50,8 +50,9 @@ set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
 # test_mode reaches nothing inside the partition, since the reset bypass
-# sits in the top's control tree, so it is left out here.
-set test_controls [get_ports {scan_en mbist_mode}]
+# sits in the top's control tree, so it is left out here. mbist_mode comes
+# from the control tree's last stage and is timed with the top's interface
+# registers below, outside the modes that hold it.
 switch $mode {
     func {
         # Functional operation holds scan enable and BIST low.
@@ -69,11 +70,11 @@ switch $mode {
         set_case_analysis 1 [get_ports mbist_mode]
     }
     flow {
-        # The test controls are static pins from the top's ports. They stay
-        # free in the flow, so that both of their values are timed and hold is
-        # repaired on the shift paths, and are bounded as asynchronous inputs.
-        set_max_delay -ignore_clock_latency 16.0 -from $test_controls
-        set_false_path -hold -from $test_controls
+        # Scan enable is a static pin from the top's port. It stays free in
+        # the flow, so that both of its values are timed and hold is repaired
+        # on the shift paths, and is bounded as an asynchronous input.
+        set_max_delay -ignore_clock_latency 16.0 -from [get_ports scan_en]
+        set_false_path -hold -from [get_ports scan_en]
     }
 }
 
@@ -91,7 +92,7 @@ set on_clk [at_mean_arrival clk]
 set on_ring [at_mean_arrival ring_clk]
 
 # CLK: TOP INTERFACE REGISTERS
-set from_top [get_ports {drv_* err_* upd_* blk_* bist_*}]
+set from_top [get_ports {drv_* err_* upd_* blk_* bist_* mbist_mode}]
 set_input_delay {*}$on_clk -max $budget(io) $from_top
 set_input_delay {*}$on_clk -min 0.0 $from_top
 
