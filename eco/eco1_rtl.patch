@@ -1,5 +1,5 @@
 diff --git a/rtl/lpc_fir.sv b/rtl/lpc_fir.sv
-index 1a225f4..c3c4580 100644
+index fe266d6..6ef18b7 100644
 --- a/rtl/lpc_fir.sv
 +++ b/rtl/lpc_fir.sv
 @@ -12,6 +12,7 @@ module lpc_fir #(
@@ -24,10 +24,10 @@ index 1a225f4..c3c4580 100644
      if (!rst_n) begin
        cor_valid <= 1'b0;
 diff --git a/rtl/lpc_path.sv b/rtl/lpc_path.sv
-index 037f53a..9687d46 100644
+index aa0b72b..5b49bc6 100644
 --- a/rtl/lpc_path.sv
 +++ b/rtl/lpc_path.sv
-@@ -196,6 +196,7 @@ module lpc_path #(
+@@ -190,6 +190,7 @@ module lpc_path #(
    logic        fail_bank_b;
    logic        fail_history;
    logic        fail_capture;
@@ -35,7 +35,7 @@ index 037f53a..9687d46 100644
  
    lpc_path_regs u_regs (
      .clk          (clk),
-@@ -221,6 +222,7 @@ module lpc_path #(
+@@ -215,6 +216,7 @@ module lpc_path #(
      .sets_update  (sets_update),
      .bist_done    (bist_done_q),
      .bist_fail    ({fail_bank_a, fail_bank_b, fail_history, fail_capture}),
@@ -43,7 +43,7 @@ index 037f53a..9687d46 100644
      .coef_request (coef_request),
      .coef_write   (coef_write),
      .coef_pair    (coef_pair),
-@@ -250,6 +252,7 @@ module lpc_path #(
+@@ -244,6 +246,7 @@ module lpc_path #(
      .drv_data     (drv_data),
      .cor_valid    (cor_valid),
      .cor_data     (cor_data),
