@@ -138,6 +138,9 @@ Equal counters with equal wrap bits mean empty, with different wrap bits full.
 
 While ``CTRL.ADAPT`` is 1, a capture starts whenever the captures have a free
 block and none is being written. The capture takes the next 128 accepted samples.
+A capture that starts as soon as the previous one ends leaves 3 accepted samples
+between the two blocks at the 8-cycle spacing; at other spacings the number is
+not specified.
 When it ends, and the correlator is free, the correlation of that block starts.
 For each tap k = 0..15 and each path q:
 
@@ -150,7 +153,9 @@ The top then forms, for each path p and tap k, with the coupling matrix C
     w_new_p[k] = sat16(w_active_p[k] + d_p[k])
 
 w_new is written into the path's update set. After tap 15 the top commits, and
-every path swaps its active and update set numbers.
+every path swaps its active and update set numbers. A C or S loaded during an
+update is used from some d_p[k] on, in the order of k and, within one k, of p;
+each d_p[k] uses one value of each.
 
 A block is committed only if it is clean. A block is not clean if any of its
 slots is one of the first 272 accepted samples after a reset of the ``clk``
@@ -207,10 +212,11 @@ packet's response when its access ends. The host sends one packet and waits for
 its response at ``ring_out`` before sending the next. A packet that reaches a node
 while it still holds one is discarded.
 
-An access ends with error 1 when the ``clk`` domain is in reset or has been
-since the request was sent, the address is not in the map, a read-only register
-is written, a coefficient or memory access is made while ``mbist_mode`` is 1, or
-``SETS`` is written while an update is in progress.
+An access ends with error 1 when the ``clk`` domain is in reset, or has been,
+between the addressed node's receipt of the request and its response, the
+address is not in the map, a read-only register is written, a coefficient or
+memory access is made while ``mbist_mode`` is 1, or ``SETS`` is written while an
+update is in progress (``STATUS.UPDATING``).
 
 Resets
 ------
@@ -252,40 +258,58 @@ BIST starts when ``mbist_mode`` rises while ``rst_n`` is high. The functional
 logic is held idle, ``corP_valid`` stays low, and every memory is tested in
 parallel by March C- with four data backgrounds (0x00..., 0x55..., 0x33...,
 0x0F...) over 256 addresses; the 64-word memories ignore addresses above 63. It
-ends within 20,000 cycles. Results are cleared when BIST starts, and kept until
-the next BIST start, through ``rst_n`` too. After ``mbist_mode`` falls the
-functional logic stays idle until ``rst_n`` is pulsed. BIST overwrites every memory,
-so coefficients are loaded again after it.
+ends within 20,000 cycles. If ``mbist_mode`` is first sampled high at ``clk`` edge
+*k*, the top and all four paths leave functional mode at edge *k* + 3. The last
+output comes out with a ``corP_valid`` loaded at edge *k* + 3 at the latest, and
+from edge *k* + 4 every ``corP_valid`` stays low, on all four paths alike.
+``corP_data`` keeps the last output's value. Results are cleared when BIST
+starts, and kept until the next BIST start, through ``rst_n`` too. After
+``mbist_mode`` falls the functional logic stays idle until ``rst_n`` is pulsed.
+BIST overwrites every memory, so coefficients are loaded again after it.
+
+Lowering ``mbist_mode`` before BIST_DONE stops BIST; its results and
+BIST_CYCLES are then undefined until the next complete BIST. BIST_DONE, the fail
+bits and BIST_CYCLES have no reset, so that they survive ``rst_n``, and are
+undefined from power-up until the first BIST. From the BIST start until
+``rst_n``, BUSY, IDLE, COMMITS, DISCARDS, SETS and UPDATING are undefined.
 
 Registers, node 0 (top)
 -----------------------
 
 Shadow registers are read back as written. Their working copies take the shadow
 value at the next capture start, or at once when ``CTRL.APPLY`` is written with 1,
-in the same cycle in every level. All registers reset to 0 unless stated.
+in the same cycle in every level. Every est[n] uses the four weights of one
+moment: the top takes W and DREF for a sample at the edge that ends the cycle
+in which its aligned feedback reaches the top. The first sample with the top's new W and DREF is therefore the
+first sample with the paths' new D, FD and MU, or the one before it, and after a
+capture start the whole block uses the new settings at both levels. All
+registers reset to 0 unless stated. Bits outside the fields read 0 and are
+ignored when written.
 
-=======  ============  ======  ==========================================================
-Addr     Name          Access  Fields
-=======  ============  ======  ==========================================================
-0x00     ID            RO      0x4C50_4301
-0x01     CTRL          RW      [0] ADAPT; [1] APPLY (write 1 to apply shadows, reads 0)
-0x02     STATUS        RO/W1C  [0] DROP (sticky, write 1 to clear); [1] BUSY (capture,
-                               correlation or commit pending); [2] IDLE (ADAPT is 0 and
-                               not BUSY); [3] BIST_DONE; [4] BIST_FAIL_REF;
-                               [5] BIST_FAIL_ERR; [15:8] COMMITS; [23:16] DISCARDS
-0x03     DREF          RW sh   [7:0]
-0x04     STEP          RW sh   [4:0] S
-0x05     BIST_CYCLES   RO      cycles from BIST start to its end
-0x06     UPDATE_CYCLES RO      cycles from the last committed block's last slot to its
-                               commit
-0x08-0B  WEIGHT0..3    RW sh   W[p], I [31:16], Q [15:0]
-0x10-1F  COUPLE        RW sh   C[p][q] at 0x10 + 4p + q, I [31:16], Q [15:0]
-=======  ============  ======  ==========================================================
+=======  =============  ======  ==========================================================
+Addr     Name           Access  Fields
+=======  =============  ======  ==========================================================
+0x00     ID             RO      0x4C50_4301
+0x01     CTRL           RW      [0] ADAPT; [1] APPLY (write 1 to apply shadows, reads 0)
+0x02     STATUS         RO/W1C  [0] DROP (sticky, write 1 to clear); [1] BUSY (capture,
+                                correlation or commit pending); [2] IDLE (ADAPT is 0 and
+                                not BUSY); [3] BIST_DONE; [4] BIST_FAIL_REF;
+                                [5] BIST_FAIL_ERR; [15:8] COMMITS; [23:16] DISCARDS
+0x03     DREF           RW sh   [7:0]
+0x04     STEP           RW sh   [4:0] S
+0x05     BIST_CYCLES    RO      cycles from BIST start to its end
+0x06     UPDATE_CYCLES  RO      cycles from the last committed block's last slot to its
+                                commit
+0x08-0B  WEIGHT0..3     RW sh   W[p], I [31:16], Q [15:0]
+0x10-1F  COUPLE         RW sh   C[p][q] at 0x10 + 4p + q, I [31:16], Q [15:0]
+=======  =============  ======  ==========================================================
 
 COMMITS and DISCARDS count modulo 256 and reset with ``rst_n``.
 
 Registers, nodes 1 to 4 (paths)
 -------------------------------
+
+Bits outside the fields read 0 and are ignored when written.
 
 =======  ============  ======  ==========================================================
 Addr     Name          Access  Fields
@@ -293,9 +317,14 @@ Addr     Name          Access  Fields
 0x00     ID            RO      0x4C50_5001
 0x01     ALIGN         RW sh   [7:0] D; [9:8] FD; [23:16] MU
 0x02     SETS          RW      [3:0] ACTIVE (reset 0); [11:8] UPDATE (reset 1); a write
-                               while UPDATING ends with error and changes nothing
-0x03     STATUS        RO/W1C  [0] UPDATING (a tap of the update set has been written and
-                               the commit has not swapped); [1] BIST_DONE; [2] CLIP
+                               while UPDATING ends with error and changes nothing.
+                               ACTIVE may equal UPDATE; an update then rewrites the
+                               active set word by word, and each output uses each
+                               word old or new
+0x03     STATUS        RO/W1C  [0] UPDATING (an update is in progress: from the second
+                               cycle after its first delta reaches the path, ahead of
+                               its first read of the active set, to the commit's swap);
+                               [1] BIST_DONE; [2] CLIP
                                (sticky, write 1 to clear; from release 1.2);
                                [7] bank A, [6] bank B, [5] history, [4] capture failed
 0x04     COEF_ADDR     RW      [2:0] PAIR j (taps 2j and 2j+1); [11:8] SET
@@ -328,9 +357,13 @@ Where requests meet
   waits for the next free odd cycle. BIST uses the bank only in ``mbist`` mode.
 - Drive history at D = 0: the write of sample n comes before its read, so a[n] = x[n].
 - Commit against a slot's first read: see Commit.
-- Ring write to ``SETS`` during an update: refused with error, nothing changes.
+- Ring write to ``SETS`` during an update (while UPDATING): refused with error,
+  nothing changes.
 - Saturated output against a ring write that clears CLIP, at the same edge:
   CLIP stays set (from release 1.2).
+- Drop against a ring write that clears DROP, at the same edge: DROP stays set.
+- Ring write to a word of the update set against an update's write of that word:
+  the later write stays.
 - Ring write of the active set's taps: each output uses, for each memory word,
   either the old or the new word; the host should write only the update set.
 - Capture writer against correlator: the writer never enters a block that the
@@ -368,48 +401,48 @@ the drive-input register). ``cor_*`` go to the top's pins with no register betwe
 
 North edge, within the western 240.96 um (227 pins at 0.96 um with 12 um at each end):
 
-==========================  ====  ================================================
-Port                        Dir   Description
-==========================  ====  ================================================
-``clk``, ``rst_n``          in    sample clock and its released reset
-``ring_clk``, ``ring_rst_n``in    ring clock and its released reset
-``ring_in_frame``,          in    ring from the previous node
+============================  ====  ================================================
+Port                          Dir   Description
+============================  ====  ================================================
+``clk``, ``rst_n``            in    sample clock and its released reset
+``ring_clk``, ``ring_rst_n``  in    ring clock and its released reset
+``ring_in_frame``,            in    ring from the previous node
 ``ring_in_data[7:0]``
-``ring_out_frame``,         out   ring to the next node
+``ring_out_frame``,           out   ring to the next node
 ``ring_out_data[7:0]``
-``afb_valid``               out   aligned feedback afb[n], exactly 6 cycles after
-                                  drive sample n is at ``drv_*``
-``afb_mark``                out   with ``afb_valid``: first sample of a capture block
-``afb_data[31:0]``          out   afb[n], Q1.15
-``err_valid``               in    one error sample of the block being correlated;
-                                  high at most every second cycle
-``err_last``                in    with ``err_valid``: i = 127, last sample for this tap
-``err_tap[3:0]``            in    tap k
-``err_index[6:0]``          in    sample index i in the block, 15 to 127
-``err_data[31:0]``          in    e[n0+i]
-``grad_valid``              out   g[k] ready, at most 16 cycles after the
-                                  ``err_last`` word; same cycle in every path
-``grad_data[47:0]``         out   g[k], I [47:24], Q [23:0]
-``upd_valid``               in    one tap update
-``upd_tap[3:0]``            in    tap k
-``upd_data[31:0]``          in    d[k], Q2.14
-``blk_start``               in    one-cycle capture start; also applies shadows
-``blk_apply``               in    one-cycle apply of shadow settings
-``blk_commit``              in    one-cycle commit
-``bist_run``                in    collars own the memories (level)
-``bist_clear``              in    one cycle: clear fail bits
-``bist_done``               in    BIST has ended (level)
-``bist_men``, ``bist_wen``, in    one BIST operation
+``afb_valid``                 out   aligned feedback afb[n], exactly 6 cycles after
+                                    drive sample n is at ``drv_*``
+``afb_mark``                  out   with ``afb_valid``: first sample of a capture block
+``afb_data[31:0]``            out   afb[n], Q1.15
+``err_valid``                 in    one error sample of the block being correlated;
+                                    high at most every second cycle
+``err_last``                  in    with ``err_valid``: i = 127, last sample for this tap
+``err_tap[3:0]``              in    tap k
+``err_index[6:0]``            in    sample index i in the block, 15 to 127
+``err_data[31:0]``            in    e[n0+i]
+``grad_valid``                out   g[k] ready, at most 16 cycles after the
+                                    ``err_last`` word; same cycle in every path
+``grad_data[47:0]``           out   g[k], I [47:24], Q [23:0]
+``upd_valid``                 in    one tap update
+``upd_tap[3:0]``              in    tap k
+``upd_data[31:0]``            in    d[k], Q2.14
+``blk_start``                 in    one-cycle capture start; also applies shadows
+``blk_apply``                 in    one-cycle apply of shadow settings
+``blk_commit``                in    one-cycle commit
+``bist_run``                  in    collars own the memories (level)
+``bist_clear``                in    one cycle: clear fail bits
+``bist_done``                 in    BIST has ended (level)
+``bist_men``, ``bist_wen``,   in    one BIST operation
 ``bist_ren``
-``bist_addr[7:0]``          in    its address
-``bist_bg[1:0]``,           in    data background and inversion
+``bist_addr[7:0]``            in    its address
+``bist_bg[1:0]``,             in    data background and inversion
 ``bist_inv``
-``bist_cmp``                in    compare the read data of this operation
-``test_mode``, ``scan_en``, in    test controls
-``mbist_mode``
-``scan_in[7:0]``            in    chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
-``scan_out[7:0]``           out
-==========================  ====  ================================================
+``bist_cmp``                  in    compare the read data of this operation
+``test_mode``, ``scan_en``    in    test controls
+``mbist_mode``                in    BIST mode from the control tree's last stage
+``scan_in[7:0]``              in    chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+``scan_out[7:0]``             out
+============================  ====  ================================================
 
 Capture. With ``blk_start`` at its pin in cycle *b*, the path captures a[n] for the
 128 drive samples that are at its ``drv`` pins from cycle *b* + 2 on, and sets

@@ -179,8 +179,10 @@ Mode          ``test_mode``  ``scan_en``  ``mbist_mode``
 ``mbist``     0              0            1
 ============  =============  ===========  ==============
 
-BIST starts on the rising edge of ``mbist_mode``. While it runs the functional
-logic is idle, and after ``mbist_mode`` falls it stays idle until ``rst_n`` is
+BIST starts on the rising edge of ``mbist_mode``. The top synchronizes the port
+once and sends the level through the control tree's two stages, as it sends
+``bist_run``, so the top and all four partitions leave functional mode on one
+edge. While BIST runs the functional logic is idle, and after ``mbist_mode`` falls it stays idle until ``rst_n`` is
 pulsed. Each collar changes its macro's ``A_BIST_EN`` from a register, with both
 enables low for a cycle on each side, as the macro datasheet requires. March C-
 with four backgrounds over 256 addresses takes 4 x 2,560 operations plus about 20
@@ -654,7 +656,13 @@ unless the table names one.
      - n/a
      - none
      - clock pins; the skew between the levels is part of every budget above
-   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+   * - ``mbist_mode``
+     - input
+     - ``clk``
+     - 2.0 in the flow
+     - the control tree's last stage, as for ``bist_*``; held constant in every
+       sign-off mode, so flat timing judges the crossing
+   * - ``test_mode``, ``scan_en``
      - input
      - n/a
      - none
