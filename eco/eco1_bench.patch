@@ -144,7 +144,7 @@ index c5a01d1..a1e0fdc 100644
  
    // FEEDBACK ALIGNMENT
 diff --git a/tb/lpc_tb.sv b/tb/lpc_tb.sv
-index 67d0a66..26e7580 100644
+index 67d0a66..d9c326d 100644
 --- a/tb/lpc_tb.sv
 +++ b/tb/lpc_tb.sv
 @@ -183,6 +183,9 @@ module lpc_tb;
@@ -248,7 +248,7 @@ index 67d0a66..26e7580 100644
      end
    endtask
  
-@@ -3120,27 +3142,377 @@ module lpc_tb;
+@@ -3120,27 +3142,382 @@ module lpc_tb;
      end
    endtask
  
@@ -349,6 +349,11 @@ index 67d0a66..26e7580 100644
 +  task automatic run_clip();
 +    logic [31:0] bist_cycles;
 +    longint mark;
++
++    // The run can follow another in one simulation. The model takes the
++    // reset's values before the release, at which its outputs restart.
++    note_rst();
++    clear_parts();
 +    start_up();
 +    check_clip("after reset", 4'b0000);
 +
