@@ -1577,6 +1577,7 @@ module lpc_tb;
     int late;
     int offset;
     bit taken;
+    real phase;
     for (int set = 2; set < 4; set++) load_set(UPDATE_PATH, set, spare_taps(set));
     drive_start(SLOT);
     wait_samples(n_total + CLEAN_AFTER + 8);
@@ -1588,7 +1589,14 @@ module lpc_tb;
     late = SETS_LATE;
     offset = SETS_LATE;
     for (int attempt = 0; attempt == 0 || late - early > 2; attempt++) begin
-      wait_ring_phase(GRID_PHASE * period_ns);
+      // At 161.28 MHz the ring edges fall on a 0.8 ns lattice of the sample
+      // grid, so each try waits for the phase of the first try's edge.
+      if (attempt == 0) begin
+        @(posedge ring_clk);
+        phase = $realtime - last_accept_time;
+      end else begin
+        wait_ring_phase(phase);
+      end
       sent = n_total;
       single_block();
       wait_samples(sent + start_offset + BLOCK);
