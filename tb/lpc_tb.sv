@@ -2253,6 +2253,7 @@ module lpc_tb;
     bist_cut_by_mode();
     bist_cut_by_reset();
     bist_entry_phases();
+    bist_cut_in_sweep();
   endtask
 
   // BIST ENTRY AT EACH PHASE OF A SLOT
@@ -2447,6 +2448,80 @@ module lpc_tb;
     drive_start(SLOT);
     wait_samples(n_total + 100);
     drive_stop();
+  endtask
+
+  // BIST CUT IN AN ADDRESS SWEEP
+  // mbist_mode falls while the March's second element climbs through the
+  // 64-word banks. An element visits the addresses in order, so each bank is
+  // left with one word below some address and its inverse from there up. The
+  // banks take the same operations, so both split at one address, and so do
+  // the banks of every path. The check does not depend on where the cut lands
+  // inside the sweep.
+  localparam int SWEEP_CUT = 338;         // cycles after the rise of mbist_mode, near bank address 40
+
+  function automatic bit background_word(input logic [63:0] word);
+    logic [7:0] pattern;
+    pattern = word[7:0];
+    return word === {8{pattern}} && pattern inside {8'h00, 8'h55, 8'h33, 8'h0F, 8'hFF, 8'hAA, 8'hCC, 8'hF0};
+  endfunction
+
+  // Bank A holds pairs 0 to 3 and bank B pairs 4 to 7, at address 4 x SET + PAIR mod 4.
+  task automatic read_bank_word(input int p, input int bank, input int address, output logic [63:0] word);
+    word_t even;
+    word_t odd;
+    read_pair(p, address / 4, 4 * bank + address % 4, even, odd);
+    word = {odd, even};
+  endtask
+
+  task automatic bist_cut_in_sweep();
+    logic [63:0] words [2][64];
+    int split [2];
+    longint mark;
+    longint lasted;
+    raise_mbist(mark);
+    wait_cycles(SWEEP_CUT);
+    @(posedge clk);
+    #1;
+    mbist_mode = 1'b0;
+    lasted = cycle - mark;
+    wait_cycles(40);
+    pulse_rst(16);
+    note_rst();
+    wait_cycles(16);
+
+    // Every word of both banks of path 0
+    for (int bank = 0; bank < 2; bank++) begin
+      int changes;
+      changes = 0;
+      split[bank] = 0;
+      for (int address = 0; address < 64; address++) begin
+        read_bank_word(0, bank, address, words[bank][address]);
+        if (address > 0 && words[bank][address] !== words[bank][address - 1]) begin
+          changes++;
+          split[bank] = address;
+        end
+      end
+      $display("BIST cut after %0d cycles: path 0 bank %s holds %016h below address %0d and %016h from there",
+               lasted, bank ? "B" : "A", words[bank][0], split[bank], words[bank][63]);
+      if (changes != 1 || words[bank][63] !== ~words[bank][0] || !background_word(words[bank][0]))
+        fail($sformatf("BIST cut in a sweep: path 0 bank %s changes %0d times over its addresses, first %016h, last %016h",
+                       bank ? "B" : "A", changes, words[bank][0], words[bank][63]));
+    end
+    if (split[1] != split[0] || words[1][0] !== words[0][0] || words[1][63] !== words[0][63])
+      fail($sformatf("BIST cut in a sweep: path 0 banks split at %0d and %0d", split[0], split[1]));
+
+    // The other paths on both sides of the split
+    for (int p = 1; p < PATHS; p++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int address = split[0] - 1; address >= 0 && address <= split[0]; address++) begin
+          logic [63:0] word;
+          read_bank_word(p, bank, address, word);
+          if (word !== words[bank][address])
+            fail($sformatf("BIST cut in a sweep: path %0d bank %s address %0d holds %016h, path 0 %016h", p,
+                           bank ? "B" : "A", address, word, words[bank][address]));
+        end
+      end
+    end
   endtask
 
   // BIST RESULTS
