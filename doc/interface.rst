@@ -268,7 +268,9 @@ starts, and kept until the next BIST start, through ``rst_n`` too. After
 BIST overwrites every memory, so coefficients are loaded again after it.
 
 Lowering ``mbist_mode`` before BIST_DONE stops BIST; its results and
-BIST_CYCLES are then undefined until the next complete BIST. BIST_DONE, the fail
+BIST_CYCLES are then undefined until the next complete BIST. Every memory is
+left as the March left it at the stop: the addresses that the running element
+has passed hold the word it writes, and the others the word before it. BIST_DONE, the fail
 bits and BIST_CYCLES have no reset, so that they survive ``rst_n``, and are
 undefined from power-up until the first BIST. From the BIST start until
 ``rst_n``, BUSY, IDLE, COMMITS, DISCARDS, SETS and UPDATING are undefined.

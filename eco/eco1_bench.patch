@@ -144,7 +144,7 @@ index c5a01d1..a1e0fdc 100644
  
    // FEEDBACK ALIGNMENT
 diff --git a/tb/lpc_tb.sv b/tb/lpc_tb.sv
-index 67d0a66..d9c326d 100644
+index 67c0bc8..c943c84 100644
 --- a/tb/lpc_tb.sv
 +++ b/tb/lpc_tb.sv
 @@ -183,6 +183,9 @@ module lpc_tb;
@@ -217,7 +217,7 @@ index 67d0a66..d9c326d 100644
      end
      clear_settings();
      model_commits = 0;
-@@ -1831,7 +1852,8 @@ module lpc_tb;
+@@ -1839,7 +1860,8 @@ module lpc_tb;
        reg_check(p + 1, COEF_ODD, 32'h8000_7FFF ^ (32'h00FF_0F0F << p));
      end
  
@@ -227,7 +227,7 @@ index 67d0a66..d9c326d 100644
      reg_refused(1'b1, TOP, TOP_ID, 32'h0);
      reg_refused(1'b1, TOP, BIST_CYCLES, 32'h1234);
      reg_refused(1'b1, TOP, UPDATE_CYCLES, 32'h1234);
-@@ -1839,9 +1861,9 @@ module lpc_tb;
+@@ -1847,9 +1869,9 @@ module lpc_tb;
      reg_check(TOP, UPDATE_CYCLES, 32'h0);
      for (int p = 0; p < PATHS; p++) begin
        reg_refused(1'b1, p + 1, PATH_ID, 32'h0);
@@ -239,7 +239,7 @@ index 67d0a66..d9c326d 100644
      end
  
      // Addresses outside the map
-@@ -1913,7 +1935,7 @@ module lpc_tb;
+@@ -1921,7 +1943,7 @@ module lpc_tb;
      for (int p = 0; p < PATHS; p++) begin
        reg_check(p + 1, ALIGN, 32'h0);
        reg_check(p + 1, SETS, 32'h0000_0100);
@@ -248,7 +248,7 @@ index 67d0a66..d9c326d 100644
      end
    endtask
  
-@@ -3120,27 +3142,382 @@ module lpc_tb;
+@@ -3203,27 +3225,382 @@ module lpc_tb;
      end
    endtask
  
