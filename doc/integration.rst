@@ -11,14 +11,12 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Release 1.3.1 is the base with spare
-cells and ECO 1 (Spare cells and ECO 1), built at 161.28 MHz and signed off
-at both grades (runs 015 and 016). Every figure measured on the layouts comes
-from the sign-off runs and our own checks of run 016 for the top, on the
-layout of commit 2f81cc1, and of run 015 for the partition, on the layout of
-commit 3d0ee7a, which 1.3.1 keeps byte for byte. A figure is that of the base
-unless ECO 1 is named; the ECO'd layouts lie within 0.002 ns and 0.05 mW of
-it.
+pin figures below were chosen in run 008. Release 1.4 is the base with spare
+cells and ECO 1 (Spare cells and ECO 1), built at 161.28 MHz from the
+repaired RTL and signed off at both grades (run 019). Every figure measured on
+the layouts comes from the sign-off runs and our own checks of run 019, on the
+layouts of commit 0b17358. A figure is that of the base unless ECO 1 is named;
+the ECO'd layouts lie within 0.05 ns and 0.05 mW of it.
 
 Outline
 -------
@@ -31,25 +29,24 @@ sites (0.48 um), with a core inset of 4.80 um at the west and east edges and
 ==========  ==========  ===========  ==========  ============================
 Level       Width (um)  Height (um)  Area (um2)  Utilization at the start
 ==========  ==========  ===========  ==========  ============================
-lpc_path    750.24      1,262.52     947,193     55.7% (open)
-lpc_top     3,092.16    1,546.02     4,780,541   52.4%
+lpc_path    750.24      1,262.52     947,193     55.8% (open)
+lpc_top     3,092.16    1,546.02     4,780,541   55.4% (open)
 ==========  ==========  ===========  ==========  ============================
 
 Utilization at the start counts the standard cells at the start of global
 placement (flops as scan flops, with the tie cells that the floorplan step
 gives each tied input) and the spare cells, over the core less macros,
 partitions and their 10 um halos. The figures come from our floorplan check on
-the layouts of release 1.3.3 (run 018). On the earlier releases' figure, the
-synthesized netlist alone, they were 52.4% and 49.8%. The partition's start
-stays above the 52% +- 2 target inside its die-area limit of 950,000 um2 (Open
-items). Run 008 chose these outlines. With 40 um channels and an 11-row south
+the layouts of release 1.4 (run 019). Both starts lie above the 52% +- 2
+target (Open items). Run 008 chose these outlines. With 40 um channels and an 11-row south
 strip the north band could not hold the top's logic, the rest was placed below
 it, and global routing overflowed up the channels. The channels were therefore
 made plain and the strip 8 rows, and the generator then chose the partition
 outline above.
 
-Releases and abstracts. Releases 1.0 to 1.3.3 share both outlines; the timing
-views change with the releases as the Clocks section says. An outline derived again from the released netlists (330 rows by 1,547
+Releases and abstracts. Releases 1.0 to 1.4 share both outlines, pins and pin
+order; the timing views change with the releases as the Clocks section says,
+and release 1.4's layouts and views are new throughout. An outline derived again from the released netlists (330 rows by 1,547
 sites: a partition of 752.16 x 1,262.52 um and a top of 3,099.84 x 1,549.80
 um) was built and signed off in run 018 as release 2.0's candidate, and was
 not released, since it met neither the partition's starting utilization, nor
@@ -220,22 +217,23 @@ the hand-off writes each mode's constraints for each grade.
 The top's port budgets count from a register clock pin near the mean arrival
 of each clock, as the top's sign-off picks it with the partitions as views,
 at each corner. The pins are the same in every mode and at both grades, base
-and ECO 1 (run 016):
+and ECO 1 (run 019):
 
 ==========  ==================================================  ================================
 Corner      ``clk``                                             ``ring_clk``
 ==========  ==================================================  ================================
-slow        ``u_sequencer.path_err_data[59]$_DFF_P_/CLK``       ``u_node0.packet[6]$_DFFE_PP_/CLK``
-typical     ``u_regs.g_word[10].value[28]$_DFF_PP0_/CLK``       ``u_node0.packet[6]$_DFFE_PP_/CLK``
-fast        ``u_mixer.est_data[28]$_DFF_P_/CLK``                ``u_node0.packet[6]$_DFFE_PP_/CLK``
+slow        ``u_sequencer.path_err_tap[3]$_DFF_PP0_/CLK``       ``u_node0.u_ack_sync.q$_DFF_PP0_/CLK``
+typical     ``u_xupdate.g_grad[3].word[46]$_DFF_P_/CLK``        ``u_node0.packet[4]$_DFFE_PP_/CLK``
+fast        ``u_error.write_index[6]$_DFFE_PP0P_/CLK``          ``u_node0.packet[4]$_DFFE_PP_/CLK``
 ==========  ==================================================  ================================
 
 A release that rebuilds the top's clock tree changes the insertion delay of
 the top's views and moves these pins. The chip's ``clk`` at the top's port
 must then be balanced again on the new views before the south-edge budgets
 hold, since a chip balanced to the old views would capture ``fb*`` early and
-see ``cor*`` late by the change in insertion. Release 1.3.2 keeps release
-1.3.1's tree, views and pins.
+see ``cor*`` late by the change in insertion. Release 1.4 rebuilds the tree:
+the top's insertion falls from 4.386 to 4.008 ns, and the pins above are
+new.
 
 Chip-level timing of the top as a view should use these pins. Timed flat with
 both levels, it must name them in ``port_reference_pin(clk)`` and
@@ -264,36 +262,36 @@ about 0.8 ns in the partition and 0.5 ns in the top, since the macros'
 clock-to-output leaves a read register clocked with its macro no room at
 6.2004 ns.
 
-The clock trees from sign-off (runs 015 and 016), each figure the worst over corners and
+The clock trees from sign-off (run 019), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner. The trees are the
 same at both grades.
 
 ============  ===============================  ==========
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
-``lpc_path``  1.964 ns from its ``clk`` pin    0.294 ns
-``lpc_top``   4.386 ns from its ``clk`` port   0.195 ns
+``lpc_path``  1.895 ns from its ``clk`` pin    0.296 ns
+``lpc_top``   4.008 ns from its ``clk`` port   0.179 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (partition run 015, top run 016). Setup is at the slow corner and
+Worst slack over all three modes (run 019). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack at 161.28 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.361 ns     +0.092 ns    +0.092 ns
-Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.37 ns
-Hold                                 +0.055 ns     +0.057 ns    +0.055 ns
-Setup at the SRAM pins (own check)   0.840 ns                   0.496 ns
+Setup, ``func`` and ``mbist``        +0.238 ns     +0.155 ns    +0.155 ns
+Setup, ``shift``                     +18.37 ns     +27.47 ns    +27.47 ns
+Hold                                 +0.074 ns     +0.068 ns    +0.068 ns
+Setup at the SRAM pins (own check)   0.894 ns                   0.500 ns
 ===================================  ============  ===========  ===========
 
 ===================================  ============  ===========  ===========
 Slack at 138.24 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +1.337 ns     +1.125 ns    +1.125 ns
-Setup, ``shift``                     +18.03 ns     +27.37 ns    +27.37 ns
-Hold                                 +0.055 ns     +0.057 ns    +0.055 ns
-Setup at the SRAM pins (own check)   1.874 ns                   1.529 ns
+Setup, ``func`` and ``mbist``        +1.271 ns     +1.188 ns    +1.188 ns
+Setup, ``shift``                     +18.37 ns     +27.47 ns    +27.47 ns
+Hold                                 +0.074 ns     +0.068 ns    +0.068 ns
+Setup at the SRAM pins (own check)   1.927 ns                   1.534 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
@@ -334,7 +332,7 @@ At power-up both should be held low until each clock has run for 8 cycles.
 They can be released in either order. In ``test_mode`` a bypass after the last
 tree stage takes every asynchronous reset straight from its port. The full
 behaviour is in the Redpoll-LPC interface, section Resets. Our four-state reset
-check on the RTL passed in run 011, with all 125 control signals known in each
+check on the RTL passed in run 019, with all 125 control signals known in each
 of 1,347 samples after reset.
 
 Power
@@ -370,26 +368,25 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-at 161.28 MHz (partition run 015, top run 016; 0.054% and 0.422% at
-138.24 MHz):
+at 161.28 MHz (run 019; 0.052% and 0.343% at 138.24 MHz):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
-``lpc_path``  1.5%    its TopMetal1 supply pins       0.062% (0.75 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.481% (5.8 mV)
+``lpc_path``  1.5%    its TopMetal1 supply pins       0.059% (0.71 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.388% (4.7 mV)
                       strap
-Both          3%                                      0.543%
+Both          3%                                      0.447%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
-typical corner a partition draws 25.4 mW at 161.28 MHz and 22.6 mW at
-138.24 MHz, and both levels together draw 117.2 and 104.4 mW with each
-partition counted at its figure (runs 015 and 016), against goals of 28.5 and
-138.0 mW and of 24.5 and 118.6 mW. Release 1.2.1 drew 22.6 and 104.5 mW at
-138.24 MHz, and release 1.0 28.8 and 139.6 mW. Activity comes from a simulation without cell delays, so
+typical corner a partition draws 25.7 mW at 161.28 MHz and 22.9 mW at
+138.24 MHz, and both levels together draw 118.1 and 105.2 mW with each
+partition counted at its figure (run 019), against goals of 28.5 and
+138.0 mW and of 24.5 and 118.6 mW. Release 1.3.3 drew 117.2 and 104.4 mW,
+and release 1.0 28.8 and 139.6 mW at 138.24 MHz. Activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 Partition port budgets
@@ -433,24 +430,24 @@ compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner, counts the top's ports from the reference pins of the top's
 sign-off run (Clocks) and splits every path at the partition pin. The top's
 side of every ``clk`` group must keep 0.1 ns of the budget. Its worst figures
-over the four instances in ``func``, on the base (run 016), at 161.28 MHz:
+over the four instances in ``func``, on the base (run 019), at 161.28 MHz:
 
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         1.714    0.962   4.266   2.046  pass
-``err_*``         1.714    1.123   4.266   1.243  pass
-``upd_*``         1.714    1.139   4.266   1.233  pass
-``blk_*``         1.714    0.998   4.266   1.000  pass
-``bist_*``        1.714    1.080   4.266   1.221  pass
-``fb_*``          3.943    3.779   2.037   1.108  pass
-``afb_*``         1.714    0.822   4.266   1.361  pass
-``grad_*``        1.714    0.840   4.266   1.249  pass
-``cor_*``         3.771    2.933   2.209   0.932  pass
-``ring_in_*``    11.500    2.030   8.280   0.928  pass
-``ring_out_*``   10.000    9.306   9.780   1.405  pass
-``rst_n``         2.400    2.187   3.580   3.326  pass
-``ring_rst_n``    3.000    1.878  16.780  14.949  pass
+``drv_*``         1.714    1.079   4.266   1.724  pass
+``err_*``         1.714    1.202   4.266   1.210  pass
+``upd_*``         1.714    1.186   4.266   1.013  pass
+``blk_*``         1.714    1.095   4.266   1.143  pass
+``bist_*``        1.714    1.146   4.266   1.219  pass
+``fb_*``          3.943    3.792   2.037   1.147  pass
+``afb_*``         1.714    0.916   4.266   1.402  pass
+``grad_*``        1.714    0.943   4.266   1.432  pass
+``cor_*``         3.771    2.879   2.209   0.761  pass
+``ring_in_*``    11.500    2.250   8.280   1.013  pass
+``ring_out_*``   10.000    9.369   9.780   1.569  pass
+``rst_n``         2.400    2.240   3.580   3.430  pass
+``ring_rst_n``    3.000    2.215  16.780  15.442  pass
 ==============  =======  =======  ======  ======  ======
 
 and at 138.24 MHz:
@@ -458,19 +455,19 @@ and at 138.24 MHz:
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         2.000    0.962   5.014   2.046  pass
-``err_*``         2.000    1.123   5.014   1.243  pass
-``upd_*``         2.000    1.139   5.014   1.233  pass
-``blk_*``         2.000    0.998   5.014   1.000  pass
-``bist_*``        2.000    1.080   5.014   1.221  pass
-``fb_*``          4.600    4.279   2.414   1.108  pass
-``afb_*``         2.000    0.822   5.014   1.361  pass
-``grad_*``        2.000    0.840   5.014   1.249  pass
-``cor_*``         4.400    3.383   2.614   0.932  pass
-``ring_in_*``    11.500    2.030   8.280   0.928  pass
-``ring_out_*``   10.000    9.306   9.780   1.405  pass
-``rst_n``         2.400    2.187   4.614   3.326  pass
-``ring_rst_n``    3.000    1.878  16.780  13.916  pass
+``drv_*``         2.000    1.079   5.014   1.724  pass
+``err_*``         2.000    1.202   5.014   1.210  pass
+``upd_*``         2.000    1.186   5.014   1.013  pass
+``blk_*``         2.000    1.095   5.014   1.143  pass
+``bist_*``        2.000    1.146   5.014   1.219  pass
+``fb_*``          4.600    4.292   2.414   1.147  pass
+``afb_*``         2.000    0.916   5.014   1.402  pass
+``grad_*``        2.000    0.943   5.014   1.432  pass
+``cor_*``         4.400    3.329   2.614   0.761  pass
+``ring_in_*``    11.500    2.250   8.280   1.013  pass
+``ring_out_*``   10.000    9.369   9.780   1.569  pass
+``rst_n``         2.400    2.240   4.614   3.430  pass
+``ring_rst_n``    3.000    2.215  16.780  14.408  pass
 ==============  =======  =======  ======  ======  ======
 
 All figures are in ns. The share is the period less the 0.22 ns setup
@@ -518,18 +515,18 @@ of its clock's period (10 ns in ``shift``).
 =======================  ================================  ============  ==========
 Top scan ports           Chain                             Clock         Flops
 =======================  ================================  ============  ==========
-8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       426, chain 3 427
+8p to 8p+6, p = 0 to 3   partition p, chains 0 to 6        ``clk``       425 to 426
 8p+7                     partition p, chain 7              ``ring_clk``  81
-32 to 38                 the top's own                     ``clk``       524 to 525
+32 to 38                 the top's own                     ``clk``       561 to 562
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 015). ECO 1's flop joined
-partition chain 3. Our scan shift check
+The lengths are those of the final layouts (run 019). ECO 1's flop joins
+partition chain 3, which then holds 426. Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
-length. The longest chain holds 525 flops (the limit is 600), so a load takes
-525 shift cycles, 21 us at 25 MHz. No chain ends on a synchronizer's first
+length. The longest chain holds 562 flops (the limit is 600), so a load takes
+562 shift cycles, 22.5 us at 25 MHz. No chain ends on a synchronizer's first
 stage.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``lpc_clock_gate``
@@ -545,8 +542,9 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 015,
-and run 010 describes the two runs.
+failure. These results come from the benches of the sign-off runs of run 019,
+and run 010 describes the two runs. A BIST stopped by ``mbist_mode`` leaves the
+memories as the March left them (Redpoll-LPC interface, section BIST).
 
 To run it and read the results over the ring:
 
@@ -569,27 +567,27 @@ Sign-off
 --------
 
 Eight configurations are signed off on the one layout of each level: the base
-and ECO 1, at each grade (partitions run 015, tops run 016). The partitions, base and ECO'd, and the
-base top pass at both grades. The ECO'd tops pass every check but the frozen
-check, which cannot read the base top's routed database and refuses the DEF
-written from it, equal to the final layout's, since the top's own layout is
-the base's (Open items). The top's run includes the check that the partition
+and ECO 1, at each grade (run 019). All eight pass. The ECO'd tops' frozen
+check compares them with the base top's final layout, which a make rule writes
+as a database that sign-off can read, and finds the top's own layout
+unchanged. The top's run includes the check that the partition
 it places has passed at the same grade, and its goals (sample interval,
 latency, update time, BIST length, die area and power).
 
 =============================  ========================  ========================
 Figure                         ``lpc_path_161_eco1``     ``lpc_top_eco1``
 =============================  ========================  ========================
-Verdict                        PASS, 30 checks           OPEN, 30 checks pass
-Mutants caught, all            26 of 30                  27 of 30
+Verdict                        PASS, 30 checks           PASS, 31 checks
+Mutants caught, all            27 of 30                  27 of 30
 Mutants caught, control        19 of 20                  16 of 20
 Line coverage                  100%                      100%
-Branch coverage                98.7%                     98.2%
+Branch coverage                98.7%                     98.3%
 =============================  ========================  ========================
 
-The two levels hold 92,008 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 016 passed on the final layouts but
-one, the top's starting utilization (Open items). The SRAM pin checks (Clocks), the four-state reset
+The two levels hold 92,340 cells, buffers and ties aside, with each partition
+counted four times. Our own checks of run 019 passed on the final layouts, and
+the floorplan check prints both levels' starting utilization OPEN (Open
+items). The SRAM pin checks (Clocks), the four-state reset
 check (Resets), the scan shift check (Scan chains), the other budgets
 (Partition port budgets), the mask report (Spare cells and ECO 1) and the
 floorplan check at the partition passed. The strict antenna check passed on
@@ -600,7 +598,7 @@ Spare cells and ECO 1
 ---------------------
 
 From release 1.2 both levels hold islands of spare cells for metal-only
-changes: 15 islands in each partition and 10 in the top, each of two scan
+changes: 16 islands in each partition and 11 in the top, each of two scan
 flops with reset and 17 gates, an antenna diode and six ties (plan, Spare
 cells). Unused spares have their inputs tied low and their outputs open. The
 spare flops sit on free-running ``clk`` leaves in reset and on no scan chain,
@@ -611,12 +609,13 @@ STATUS register (Redpoll-LPC interface, Registers, nodes 1 to 4) built from
 spares in Metal1 to Metal5 and Via1 to Via4. The partition's cells, places,
 pins, outline, TopVia1 and TopMetal1 are those of the base, and the top's own
 layout is the base's on every layer. One spare flop joins partition scan chain
-3, which then holds 427 flops, and one spare buffer takes four loads of
+3, which then holds 426 flops, and one spare buffer takes three loads of
 ``u_ring_node.req_write`` that ECO 1's gates would have put over the fanout
 limit. A chip that has the base's masks below Metal1
 takes ECO 1 from the nine metal and via masks of the ECO'd partition alone.
-Release 1.3 applies ECO 1 again, with the same patches, to the base built at
-161.28 MHz (run 015).
+Releases 1.3 and 1.4 apply ECO 1 again, with the same patches, to each new
+base (runs 015 and 019); in release 1.4 it rewires 83 nets and adds, removes
+and moves no cell.
 
 Hand-off views
 --------------
@@ -670,16 +669,13 @@ corner.
 Open items
 ----------
 
-- The partition starts at 55.7% utilization on its outline, over the
+- The partition starts at 55.8% utilization on its outline, over the
   project's 52% +- 2, counting the 2,528 tie cells that the floorplan step
   adds and the spare cells. Its die-area limit of 950,000 um2 keeps it at
   55.5% or more on any outline (run 018). It changes no view.
-- Sign-off's frozen check cannot judge the ECO'd tops: it cannot read the
-  base top's routed database, which the router writes in a newer format, and
-  refuses the DEF written from it, whose content is the final layout's. The
-  mask report stands in for it and finds the top's own layout as the base's
-  on every layer.
-- The top's clock insertion at its port registers is 4.386 ns at the slow
+- The top starts at 55.4%: the RTL repairs of release 1.4 add 259 registers
+  on the unchanged outline (run 019). It changes no view.
+- The top's clock insertion at its port registers is 4.008 ns at the slow
   corner, over the 3.5 ns target. A trunk placed in the floorplan reached
   2.941 ns with setup +0.144 ns at 161.28 MHz, but with more hold cells on
   the SRAM inputs and only partly signed off, and was not adopted (run 016);
@@ -696,5 +692,6 @@ Not checked
   boxes too, checked in their own run.
 - The top's crossing check takes the released resets into the partitions as
   listed, and the partition's own run proves their synchronizers.
-- RTL-to-netlist comparison rests on random simulation for 312 of 10,185
-  compare points in the partition and 97 of 12,465 in the top (run 014).
+- RTL-to-netlist comparison rests on random simulation for some compare
+  points: 312 of 10,176 in the partition and 97 of 13,242 in the top (run
+  019).
