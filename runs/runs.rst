@@ -523,6 +523,66 @@ are estimates.
      - 0
      - 415,472
      - 49.2%
+   * - 019
+     - ``lpc_path_161``
+     - repaired RTL, new layout, whole sign-off with ``--record``, PASS
+     - +0.238
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 019
+     - ``lpc_path``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.271
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 019
+     - ``lpc_path_161_eco1``
+     - ECO 1 on the new partition, whole sign-off, PASS
+     - +0.196
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 019
+     - ``lpc_top_161``
+     - repaired RTL, new layout, whole sign-off with ``--record``, PASS
+     - +0.155
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 421,367
+     - n/a
+   * - 019
+     - ``lpc_top``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.188
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 421,367
+     - n/a
+   * - 019
+     - ``lpc_top_161_eco1``
+     - whole sign-off, PASS (frozen check on the new start)
+     - +0.155
+     - 0
+     - +0.067
+     - n/a
+     - 0
+     - 421,367
+     - n/a
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -531,7 +591,8 @@ From run 005 on, WNS, TNS and hold are sign-off's (from run 015 at each row's gr
 count is that of sign-off's routing check. From run 008 on, the outlines are
 those of the plan's Floorplan section, and utilization by this table's measure
 (over the core less macros and partitions, without halos) differs from the
-floorplan's 52%, which also takes the halos off. Run 006 starts from the netlists of
+floorplan's 52%, which also takes the halos off; run 019 gives no figure of
+this measure (its starts are in its record). Run 006 starts from the netlists of
 the frozen RTL. The partition of 005b is the layout
 of 005a with views written from an extraction with the LEF's via resistance.
 
@@ -556,6 +617,7 @@ Records
 - 016: one port reference, hold cells sized to their need, budget margins and the fourth trunk build, release 1.3.1
 - 017: the clock trunk rebuilt on the main line as a flow variant, reproducible GDS and a shorter CI, release 1.3.2
 - 018: one utilization figure, the outline derived again and signed off, not adopted, release 1.3.3
+- 019: RTL repairs at both levels, new layouts, all eight signed off, release 1.4
 
 ``signoff.csv`` is sign-off's record of the main line's eight configurations,
 written by ``signoff run --record``, which later runs compare against.
