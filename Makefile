@@ -186,9 +186,11 @@ route-$(1): orfs-$(1)-route
 final-$(1): orfs-$(1)-finish
 
 # CONSTRAINT CHECK OF $(1) AFTER GLOBAL PLACEMENT
+# The flow mode only: sign-off's own constraint checks judge func, shift and
+# mbist on the final layout.
 .PHONY: check-constraints-$(1)
 check-constraints-$(1): place-gp-$(1)
-	for mode in flow func shift mbist; do \
+	for mode in flow; do \
 	    CHECK_MODE=$$$$mode \
 	    CHECK_DB=build/$(1)/flow/results/$$(PLATFORM)/$(1)/$$($(1)_VARIANT)/3_3_place_gp.odb \
 	    CHECK_SDC=constraints/$(1).sdc \
