@@ -1939,6 +1939,7 @@ module lpc_tb;
     wait_samples(n_total + 300);
     hold_allowed = 1'b1;
     apply_within_capture();
+    apply_dref_within_capture();
     load_within_last_tap();
     wait_samples(n_total + 32);
     hold_allowed = 1'b0;
@@ -1947,12 +1948,12 @@ module lpc_tb;
     check_counts();
   endtask
 
-  function automatic word_t weighted_error(input longint n, input word_t weight [PATHS]);
+  function automatic word_t weighted_error(input longint n, input word_t weight [PATHS], input int dref);
     word_t afb [PATHS];
     longint line_end;
     line_end = feedback_end(n);
     for (int p = 0; p < PATHS; p++) afb[p] = afb_at(p, line_end);
-    return error_sample(x_word[n - work_dref], weight, afb);
+    return error_sample(x_word[n - dref], weight, afb);
   endfunction
 
   function automatic void block_drive(input longint n0, output word_t drive [PATHS][BLOCK + TAPS]);
@@ -2016,7 +2017,47 @@ module lpc_tb;
       wait_commit(model_commits + 1, 12000, observed);
       if (observed == 0) return;
       read_new_taps(path, taps);
-      resolve_weight_apply(path, taps, weights[i % 2], weights[(i + 1) % 2], n0_low, adapt_hi, sent, answered);
+      resolve_weight_apply(path, taps, weights[i % 2], weights[(i + 1) % 2], work_dref, work_dref, n0_low, adapt_hi,
+                           sent, answered);
+      wait_idle(4000, 0);
+    end
+  endtask
+
+  // DREF AND A WEIGHT APPLIED TOGETHER WITHIN A CAPTURE
+  // As above, with one APPLY per block that changes DREF and W[2] together.
+  // The error stage takes DREF and the mixer the weights for each error
+  // sample, so every sample of the block must use both old settings or
+  // both new ones, switching at one sample for both.
+  task automatic apply_dref_within_capture();
+    word_t weights [2][PATHS];
+    int drefs [2];
+    for (int p = 0; p < PATHS; p++) begin
+      weights[0][p] = shadow_weight[p];
+      weights[1][p] = (p == 2) ? {shadow_weight[p][15:0], shadow_weight[p][31:16]} : shadow_weight[p];
+    end
+    drefs[0] = shadow_dref;
+    drefs[1] = (shadow_dref + 179) % 256;
+    for (int i = 0; i < APPLY_PHASES; i++) begin
+      longint observed;
+      longint sent;
+      longint answered;
+      longint n0_low;
+      int path;
+      taps_t taps;
+      path = (i + 2) % PATHS;
+      n0_low = n_total;
+      adapt_on();
+      reg_write(TOP, DREF, 32'(drefs[(i + 1) % 2]));
+      reg_write(TOP, WEIGHT + 8'd2, weights[(i + 1) % 2][2]);
+      wait_apply_phase((0.5 + i) * period_ns);
+      sent = cycle;
+      reg_write(TOP, CTRL, 32'h2);
+      answered = last_response_cycle;
+      wait_commit(model_commits + 1, 12000, observed);
+      if (observed == 0) return;
+      read_new_taps(path, taps);
+      resolve_weight_apply(path, taps, weights[i % 2], weights[(i + 1) % 2], drefs[i % 2], drefs[(i + 1) % 2],
+                           n0_low, adapt_hi, sent, answered);
       wait_idle(4000, 0);
     end
   endtask
@@ -2036,7 +2077,8 @@ module lpc_tb;
   endtask
 
   task automatic resolve_weight_apply(input int path, input taps_t taps, input word_t old_weight [PATHS],
-                                      input word_t new_weight [PATHS], input longint n0_low, input longint n0_high,
+                                      input word_t new_weight [PATHS], input int old_dref, input int new_dref,
+                                      input longint n0_low, input longint n0_high,
                                       input longint sent, input longint answered);
     word_t err_old [BLOCK];
     word_t err_new [BLOCK];
@@ -2057,8 +2099,8 @@ module lpc_tb;
       if (!block_clean(n)) continue;
       block_drive(n, drive);
       for (int i = 0; i < BLOCK; i++) begin
-        err_old[i] = weighted_error(n + i, old_weight);
-        err_new[i] = weighted_error(n + i, new_weight);
+        err_old[i] = weighted_error(n + i, old_weight, old_dref);
+        err_new[i] = weighted_error(n + i, new_weight, new_dref);
       end
       for (longint m = first_low; m <= first_high; m++) begin
         bit same;
@@ -2073,8 +2115,9 @@ module lpc_tb;
       end
     end
     if (found == 0) begin
-      fail($sformatf("path %0d taps after a weight APPLY within the block (sent cycle %0d, answered %0d) match no block with the old weights up to one sample and the new from it",
-                     path, sent, answered));
+      fail($sformatf("path %0d taps after %s APPLY within the block (sent cycle %0d, answered %0d) match no block with the old %s up to one sample and the new from it",
+                     path, (old_dref == new_dref) ? "a weight" : "a DREF and weight", sent, answered,
+                     (old_dref == new_dref) ? "weights" : "DREF and weights"));
       for (int p = 0; p < PATHS; p++) read_new_taps(p, fresh[p]);
       adopt_commit(n0_low, fresh);
       return;
@@ -2082,11 +2125,13 @@ module lpc_tb;
     if (first <= n0 || first_high >= n0 + BLOCK)
       fail($sformatf("weight APPLY (sent cycle %0d, answered %0d) not inside the block at n0 = %0d", sent, answered, n0));
     block_drive(n0, drive);
-    for (int i = 0; i < BLOCK; i++) err[i] = weighted_error(n0 + i, (n0 + i < first) ? old_weight : new_weight);
+    for (int i = 0; i < BLOCK; i++)
+      err[i] = (n0 + i < first) ? weighted_error(n0 + i, old_weight, old_dref) : weighted_error(n0 + i, new_weight, new_dref);
     for (int p = 0; p < PATHS; p++)
       for (int k = 0; k < TAPS; k++) fresh[p][k] = updated_tap(p, k, err, drive);
-    $display("weight APPLY sent in cycle %0d: block n0 = %0d, new weights from sample %0d (cycle %0d), %0d of %0d boundaries match",
-             sent, n0, first, x_cycle[first], found, first_high - first_low + 1);
+    $display("%s APPLY sent in cycle %0d: block n0 = %0d, new settings from sample %0d (cycle %0d), %0d of %0d boundaries match",
+             (old_dref == new_dref) ? "weight" : "DREF and weight", sent, n0, first, x_cycle[first], found,
+             first_high - first_low + 1);
     adopt_commit(n0, fresh);
   endtask
 
