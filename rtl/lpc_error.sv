@@ -341,6 +341,14 @@ module lpc_error (
   );
 
   // HAZARDS
+  // The mixer holds the weights for a sample at the edge that loads afb[n],
+  // so the read of x[n - DREF] must be issued at that edge. (A read whose
+  // feedback never comes, as at BIST entry, forms no error.)
+  reference_read_at_arrival : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !arrival || $past(read_go)
+  ) else $error("aligned feedback loaded at an edge with no reference read");
+
   reference_read_alone : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     !read_go || !write_go

@@ -125,33 +125,28 @@ module lpc_mixer #(
   assign step_afb = afb_data[step_path];
 
   // HELD WEIGHTS
-  // A working weight can change at any edge. Path 0's weight is read at the
-  // arrival step and the others are held from that edge, so every estimate
-  // uses the four weights of one moment.
-  logic [31:0] held_weight [1:PATHS-1];
+  // A working weight can change at any edge. All four are held at the edge
+  // at which the receive registers load afb[n], the edge at which the error
+  // stage issues its read of x[n - DREF] with the working DREF, so that
+  // every error sample uses the weights and DREF of one moment. The next
+  // sample's hold comes after step 6's read, the last of a sample.
+  logic [31:0] held_weight [PATHS];
   logic        held_clk;
 
   lpc_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (arrival),
+    .enable      (path_afb_valid[0]),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    for (int p = 1; p < PATHS; p++) begin
+    for (int p = 0; p < PATHS; p++) begin
       held_weight[p] <= weight[p];
     end
   end
 
-  always_comb begin
-    step_weight = weight[0];
-    for (int p = 1; p < PATHS; p++) begin
-      if (step_path == 2'(p)) begin
-        step_weight = held_weight[p];
-      end
-    end
-  end
+  assign step_weight = held_weight[step_path];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
