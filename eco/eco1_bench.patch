@@ -144,7 +144,7 @@ index c5a01d1..a1e0fdc 100644
  
    // FEEDBACK ALIGNMENT
 diff --git a/tb/lpc_tb.sv b/tb/lpc_tb.sv
-index 67c0bc8..c943c84 100644
+index d66254a..4bdc4e1 100644
 --- a/tb/lpc_tb.sv
 +++ b/tb/lpc_tb.sv
 @@ -183,6 +183,9 @@ module lpc_tb;
@@ -248,7 +248,7 @@ index 67c0bc8..c943c84 100644
      end
    endtask
  
-@@ -3203,27 +3225,382 @@ module lpc_tb;
+@@ -3248,27 +3270,382 @@ module lpc_tb;
      end
    endtask
  
