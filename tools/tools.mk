@@ -10,6 +10,15 @@ SYNTH              = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR     = $(PNR_EXE) -exit -no_init
 
+# A level's settings of the router's own, in a Tcl file that the flow's
+# repair steps source before they repair (PNR_SETTINGS_TCL); none where
+# empty. The top's repairs price cell area low: its core is half empty, and
+# at the default price the repair after routing stopped 0.09 ns short of the
+# 161.28 MHz clock on the mixer's products ("further steps gained less than
+# they cost").
+lpc_path_PNR_SETTINGS :=
+lpc_top_PNR_SETTINGS  := tools/pnr_top.tcl
+
 # SIMULATION
 SIM_EXE ?= poppy
 SIM     = $(SIM_EXE) sim
