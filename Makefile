@@ -103,13 +103,15 @@ $(MAKE) -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v \
     PARTITION_RESULTS=$(PARTITION_RESULTS) \
     FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE) \
+    PNR_SETTINGS_TCL=$(if $($(1)_PNR_SETTINGS),$(CURDIR)/$($(1)_PNR_SETTINGS)) \
     -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.v \
     -o build/$(1)/flow/results/$(PLATFORM)/$(1)/$($(1)_VARIANT)/1_2_yosys.sdc
 endef
 
-# A level's layout depends on its settings and on the scripts that they
-# name, so a script that only the other level reads leaves it alone.
-level_flow_files = flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk) \
+# A level's layout depends on its settings, on the scripts that they name
+# and on its settings of the router's own (tools/tools.mk), so a script that
+# only the other level reads leaves it alone.
+level_flow_files = flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk) $($(1)_PNR_SETTINGS) \
     $(filter-out %/,$(sort $(shell sed -n 's|.*$$(FLOW_DIR)/\([A-Za-z0-9_./]*\).*|flow/\1|p' \
         flow/$(1)/config.mk $(wildcard flow/$(1)/variants/$($(1)_VARIANT).mk))))
 

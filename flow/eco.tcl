@@ -142,6 +142,10 @@ foreach net [signal_nets $block] {
 # by ECO_SETUP_MARGIN, since the changed nets lose some slack once they are
 # routed and extracted.
 global_route -start_incremental
+# The level's own settings of the router, where it has any (see tools/).
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+    source $::env(PNR_SETTINGS_TCL)
+}
 set repairs {}
 if {"limits" in $failing} {
     repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
@@ -155,6 +159,10 @@ if {[worst_slack -max] < 0} {
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
     lappend repairs "repair_timing -hold"
+}
+source $::env(PORT_BUFFERS_TCL)
+if {[restore_port_buffers]} {
+    lappend repairs restore_port_buffers
 }
 
 # LEGALIZATION

@@ -16,7 +16,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # REPAIR
+# The level's own settings of the router, where it has any (see tools/).
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+    source $::env(PNR_SETTINGS_TCL)
+}
+source $::env(PORT_BUFFERS_TCL)
 repair_design_helper
+restore_port_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -27,6 +33,7 @@ estimate_parasitics -global_routing
 # corner, and hold repair on them padded both the partitions' inputs and
 # outputs beyond their port budgets.
 repair_timing_helper -setup
+restore_port_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

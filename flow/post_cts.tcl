@@ -14,6 +14,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The level's own settings of the router, where it has any (see tools/).
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+    source $::env(PNR_SETTINGS_TCL)
+}
 repair_timing_helper
+source $::env(PORT_BUFFERS_TCL)
+restore_port_buffers
 detailed_placement
 check_placement -verbose

@@ -49,6 +49,10 @@ if {[info exists ::env(TREE_BALANCE_TCL)]} {
 }
 
 # REPAIR
+# The level's own settings of the router, where it has any (see tools/).
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+    source $::env(PNR_SETTINGS_TCL)
+}
 # Limits keep the same margins as at placement, and setup keeps 0.1 ns for
 # the routing of the changed nets.
 global_route -start_incremental
@@ -58,6 +62,8 @@ repair_timing -hold -hold_margin 0.05
 if {[info exists ::env(HOLD_SIZING_TCL)]} {
     source $::env(HOLD_SIZING_TCL)
 }
+source $::env(PORT_BUFFERS_TCL)
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

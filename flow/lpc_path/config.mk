@@ -94,6 +94,8 @@ export SRAM_CLOCK_EARLY = 0.8
 # keeps a margin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Each signal port keeps one buffer through the repairs that follow.
+export PORT_BUFFERS_TCL = $(FLOW_DIR)/port_buffers.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_path.sdc
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -108,6 +108,8 @@ export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 # Timing repair waits for the port budgets, which count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Each signal port keeps one buffer through the repairs that follow.
+export PORT_BUFFERS_TCL = $(FLOW_DIR)/port_buffers.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/lpc_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
