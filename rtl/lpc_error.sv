@@ -9,6 +9,7 @@ module lpc_error (
   input  logic [31:0] sample_data,
   input  logic        arrival,          // afb[n] in the mixer's receive registers
   input  logic [7:0]  dref,
+  output logic        reference_read,   // the read of x[n - DREF] is issued at the end of this cycle
 
   input  logic        est_valid,
   input  logic        est_mark,
@@ -68,6 +69,7 @@ module lpc_error (
 
   assign write_go = sample_valid;
   assign read_go = read_wait == 3'd7;
+  assign reference_read = read_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,8 +343,8 @@ module lpc_error (
   );
 
   // HAZARDS
-  // The mixer holds the weights for a sample at the edge that loads afb[n],
-  // so the read of x[n - DREF] must be issued at that edge. (A read whose
+  // The mixer holds the weights for a sample at the edge of this read, and
+  // the receive registers must load afb[n] at that same edge. (A read whose
   // feedback never comes, as at BIST entry, forms no error.)
   reference_read_at_arrival : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)

@@ -11,6 +11,7 @@ module lpc_mixer #(
   input  logic [31:0]      path_afb_data [PATHS],
 
   input  logic [31:0]      weight [PATHS],
+  input  logic             weight_hold,      // the error stage reads x[n - DREF] at the end of this cycle
   input  logic             arrival_dirty,    // sample arriving now is not clean
 
   output logic             arrival,          // afb of one sample in the receive registers
@@ -126,16 +127,18 @@ module lpc_mixer #(
 
   // HELD WEIGHTS
   // A working weight can change at any edge. All four are held at the edge
-  // at which the receive registers load afb[n], the edge at which the error
-  // stage issues its read of x[n - DREF] with the working DREF, so that
-  // every error sample uses the weights and DREF of one moment. The next
+  // at which the error stage issues its read of x[n - DREF] with the working
+  // DREF, the edge at which the receive registers load afb[n], so that every
+  // error sample uses the weights and DREF of one moment. The strobe is the
+  // error stage's own, a register of the top: the partition's afb_valid pin
+  // would leave its port budget too little for a clock gate. The next
   // sample's hold comes after step 6's read, the last of a sample.
   logic [31:0] held_weight [PATHS];
   logic        held_clk;
 
   lpc_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (path_afb_valid[0]),
+    .enable      (weight_hold),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );

@@ -208,6 +208,7 @@ module lpc_top (
   logic [31:0]      weight [PATHS];
   logic             arrival_dirty;
   logic             arrival;
+  logic             reference_read;
   logic             est_valid;
   logic             est_mark;
   logic             est_dirty;
@@ -223,6 +224,7 @@ module lpc_top (
     .path_afb_mark  (path_afb_mark),
     .path_afb_data  (path_afb_data),
     .weight         (weight),
+    .weight_hold    (reference_read),
     .arrival_dirty  (arrival_dirty),
     .arrival        (arrival),
     .est_valid      (est_valid),
@@ -257,6 +259,7 @@ module lpc_top (
     .sample_data    (sample_data),
     .arrival        (arrival),
     .dref           (dref),
+    .reference_read (reference_read),
     .est_valid      (est_valid),
     .est_mark       (est_mark),
     .est_dirty      (est_dirty),
