@@ -96,6 +96,9 @@ export CAP_MARGIN = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Buffers alone: the clock balances read the rise arrival at every node of a
+# tree, and the tree builder, left to choose, built ring_clk of inverters.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # The tree builder balances every clock pin of a partition with the largest
 # insertion delay of its view, that of clk, which left the top's ring_clk
