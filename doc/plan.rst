@@ -898,6 +898,18 @@ and release 1.3.1 mends those.
   setup and hold at 161.28 MHz but put 67 hold cells on SRAM inputs against
   50, and was signed off only in part, so release 1.2.1's tree stays (run
   016).
+- Port buffers. Every signal port meets one buffer, as sign-off's
+  electrical check asks. Setup repair may take a buffer out from between a
+  port and its port buffer and move loads onto the port's net, so after the
+  repairs of the tree, global routing, detailed routing and the ECO round the
+  flow puts one buffer back before the loads wherever a port meets logic.
+- Repair price. The top's repairs price cell area low (1% of the period
+  against 20% of cell area, a setting of the router's own), since the top's
+  core is half empty and at the default price the repair after routing
+  stopped short of the 161.28 MHz clock on the mixer's products. The
+  partition keeps the default.
+- Trees of buffers. The top's clock trees take buffers alone, since both
+  balances read the rise arrival at every node of a tree.
 
 The clock trunk as the released tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -583,6 +583,86 @@ are estimates.
      - 0
      - 421,367
      - n/a
+   * - 020
+     - ``lpc_path_161``
+     - release 1.4's layout, whole sign-off with ``--record``, PASS
+     - +0.238
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 020
+     - ``lpc_path``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.271
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 020
+     - ``lpc_path_161_eco1``
+     - ECO 1 as in release 1.4, whole sign-off, PASS
+     - +0.196
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 020
+     - ``lpc_path_eco1``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.230
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 020
+     - ``lpc_top_161``
+     - weights held on the reference read, new layout, whole sign-off with ``--record``, PASS
+     - +0.160
+     - 0
+     - +0.054
+     - n/a
+     - 0
+     - 427,099
+     - n/a
+   * - 020
+     - ``lpc_top``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.194
+     - 0
+     - +0.054
+     - n/a
+     - 0
+     - 427,099
+     - n/a
+   * - 020
+     - ``lpc_top_161_eco1``
+     - ECO 1 merged, whole sign-off, PASS
+     - +0.160
+     - 0
+     - +0.053
+     - n/a
+     - 0
+     - 427,099
+     - n/a
+   * - 020
+     - ``lpc_top_eco1``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.194
+     - 0
+     - +0.053
+     - n/a
+     - 0
+     - 427,099
+     - n/a
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -592,7 +672,7 @@ count is that of sign-off's routing check. From run 008 on, the outlines are
 those of the plan's Floorplan section, and utilization by this table's measure
 (over the core less macros and partitions, without halos) differs from the
 floorplan's 52%, which also takes the halos off; run 019 gives no figure of
-this measure (its starts are in its record). Run 006 starts from the netlists of
+this measure (its starts are in its record), nor does run 020. Run 006 starts from the netlists of
 the frozen RTL. The partition of 005b is the layout
 of 005a with views written from an extraction with the LEF's via resistance.
 
@@ -618,6 +698,7 @@ Records
 - 017: the clock trunk rebuilt on the main line as a flow variant, reproducible GDS and a shorter CI, release 1.3.2
 - 018: one utilization figure, the outline derived again and signed off, not adopted, release 1.3.3
 - 019: RTL repairs at both levels, new layouts, all eight signed off, release 1.4
+- 020: one moment for W and DREF, the top laid out again, all eight signed off, release 1.4.1
 
 ``signoff.csv`` is sign-off's record of the main line's eight configurations,
 written by ``signoff run --record``, which later runs compare against.
