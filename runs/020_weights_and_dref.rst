@@ -170,6 +170,12 @@ layouts, copied before the record runs started (the failed first round
 above); those folders hold the same netlists and extractions as the record
 runs.
 
+CI
+--
+
+``make ci THREADS=4`` in a fresh clone of commit ``05a67b0`` with an empty
+HOME and an empty ``build/`` passed in 7.3 minutes, the lock compared.
+
 Not done
 --------
 
