@@ -95,7 +95,16 @@ export CAP_MARGIN = 20
 # placed at the centre of its registers.
 export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# No distance between the tree's buffers is set. The tree builder takes any
+# such limit as at least 40 rows (151.2 um) and keeps each hop under it, so
+# that the way from the clk pin at the north centre to the partitions and
+# the south strip took some twenty stages and a deep tree whose branches
+# wandered the band to balance it: on the global routes the partitions'
+# clock pins came 2.9 ns after the port at the slow corner, and the top's
+# registers 4.4 to 5.8 ns. Left to space its buffers by their drive, it
+# builds the upper levels of sg13g2_buf_16, and the same placement's tree
+# reaches the partition pins in 1.3 to 1.6 ns and the registers in 3.3 to
+# 3.8 ns.
 # Buffers alone: the clock balances read the rise arrival at every node of a
 # tree, and the tree builder, left to choose, built ring_clk of inverters.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
