@@ -145,7 +145,17 @@ export BALANCE_FAST_VIEW = $(PARTITION_VIEWS)/lpc_path_fast.lib
 # with the 5% derate, which with the register's setup, the 0.22 ns
 # uncertainty and the 0.35 ns that the SRAM pin check keeps leaves no room
 # in the 6.2004 ns period for a read register clocked with its macro.
-export SRAM_CLOCK_ADVANCE = 0.5
+# The macros' inputs want the clock ahead too, at the fast corner: their
+# hold time (0.30 ns) and the hold uncertainty (0.05 ns) exceed the
+# clock-to-output of the registers that write them (0.17 ns), and the 5%
+# derates take about 0.1 ns more on the branches that the two do not share.
+# An advance of 0.5 ns at the slow corner left the macros only 0.05 to
+# 0.18 ns ahead of their write and address registers at the fast corner,
+# since the macros' short branches scale less between corners than the
+# registers' chains of small buffers, and hold repair put 69 cells on the
+# macros' inputs. At 1.0 ns it put 24, and the write paths keep over 2 ns
+# of setup.
+export SRAM_CLOCK_ADVANCE = 1.0
 # Hold repair pads a pin once and keeps the padding when the routed balance
 # moves the clocks, so the hold cells on the partitions' pins are then taken
 # out or made smaller down this list, smallest delay first, to the margin.
