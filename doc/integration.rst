@@ -11,13 +11,13 @@ is specified in the Redpoll-LPC interface. These notes give what the chip needs
 around it.
 
 Both levels are built on their final outlines and signed off. The outline and
-pin figures below were chosen in run 008. Release 1.4.1 is the base with spare
+pin figures below were chosen in run 008. Release 1.4.2 is the base with spare
 cells and ECO 1 (Spare cells and ECO 1), built at 161.28 MHz and signed off at
-both grades (run 020). Its partition is release 1.4's layout byte for byte
-(run 019), and its top is built again on the RTL that takes each error
-sample's weights and DREF on one strobe. Every figure measured on the layouts
-comes from the sign-off runs and our own checks of run 020, on the layouts of
-commit ca2a9ea. A figure is that of the base unless ECO 1 is named; the ECO'd
+both grades (run 021). Its partition is release 1.4's layout byte for byte
+(run 019), and its top, on release 1.4.1's RTL, which takes each error
+sample's weights and DREF on one strobe, is built again with a new clock
+tree. Every figure measured on the layouts comes from the sign-off runs and
+our own checks of run 021, on the layouts of commit 73ae813. A figure is that of the base unless ECO 1 is named; the ECO'd
 layouts lie within 0.05 ns and 0.05 mW of it.
 
 Outline
@@ -39,17 +39,18 @@ Utilization at the start counts the standard cells at the start of global
 placement (flops as scan flops, with the tie cells that the floorplan step
 gives each tied input) and the spare cells, over the core less macros,
 partitions and their 10 um halos. The figures come from our floorplan check on
-the layouts of release 1.4.1 (run 020). Both starts lie above the 52% +- 2
+the layouts of release 1.4.2 (run 021). Both starts lie above the 52% +- 2
 target (Open items). Run 008 chose these outlines. With 40 um channels and an 11-row south
 strip the north band could not hold the top's logic, the rest was placed below
 it, and global routing overflowed up the channels. The channels were therefore
 made plain and the strip 8 rows, and the generator then chose the partition
 outline above.
 
-Releases and abstracts. Releases 1.0 to 1.4.1 share both outlines, pins and pin
+Releases and abstracts. Releases 1.0 to 1.4.2 share both outlines, pins and pin
 order; the timing views change with the releases as the Clocks section says.
-Release 1.4's layouts and views were new throughout, and release 1.4.1 keeps
-its partition and rebuilds the top. An outline derived again from the released netlists (330 rows by 1,547
+Release 1.4's layouts and views were new throughout, release 1.4.1 keeps its
+partition and rebuilds the top, and release 1.4.2 keeps the partition again
+and rebuilds the top's clock tree. An outline derived again from the released netlists (330 rows by 1,547
 sites: a partition of 752.16 x 1,262.52 um and a top of 3,099.84 x 1,549.80
 um) was built and signed off in run 018 as release 2.0's candidate, and was
 not released, since it met neither the partition's starting utilization, nor
@@ -220,14 +221,14 @@ the hand-off writes each mode's constraints for each grade.
 The top's port budgets count from a register clock pin near the mean arrival
 of each clock, as the top's sign-off picks it with the partitions as views,
 at each corner. The pins are the same in every mode and at both grades, base
-and ECO 1 (run 020):
+and ECO 1 (run 021):
 
 ==========  ==================================================  ================================
 Corner      ``clk``                                             ``ring_clk``
 ==========  ==================================================  ================================
-slow        ``u_regs.g_word[13].value[23]$_DFF_PP0_/CLK``       ``u_node0.ring_out_data[4]$_DFF_P_/CLK``
-typical     ``u_xupdate.path_upd_tap[7]$_DFF_PP0_/CLK``         ``u_node0.packet[36]$_DFFE_PP_/CLK``
-fast        ``u_error.u_reference.expected_read[0]$_DFF_P_/CLK``  ``u_node0.u_ack_sync.meta$_DFF_PP0_/CLK``
+slow        ``u_regs.step_shadow[2]$_DFFE_PP0P_/CLK``           ``u_node0.packet[31]$_DFFE_PP_/CLK``
+typical     ``u_regs.g_word[10].value[7]$_DFF_PP0_/CLK``        ``u_node0.packet[7]$_DFFE_PP_/CLK``
+fast        ``u_bist_ctrl.bist_addr[0]$_DFF_PP0_/CLK``          ``u_node0.packet[24]$_DFFE_PP_/CLK``
 ==========  ==================================================  ================================
 
 A release that rebuilds the top's clock tree changes the insertion delay of
@@ -235,8 +236,10 @@ the top's views and moves these pins. The chip's ``clk`` at the top's port
 must then be balanced again on the new views before the south-edge budgets
 hold, since a chip balanced to the old views would capture ``fb*`` early and
 see ``cor*`` late by the change in insertion. Release 1.4 rebuilt the tree
-(4.386 to 4.008 ns), and release 1.4.1 rebuilds it again: the top's
-insertion rises to 4.977 ns, and the pins above are new.
+(4.386 to 4.008 ns), release 1.4.1 rebuilt it again (4.977 ns), and release
+1.4.2 rebuilds it once more: the top's insertion falls to 3.550 ns at the
+slow corner, 1.427 ns earlier than in release 1.4.1, and the pins above are
+new.
 
 Chip-level timing of the top as a view should use these pins. Timed flat with
 both levels, it must name them in ``port_reference_pin(clk)`` and
@@ -255,19 +258,20 @@ Setup is timed with 0.22 ns of uncertainty and hold with 0.05 ns, with 5% OCV
 derates. The top's clock tree balances its own registers, its SRAMs' clock
 pins and each partition's clock pin plus the insertion delay in the
 partition's Liberty view, and places each partition's registers at the top's
-mean arrival at the fast corner, no later; on release 1.4.1's routed top the
-balance left them 0.005 to 0.031 ns after that mean, which it does not
-correct.
+mean arrival at the fast corner, no later; on release 1.4.2's routed top the
+balance left them between 0.027 ns before and 0.007 ns after that mean.
 Since release 1.1 every register group of 8 bits or more that loads once a
 sample or once a block is clocked through an ``sg13g2_slgcp_1`` gate, and the
 tree builder balances the gated branches against the free ones. In ``mbist``
 each SRAM's ``A_CLK`` and ``A_BIST_CLK`` share one gated clock at the full
 rate. Since release 1.3 every SRAM is clocked ahead of its read registers,
-about 0.8 ns in the partition and 0.5 ns in the top, since the macros'
-clock-to-output leaves a read register clocked with its macro no room at
-6.2004 ns.
+about 0.8 ns in the partition and, since release 1.4.2, 1.0 ns in the top at
+the slow corner, since the macros' clock-to-output leaves a read register
+clocked with its macro no room at 6.2004 ns. The top's advance also keeps
+its macros ahead of the registers that write them at the fast corner, where
+the macros' input hold time would otherwise need hold cells.
 
-The clock trees from sign-off (run 020), each figure the worst over corners and
+The clock trees from sign-off (run 021), each figure the worst over corners and
 modes, which for the latency is ``clk`` at the slow corner. The trees are the
 same at both grades.
 
@@ -275,28 +279,28 @@ same at both grades.
 Level         Latency (mean arrival)           Skew
 ============  ===============================  ==========
 ``lpc_path``  1.895 ns from its ``clk`` pin    0.296 ns
-``lpc_top``   4.977 ns from its ``clk`` port   0.159 ns
+``lpc_top``   3.550 ns from its ``clk`` port   0.176 ns
 ============  ===============================  ==========
 
-Worst slack over all three modes (run 020). Setup is at the slow corner and
+Worst slack over all three modes (run 021). Setup is at the slow corner and
 hold at the fast corner.
 
 ===================================  ============  ===========  ===========
 Slack at 161.28 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +0.238 ns     +0.160 ns    +0.160 ns
-Setup, ``shift``                     +18.37 ns     +27.26 ns    +27.26 ns
-Hold                                 +0.074 ns     +0.054 ns    +0.054 ns
-Setup at the SRAM pins (own check)   0.894 ns                   0.499 ns
+Setup, ``func`` and ``mbist``        +0.238 ns     +0.131 ns    +0.131 ns
+Setup, ``shift``                     +18.37 ns     +27.11 ns    +27.11 ns
+Hold                                 +0.074 ns     +0.078 ns    +0.074 ns
+Setup at the SRAM pins (own check)   0.894 ns      0.933 ns     0.894 ns
 ===================================  ============  ===========  ===========
 
 ===================================  ============  ===========  ===========
 Slack at 138.24 MHz                  ``lpc_path``  ``lpc_top``  Flat
 ===================================  ============  ===========  ===========
-Setup, ``func`` and ``mbist``        +1.271 ns     +1.194 ns    +1.194 ns
-Setup, ``shift``                     +18.37 ns     +27.26 ns    +27.26 ns
-Hold                                 +0.074 ns     +0.054 ns    +0.054 ns
-Setup at the SRAM pins (own check)   1.927 ns                   1.532 ns
+Setup, ``func`` and ``mbist``        +1.271 ns     +1.164 ns    +1.164 ns
+Setup, ``shift``                     +18.37 ns     +27.11 ns    +27.11 ns
+Hold                                 +0.074 ns     +0.078 ns    +0.074 ns
+Setup at the SRAM pins (own check)   1.927 ns      1.966 ns     1.927 ns
 ===================================  ============  ===========  ===========
 
 The first two columns are sign-off's, and the top's times the partitions by
@@ -337,7 +341,7 @@ At power-up both should be held low until each clock has run for 8 cycles.
 They can be released in either order. In ``test_mode`` a bypass after the last
 tree stage takes every asynchronous reset straight from its port. The full
 behaviour is in the Redpoll-LPC interface, section Resets. Our four-state reset
-check on the RTL passed in run 020, with all 125 control signals known in each
+check on the RTL passed in run 021, with all 125 control signals known in each
 of 1,347 samples after reset.
 
 Power
@@ -373,24 +377,27 @@ for ``VDD`` and 62 for ``VSS``, half a strap width inside the die edge
 The static IR-drop limit of 3% is shared out as 1.5% for each level, because
 the drops add. The partition is measured from its own TopMetal1 pins, and the
 top from its feed points down to the partition pins. Drops are from sign-off
-at 161.28 MHz (run 020; 0.052% and 0.373% at 138.24 MHz):
+at 161.28 MHz (run 021; 0.052% and 0.313% at 138.24 MHz):
 
 ============  ======  ==============================  ==================
 Level         Share   Measured from                   Worst drop
 ============  ======  ==============================  ==================
 ``lpc_path``  1.5%    its TopMetal1 supply pins       0.059% (0.71 mV)
-``lpc_top``   1.5%    both ends of every TopMetal2    0.424% (5.1 mV)
+``lpc_top``   1.5%    both ends of every TopMetal2    0.355% (4.3 mV)
                       strap
-Both          3%                                      0.483%
+Both          3%                                      0.414%
 ============  ======  ==============================  ==================
 
 The analysis is static with ideal supplies at the pins or feed points. The
 SRAMs enter it as abstracts, with their current drawn at their pins, and at the
 top each partition draws the power of its own run. On the workload at the
 typical corner a partition draws 25.7 mW at 161.28 MHz and 22.9 mW at
-138.24 MHz, and both levels together draw 118.9 and 105.8 mW with each
-partition counted at its figure (run 020), against goals of 28.5 and
-138.0 mW and of 24.5 and 118.6 mW. Release 1.4 drew 118.1 and 105.2 mW,
+138.24 MHz, and both levels together draw 118.1 and 105.2 mW with each
+partition counted at its figure (run 021), against goals of 28.5 and
+138.0 mW and of 24.5 and 118.6 mW. Of the 118.1 mW the top's own cells draw
+15.2 mW (registers 6.12, clock tree buffers 5.61, clock gates 0.29, logic
+2.77, SRAMs 0.42). Release 1.4.1 drew 118.9 and 105.8 mW, release 1.4 118.1
+and 105.2 mW,
 release 1.3.3 117.2 and 104.4 mW,
 and release 1.0 28.8 and 139.6 mW at 138.24 MHz. Activity comes from a simulation without cell delays, so
 glitch power is not included.
@@ -436,24 +443,24 @@ compares the two sides. It times both levels flat on sign-off's extraction at
 the slow corner, counts the top's ports from the reference pins of the top's
 sign-off run (Clocks) and splits every path at the partition pin. The top's
 side of every ``clk`` group must keep 0.1 ns of the budget. Its worst figures
-over the four instances in ``func``, on the base (run 020), at 161.28 MHz:
+over the four instances in ``func``, on the base (run 021), at 161.28 MHz:
 
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         1.714    1.411   4.266   1.839  pass
-``err_*``         1.714    1.264   4.266   1.222  pass
-``upd_*``         1.714    1.294   4.266   1.022  pass
-``blk_*``         1.714    1.077   4.266   1.152  pass
-``bist_*``        1.714    1.167   4.266   1.217  pass
-``fb_*``          3.943    3.942   2.037   1.203  miss
-``afb_*``         1.714    0.864   4.266   1.420  pass
-``grad_*``        1.714    0.882   4.266   1.480  pass
-``cor_*``         3.771    2.840   2.209   0.828  pass
-``ring_in_*``    11.500    1.844   8.280   1.008  pass
-``ring_out_*``   10.000    9.414   9.780   1.594  pass
-``rst_n``         2.400    2.115   3.580   3.459  pass
-``ring_rst_n``    3.000    2.432  16.780  15.504  pass
+``drv_*``         1.714    1.290   4.266   1.795  pass
+``err_*``         1.714    1.216   4.266   1.201  pass
+``upd_*``         1.714    1.287   4.266   1.020  pass
+``blk_*``         1.714    1.087   4.266   1.152  pass
+``bist_*``        1.714    1.129   4.266   1.213  pass
+``fb_*``          3.943    3.763   2.037   1.123  pass
+``afb_*``         1.714    0.744   4.266   1.352  pass
+``grad_*``        1.714    0.863   4.266   1.395  pass
+``cor_*``         3.771    2.899   2.209   0.742  pass
+``ring_in_*``    11.500    2.056   8.280   0.976  pass
+``ring_out_*``   10.000    9.409   9.780   1.500  pass
+``rst_n``         2.400    2.259   3.580   3.458  pass
+``ring_rst_n``    3.000    2.422  16.780  15.425  pass
 ==============  =======  =======  ======  ======  ======
 
 and at 138.24 MHz:
@@ -461,31 +468,29 @@ and at 138.24 MHz:
 ==============  =======  =======  ======  ======  ======
 Ports           Budget   Outside  Share   Inside  Result
 ==============  =======  =======  ======  ======  ======
-``drv_*``         2.000    1.411   5.014   1.839  pass
-``err_*``         2.000    1.264   5.014   1.222  pass
-``upd_*``         2.000    1.294   5.014   1.022  pass
-``blk_*``         2.000    1.077   5.014   1.152  pass
-``bist_*``        2.000    1.167   5.014   1.217  pass
-``fb_*``          4.600    4.442   2.414   1.203  pass
-``afb_*``         2.000    0.864   5.014   1.420  pass
-``grad_*``        2.000    0.882   5.014   1.480  pass
-``cor_*``         4.400    3.290   2.614   0.828  pass
-``ring_in_*``    11.500    1.844   8.280   1.008  pass
-``ring_out_*``   10.000    9.414   9.780   1.594  pass
-``rst_n``         2.400    2.115   4.614   3.459  pass
-``ring_rst_n``    3.000    2.432  16.780  14.470  pass
+``drv_*``         2.000    1.290   5.014   1.795  pass
+``err_*``         2.000    1.216   5.014   1.201  pass
+``upd_*``         2.000    1.287   5.014   1.020  pass
+``blk_*``         2.000    1.087   5.014   1.152  pass
+``bist_*``        2.000    1.129   5.014   1.213  pass
+``fb_*``          4.600    4.263   2.414   1.123  pass
+``afb_*``         2.000    0.744   5.014   1.352  pass
+``grad_*``        2.000    0.863   5.014   1.395  pass
+``cor_*``         4.400    3.349   2.614   0.742  pass
+``ring_in_*``    11.500    2.056   8.280   0.976  pass
+``ring_out_*``   10.000    9.409   9.780   1.500  pass
+``rst_n``         2.400    2.259   4.614   3.458  pass
+``ring_rst_n``    3.000    2.422  16.780  14.392  pass
 ==============  =======  =======  ======  ======  ======
 
 All figures are in ns. The share is the period less the 0.22 ns setup
 uncertainty and the budget, and the partition's inside delay must fit in it.
 The scan groups pass in every mode, and every other group in ``shift`` and
 ``mbist`` as in ``func``. The tightest ``clk`` group on the top's side is
-``fb_*``: 0.158 ns inside its budget at 138.24 MHz, and at 161.28 MHz 0.001 ns,
-inside the budget but short of the 0.1 ns that the check keeps, so the check
-fails there (miss) in every mode (Open items). The top adds at most 0.362 ns
-between port and pin, and its ``clk`` reference pin comes about 0.48 ns after
-the partitions' mean arrival at the slow corner, where the balance matches
-them at the fast corner.
+``rst_n``, 0.141 ns inside its budget at both grades, and then ``fb_*``,
+0.180 ns inside at 161.28 MHz and 0.337 ns at 138.24 MHz. The top's hold
+cells add at most 0.160 ns between a ``fb_*`` port and its pin at the slow
+corner.
 
 Modes
 -----
@@ -532,7 +537,7 @@ Top scan ports           Chain                             Clock         Flops
 39                       the top's own                     ``ring_clk``  90
 =======================  ================================  ============  ==========
 
-The lengths are those of the final layouts (run 020). ECO 1's flop joins
+The lengths are those of the final layouts (run 021). ECO 1's flop joins
 partition chain 3, which then holds 426. Our scan shift check
 flushed 0011 after a fill of ones through the 8 chains of the partition and
 all 40 chains of the top, and saw each pattern emerge after its chain's
@@ -553,7 +558,7 @@ banks take no operation above address 63. A run takes 10,248 cycles from start
 to end (the limit is 20,000), and all 18 memories pass on the RTL and on the
 final netlists of both levels. With stuck bits injected in bank B of node 4 and
 in the reference history of node 0, exactly those two memories report a
-failure. These results come from the benches of the sign-off runs of run 020,
+failure. These results come from the benches of the sign-off runs of run 021,
 and run 010 describes the two runs. A BIST stopped by ``mbist_mode`` leaves the
 memories as the March left them (Redpoll-LPC interface, section BIST).
 
@@ -578,7 +583,7 @@ Sign-off
 --------
 
 Eight configurations are signed off on the one layout of each level: the base
-and ECO 1, at each grade (run 020). All eight pass. The ECO'd tops' frozen
+and ECO 1, at each grade (run 021). All eight pass. The ECO'd tops' frozen
 check compares them with the base top's final layout, which a make rule writes
 as a database that sign-off can read, and finds the top's own layout
 unchanged. The top's run includes the check that the partition
@@ -596,13 +601,13 @@ Branch coverage                98.7%                     98.3%
 =============================  ========================  ========================
 
 The two levels hold 92,427 cells, buffers and ties aside, with each partition
-counted four times. Our own checks of run 020 passed on the final layouts but
-the budget check at 161.28 MHz (``fb_*``, above), and
-the floorplan check prints both levels' starting utilization OPEN (Open
-items). The SRAM pin checks (Clocks), the four-state reset
-check (Resets), the scan shift check (Scan chains), the other budgets
-(Partition port budgets), the mask report (Spare cells and ECO 1) and the
-floorplan check at the partition passed. The strict antenna check passed on
+counted four times. Our own checks of run 021 passed on the final layouts at
+both grades, base and ECO'd, and the floorplan check prints both levels'
+starting utilization OPEN (Open items): the SRAM pin checks (Clocks), the
+four-state reset check (Resets), the scan shift check (Scan chains), the
+budgets (Partition port budgets), the flat timing check (Clocks), the hold
+cells on SRAM inputs (24 at the top, 17 in a partition) and partition pins
+(174) and the mask report (Spare cells and ECO 1). The strict antenna check passed on
 the base top's GDS, with the partitions in it: no ratio above its limit and
 none within 1.1 times it.
 
@@ -629,7 +634,8 @@ Releases 1.3 and 1.4 apply ECO 1 again, with the same patches, to each new
 base (runs 015 and 019); in release 1.4 it rewires 83 nets and adds, removes
 and moves no cell. Release 1.4.1 applies it again to the same partition, with
 the same result, and merges the ECO'd partition into the rebuilt top (run
-020).
+020), and release 1.4.2 does the same on the top with its new clock tree (run
+021).
 
 Hand-off views
 --------------
@@ -690,21 +696,13 @@ Open items
 - The top starts at 55.8%: the RTL repairs of release 1.4 add 259 registers
   and release 1.4.1 32 more on the unchanged outline (run 020). It changes no
   view.
-- The top's clock insertion at its port registers is 4.977 ns at the slow
-  corner (4.008 ns in release 1.4), over the 3.5 ns target; the rise was not
-  traced to its cause. A trunk placed in the floorplan reached
+- The top's clock insertion at its port registers is 3.550 ns at the slow
+  corner (4.977 ns in release 1.4.1, 4.008 ns in release 1.4), 0.050 ns over
+  the 3.5 ns target. A trunk placed in the floorplan reached
   2.941 ns with setup +0.144 ns at 161.28 MHz, but with more hold cells on
   the SRAM inputs and only partly signed off, and was not adopted (run 016);
   rebuilt as a flow variant it reached 2.861 ns with setup +0.004 ns, and was
   not adopted either (run 017).
-- At 161.28 MHz the top's side of ``fb_*`` uses 3.942 of its 3.943 ns budget
-  (Partition port budgets): within the budget that both levels are signed off
-  to, but not the 0.1 ns that our budget check keeps on the top's side, which
-  therefore fails there. The ``fb*`` ports count from the top's reference
-  pin, about 0.48 ns after the partitions' mean arrival at the slow corner.
-- The top's hold cells rose with the rebuilt tree: 85 on its SRAM inputs (46
-  in release 1.4, 50 in release 1.3) and 234 on partition pins (152), within
-  the release 1.2.1 ceilings of 215 and 518 that the delay-cell check holds.
 
 Not checked
 -----------
@@ -718,4 +716,4 @@ Not checked
   listed, and the partition's own run proves their synchronizers.
 - RTL-to-netlist comparison rests on random simulation for some compare
   points: 312 of 10,176 in the partition and 97 of 13,338 in the top (run
-  020).
+  021).

@@ -663,6 +663,86 @@ are estimates.
      - 0
      - 427,099
      - n/a
+   * - 021
+     - ``lpc_path_161``
+     - release 1.4's layout, whole sign-off, PASS
+     - +0.238
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 021
+     - ``lpc_path``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.271
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 021
+     - ``lpc_path_161_eco1``
+     - ECO 1 as in release 1.4, whole sign-off, PASS
+     - +0.196
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 021
+     - ``lpc_path_eco1``
+     - the same layout at 138.24 MHz, whole sign-off, PASS
+     - +1.230
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 405,767
+     - n/a
+   * - 021
+     - ``lpc_top_161``
+     - tree spaced by drive, SRAMs 1.0 ns ahead, new layout, whole sign-off with ``--record``, PASS
+     - +0.131
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 421,692
+     - n/a
+   * - 021
+     - ``lpc_top``
+     - the same layout at 138.24 MHz, whole sign-off with ``--record``, PASS
+     - +1.164
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 421,692
+     - n/a
+   * - 021
+     - ``lpc_top_161_eco1``
+     - ECO 1 merged, whole sign-off with ``--record``, PASS
+     - +0.131
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 421,692
+     - n/a
+   * - 021
+     - ``lpc_top_eco1``
+     - the same layout at 138.24 MHz, whole sign-off with ``--record``, PASS
+     - +1.164
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 421,692
+     - n/a
 
 Run 003 also holds the other congestion trials of the top, judged at
 placement or global route. The WNS of run 003 is that of global route.
@@ -699,6 +779,7 @@ Records
 - 018: one utilization figure, the outline derived again and signed off, not adopted, release 1.3.3
 - 019: RTL repairs at both levels, new layouts, all eight signed off, release 1.4
 - 020: one moment for W and DREF, the top laid out again, all eight signed off, release 1.4.1
+- 021: the top's clock tree spaced by drive and its SRAMs clocked 1.0 ns ahead, all eight signed off, release 1.4.2
 
 ``signoff.csv`` is sign-off's record of the main line's eight configurations,
 written by ``signoff run --record``, which later runs compare against.
