@@ -845,14 +845,13 @@ which stay beside the macro pins. In the partition each macro's clock gate
 is tapped higher up the tree, at the nearest node of the same polarity that
 is about 0.8 ns early (``SRAM_CLOCK_EARLY``). At the top the balance brings
 the macros' clock pins to 1.0 ns ahead of the registers at the slow corner
-(``SRAM_CLOCK_ADVANCE``; 0.5 ns up to release 1.4.1). The early clock also
-takes hold cells off the macros' inputs: their hold time at the fast corner
-(0.30 ns) and the 0.05 ns hold uncertainty exceed the clock-to-output of the
-registers that write them (0.17 ns), and the derates take about 0.1 ns more
-on the branches that the two do not share. Since the macros' short branches
-scale less between corners than the registers' chains of small buffers,
-0.5 ns at the slow corner left them only 0.05 to 0.18 ns ahead at the fast
-corner, and hold repair put 69 cells on their inputs; 1.0 ns leaves 24.
+(``SRAM_CLOCK_ADVANCE``). The early clock also keeps hold cells off the
+macros' inputs: their hold time at the fast corner (0.30 ns) and the
+0.05 ns hold uncertainty exceed the clock-to-output of the registers that
+write them (0.17 ns), the derates take about 0.1 ns more on the branches
+that the two do not share, and the macros' short branches scale less
+between corners than the registers' chains of small buffers, so the advance
+at the fast corner is well under half that at the slow corner.
 
 Clock tree and RTL
 ~~~~~~~~~~~~~~~~~~
@@ -919,15 +918,11 @@ and release 1.3.1 mends those.
 - Buffer spacing. The top's tree builder gets no distance between buffers.
   It takes any such limit as at least 40 rows (151.2 um) and keeps every hop
   under it, so the way from the north-centre ``clk`` pin to the partitions
-  and the south strip needs some twenty stages, and how it joins them
-  depends on the placement: on release 1.4.1's placement it built a tree
-  whose branches ran back and forth along the band, the partitions' clock
-  pins came 2.9 ns after the port and the registers 4.4 to 5.8 ns on the
-  global routes, and the balance lifted every register to the latest of
-  them (insertion 4.977 ns at sign-off, 4.008 ns in release 1.4). Spacing
-  its buffers by their drive, it builds the upper levels of
-  ``sg13g2_buf_16``, and the top's insertion is 3.550 ns (run 021). The
-  partition keeps its own setting.
+  and the south strip needs some twenty stages, in a deep tree whose
+  branches run back and forth along the band, and the balance lifts every
+  register to the latest. Spacing its buffers by their drive, it builds the
+  upper levels of ``sg13g2_buf_16`` (run 021). The partition keeps its own
+  setting.
 
 The clock trunk as the released tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,15 +96,11 @@ export CAP_MARGIN = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/gate_placement.tcl
 export CTS_CLUSTER_SIZE = 8
 # No distance between the tree's buffers is set. The tree builder takes any
-# such limit as at least 40 rows (151.2 um) and keeps each hop under it, so
-# that the way from the clk pin at the north centre to the partitions and
-# the south strip took some twenty stages and a deep tree whose branches
-# wandered the band to balance it: on the global routes the partitions'
-# clock pins came 2.9 ns after the port at the slow corner, and the top's
-# registers 4.4 to 5.8 ns. Left to space its buffers by their drive, it
-# builds the upper levels of sg13g2_buf_16, and the same placement's tree
-# reaches the partition pins in 1.3 to 1.6 ns and the registers in 3.3 to
-# 3.8 ns.
+# such limit as at least 40 rows (151.2 um) and keeps each hop under it, and
+# the way from the clk pin at the north centre to the partitions and the
+# south strip then takes some twenty stages in a deep tree whose branches
+# run back and forth along the band. Left to space its buffers by their
+# drive, it builds the upper levels of sg13g2_buf_16.
 # Buffers alone: the clock balances read the rise arrival at every node of a
 # tree, and the tree builder, left to choose, built ring_clk of inverters.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -149,12 +145,10 @@ export BALANCE_FAST_VIEW = $(PARTITION_VIEWS)/lpc_path_fast.lib
 # hold time (0.30 ns) and the hold uncertainty (0.05 ns) exceed the
 # clock-to-output of the registers that write them (0.17 ns), and the 5%
 # derates take about 0.1 ns more on the branches that the two do not share.
-# An advance of 0.5 ns at the slow corner left the macros only 0.05 to
-# 0.18 ns ahead of their write and address registers at the fast corner,
-# since the macros' short branches scale less between corners than the
-# registers' chains of small buffers, and hold repair put 69 cells on the
-# macros' inputs. At 1.0 ns it put 24, and the write paths keep over 2 ns
-# of setup.
+# The macros' short branches scale less between corners than the registers'
+# chains of small buffers, so the advance at the fast corner is well under
+# half that at the slow corner. The write and address paths have over 2 ns
+# of setup to give.
 export SRAM_CLOCK_ADVANCE = 1.0
 # Hold repair pads a pin once and keeps the padding when the routed balance
 # moves the clocks, so the hold cells on the partitions' pins are then taken
