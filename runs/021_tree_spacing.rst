@@ -171,3 +171,41 @@ ECO'd top (12.6 and 13.9 minutes). The port budgets pass in every mode at
 both grades; the top's side of ``fb_*`` uses 3.763 of 3.943 ns at
 161.28 MHz and 4.263 of 4.6 ns at 138.24 MHz, of ``cor_*`` 2.899 of 3.771
 and 3.349 of 4.4 ns, and ``rst_n``, the tightest, 2.259 of 2.4 ns.
+
+One ``make signoff``
+--------------------
+
+After the record runs and the checks above, ``make signoff THREADS=8`` ran
+once in the main tree at commit ``c27920f`` and ended with 0 in 74 minutes:
+its hand-off step found every layout up to date, the eight configurations
+ended SIGNOFF PASS (the partitions 30 and 31 checks, the tops 31 and 32,
+the record compared with ``runs/signoff.csv``), and every own check of the
+base and of ECO 1 passed at both grades, the floorplan check printing both
+starting utilizations OPEN on their rows.
+
+At commit ``e2e63c8``, whose flow settings differ from ``73ae813``'s in
+comments alone, ``make handoff THREADS=8`` built the top again from
+synthesis in the main tree and gave its final DEF and GDS byte for byte
+(DEF ``4406db79``, GDS ``edc44ebf``; the ECO'd top's DEF is the same).
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit ``e2e63c8``, with
+an empty ``build/``, passed in 12.2 minutes ("CI: all checks passed"), the
+lock compared, while the eight sign-offs of ``make signoff`` ran on the same
+machine. A first try under ``env -i`` failed at the partition's floorplan
+("missing input /platforms/ihp-sg13g2/lef/sg13g2_tech.lef"), since it had
+cleared ``FLOW_HOME`` from the environment, which the kit's flow reads; it
+is not a CI result.
+
+Not done
+--------
+
+- The top's insertion misses the 3.5 ns target by 0.050 ns (open, see
+  above); no third change to the tree was made for it.
+- ``signoff run --release`` was not run on release 1.4.2, and release 1.4.2
+  was not rebuilt from a fresh clone.
+- The comparison of the trees of releases 1.4 and 1.4.1 rests on their
+  sign-off folders and build logs kept on this machine, which the repository
+  does not hold.
