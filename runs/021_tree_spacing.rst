@@ -153,7 +153,9 @@ Configuration          Verdict    Setup      Hold       Power     IR drop
 The ECO'd tops' frozen check passes with no change (netlist, placement, base
 layers, pins, pin order and outline). Mutants at the top: 27 of 30 and 16 of
 20 caught, with release 1.4's survivors; coverage 100% of lines and 98.3% of
-branches. ``signoff run --release`` was not run on release 1.4.2.
+branches. ``signoff run --release`` then passed for each of the eight
+configurations, each in a folder of its own, at commit ``a9bb436``
+(partitions 30 and 31 checks, tops 31 and 32).
 
 Own checks
 ----------
@@ -204,8 +206,7 @@ Not done
 
 - The top's insertion misses the 3.5 ns target by 0.050 ns (open, see
   above); no third change to the tree was made for it.
-- ``signoff run --release`` was not run on release 1.4.2, and release 1.4.2
-  was not rebuilt from a fresh clone.
+- Release 1.4.2 was not rebuilt and signed off from a fresh clone.
 - The comparison of the trees of releases 1.4 and 1.4.1 rests on their
   sign-off folders and build logs kept on this machine, which the repository
   does not hold.
